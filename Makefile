@@ -136,10 +136,8 @@ ci:
 SHIFT_SDC := constraints/dcu_shift.sdc
 LATE_COMMON := $(STAGE_COMMON) flow/clock_arrivals.tcl $(SHIFT_SDC)
 HOLD_RUNS := func_fast shift_fast func_slow shift_slow
-ECO_RUNS := func_slow func_fast shift_fast
+ECO_RUNS := func_slow func_fast shift_fast shift_slow
 SIGNOFF_OUT := build/signoff/dcu
-SIGNOFF_SPEF_slow := $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
-SIGNOFF_SPEF_fast := $(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
 HANDOFF := build/handoff
 SINGLE_ENV := REPORTS_DIR=$(REPORTS) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow
 
@@ -164,7 +162,7 @@ endef
 define single_corner_stage
 $(STAMPS)/$(1): $(3) FORCE
 	$$(call stamp,$(4) flow/checks.tcl flow/clock_arrivals.tcl flow/extract.tcl $(FUNC_SDC) $(SHIFT_SDC) \
-	  $(PLATFORM_DIR)/setRC.tcl $(3) $(if $(filter extracted,$(6)),$$(wildcard $(SIGNOFF_SPEF_slow) $(SIGNOFF_SPEF_fast))),\
+	  $(PLATFORM_DIR)/setRC.tcl $(3),\
 	  $(5) $(6) threads $(THREADS))
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1) | $(2)
@@ -172,9 +170,8 @@ $(RESULTS)/$(1).odb: $(STAMPS)/$(1) | $(2)
 	input=$(2); \
 	for run in $(5); do \
 	  mode=$$$${run%_*}; corner=$$$${run#*_}; output=$(RESULTS)/$(1)_$$$$run.odb; \
-	  if [ $$$$corner = slow ]; then spef=$(SIGNOFF_SPEF_slow); else spef=$(SIGNOFF_SPEF_fast); fi; \
-	  if [ "$(6)" = extracted ] && [ ! -f "$$$$spef" ]; then \
-	    spef=$(RESULTS)/$(1)_$$$$run.spef; \
+	  spef=$(RESULTS)/$(1)_$$$$run.spef; \
+	  if [ "$(6)" = extracted ]; then \
 	    CORNER=$$$$corner STAGE_INPUT=$$$$input SPEF_OUTPUT=$$$$spef \
 	      openroad -exit -no_init -threads $(THREADS) flow/extract.tcl > $(LOGS)/$(1)_$$$${run}_extract.log 2>&1 \
 	      || { tail -n 20 $(LOGS)/$(1)_$$$${run}_extract.log; exit 1; }; \
@@ -185,6 +182,7 @@ $(RESULTS)/$(1).odb: $(STAMPS)/$(1) | $(2)
 	    || { tail -n 20 $(LOGS)/$(1)_$$$$run.log; exit 1; }; \
 	  ! grep -h "^\[ERROR\|^Error" $(LOGS)/$(1)_$$$$run.log || exit 1; \
 	  [ $$$$input = $(2) ] || rm -f $$$$input; \
+	  rm -f $$$$spef; \
 	  input=$$$$output; \
 	done; \
 	mv $$$$input $$@
@@ -276,11 +274,14 @@ $(HANDOFF_VIEWS) &: $(STAMPS)/handoff $(STAMPS)/6_final_gds | $(RESULTS)/6_final
 handoff: $(HANDOFF_VIEWS)
 
 # Sign-off
-# From a clean checkout this builds every stage to GDS and the hand-off views, then runs the sign-off command and the
-# project's own checks on the final database.
+# From a clean checkout this builds every stage to GDS and the hand-off views, then runs the sign-off command, which
+# writes its figures to runs/signoff.csv, and the project's own checks on the final database. Every check runs even
+# when one before it fails, and the target fails if any of them did.
 signoff: handoff
-	signoff run signoff/dcu.toml --out $(SIGNOFF_OUT)
-	$(MAKE) own-checks CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
+	status=0; \
+	signoff run signoff/dcu.toml --record --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k own-checks CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	exit $$status
 
 # Own sign-off scripts
 # These cover what signoff does not measure: clock tree figures, scan shift, reset to known outputs and utilization.

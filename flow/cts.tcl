@@ -169,9 +169,16 @@ proc leaf_nets {root} {
   return $leaves
 }
 
+# Each macro clock pin gets a buffer of its own beside it, fed from the net that feeds the nearest leaf buffer of its
+# clock, so that it sits at the leaves' depth. Hung on a leaf itself, a pin up to 860 um away slowed that leaf's edge
+# to 569 ps at the typical corner in run r05.
+set macro_buffer sky130_fd_sc_hd__clkbuf_8
+set index 0
 foreach entry $macro_clock_pins {
   lassign $entry iterm root
-  set pin_location [location_um [$iterm getInst]]
+  set pin_box [$iterm getBBox]
+  set pin_location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}] \
+    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]]
   set nearest ""
   foreach net [leaf_nets $root] {
     set distance [distance_um $pin_location [location_um [net_driver $net]]]
@@ -183,8 +190,18 @@ foreach entry $macro_clock_pins {
   if {$nearest eq ""} {
     utl::error FLW 21 "clock $root has no leaf for [[$iterm getInst] getName]"
   }
-  $iterm connect $nearest
-  utl::report "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$nearest getName], [format %.0f $nearest_distance] um away"
+  set feed [[[net_driver $nearest] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] macro_clock_buffer_$index]
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {round([lindex $pin_location 0] * $units)}] [expr {round([lindex $pin_location 1] * $units)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  incr index
+  utl::report "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName], fed from [$feed getName],\
+    [format %.0f $nearest_distance] um from the nearest leaf"
 }
 
 set inst [net_driver [[$block findBTerm {pix_data[0]}] getNet]]
@@ -202,12 +219,141 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latencies $reports/4_1_cts_latency_built.rpt slow
 
+# Gated branches
+# The tree builder does not balance the tree below a clock gate against the rest of its clock: whole gated branches,
+# and the ungated registers of clk_ring, arrived 0.8 to 1.5 ns ahead of their clock's mean at the slow corner (run r05).
+# Each branch that is early by more than the margin gets clock buffers ahead of its gate, the tree builder's register
+# buffer or a macro's own buffer, about one for each 0.25 ns. Leaf buffers that still arrive early are then padded
+# in the same way. Plain clock buffers are used, not the kit's delay cells, so
+# that the gate-level simulation keeps the branches of one clock at equal delay.
+proc branch_root {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match *dlclkp* $master]} {
+      return [$driver findITerm CLK]
+    }
+    if {[regexp {^clkbuf_regs_|^macro_clock_buffer_} [$driver getName]]} {
+      return [$driver findITerm A]
+    }
+    if {![regexp {clkbuf|clkdlybuf} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# A leaf buffer that drives only registers is the root of its own leaf. Registers on a net that also drives clock
+# buffers are split off onto a buffer of their own.
+proc leaf_root {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {clkbuf|clkdlybuf|dlclkp} [[[$iterm getInst] getMaster] getName]]} {
+      return $net
+    }
+  }
+  return [$driver findITerm A]
+}
+
+proc early_branches {margin level} {
+  estimate_parasitics -placement
+  set early {}
+  set roots [dict create]
+  dict for {clock pins} [clock_sinks] {
+    set branches [dict create]
+    set times {}
+    foreach pin $pins {
+      set time [clock_arrival $pin slow]
+      if {$time eq ""} continue
+      lappend times $time
+      set leaf [[sta::sta_to_db_pin $pin] getNet]
+      if {![dict exists $roots $leaf]} {
+        dict set roots $leaf [${level}_root $leaf]
+      }
+      set root [dict get $roots $leaf]
+      if {$root ne ""} {
+        dict lappend branches $root $time
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict for {root branch_times} $branches {
+      set gap [expr {$mean - [tcl::mathop::+ {*}$branch_times] / [llength $branch_times]}]
+      if {$gap > $margin} {
+        lappend early [list $root $gap]
+      }
+    }
+  }
+  return $early
+}
+
+set branch_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
+set index 0
+foreach {round level} {0 branch 1 branch 2 branch 3 branch 4 branch 5 branch 6 leaf 7 leaf 8 leaf} {
+  set early [early_branches 0.15 $level]
+  utl::report "round $round: [llength $early] early [dict get {branch branches leaf leaves} $level]"
+  foreach entry $early {
+    lassign $entry iterm gap
+    if {[string match *dbNet* $iterm]} {
+      set registers {}
+      foreach load [$iterm getITerms] {
+        if {[$load isInputSignal] && [$load isClocked]
+            && ![regexp {clkbuf|clkdlybuf|dlclkp} [[[$load getInst] getMaster] getName]]} {
+          lappend registers $load
+        }
+      }
+      set location [location_um [[lindex $registers 0] getInst]]
+      set size [expr {[llength $registers] <= 4 ? 2 : [llength $registers] <= 10 ? 4 : [llength $registers] <= 20 ? 8 : 16}]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size] \
+        branch_padding_$index]
+      set net [odb::dbNet_create $block branch_padding_$index]
+      $net setSigType CLOCK
+      $buffer setLocation [expr {round([lindex $location 0] * $units)}] [expr {round([lindex $location 1] * $units)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $iterm
+      [$buffer findITerm X] connect $net
+      foreach load $registers {
+        $load disconnect
+        $load connect $net
+      }
+      incr index
+      continue
+    }
+    set location [location_um [$iterm getInst]]
+    for {set count 0} {$count < max(1, int($gap / 0.25))} {incr count} {
+      set buffer [odb::dbInst_create $block $branch_buffer branch_padding_$index]
+      set net [odb::dbNet_create $block branch_padding_$index]
+      $net setSigType CLOCK
+      $buffer setLocation [expr {round([lindex $location 0] * $units)}] [expr {round([lindex $location 1] * $units)}]
+      $buffer setPlacementStatus PLACED
+      set feed [$iterm getNet]
+      $iterm disconnect
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm X] connect $net
+      $iterm connect $net
+      incr index
+    }
+  }
+  detailed_placement
+}
+estimate_parasitics -placement
+utl::report "$index clock buffers ahead of early branches and leaves"
+report_clock_latencies $reports/4_1_cts_latency_branches.rpt slow
+
 # Balance of the trees below the test muxes
 # In scan shift every mux passes the delayed pin, so the trees below them must match. A tree that arrives early gets
-# delay cells between its mux and its root, the largest that does not overshoot the latest tree.
+# clock buffers between its mux and its root, the larger where the smaller would overshoot the latest tree. The kit's
+# delay cells are kept for the delay element alone: the gate-level simulation gives them 100 ps, and one of them as
+# padding made clk_ring late against the other trees in test mode, so that a synchronizer caught its data one edge
+# early on run r05's final netlist.
 set muxes {clk_fetch u_fetch_mux clk_pair u_pair_mux clk_quad u_quad_mux clk_ring u_ring_mux}
-set padding_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1
-  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+set padding_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
 
 proc tree_depths {muxes} {
   estimate_parasitics -placement

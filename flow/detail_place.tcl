@@ -12,6 +12,35 @@ estimate_parasitics -placement
 set held_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $held_ports
 
+# Constant outputs
+# Synthesis drives each constant output through a buffer of its own, which the placer leaves beside the tie cell, up
+# to 1.3 mm from the pin (2.66 ns of slew at the slow corner in run r05). The buffers are moved to their pins, and the
+# tie fanout repair below then gives each one a tie cell beside it.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set buffer [$iterm getInst]
+    if {![string match sky130_fd_sc_hd__buf_* [[$buffer getMaster] getName]]} continue
+    set tied 0
+    foreach source [[[$buffer findITerm A] getNet] getITerms] {
+      if {[$source isOutputSignal] && [[[$source getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+        set tied 1
+      }
+    }
+    if {!$tied} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 5000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 5000)}]
+    $buffer setLocation $x $y
+    incr moved
+  }
+}
+utl::report "$moved constant output buffers moved to their pins"
+
 # Outputs tied to a constant never switch, so they get no port buffer.
 set tied_nets {}
 foreach port [all_outputs] {

@@ -1,7 +1,9 @@
 # Timing ECO on the routed database for one mode at one corner: repair on extracted parasitics, then an incremental
 # route of what changed
 #
-# The slow corner repairs setup and the fast one hold, each in a session with that corner alone, as sign-off times it.
+# The functional session at the slow corner repairs setup, and the others hold and removal, each in a session with its
+# corner alone, as sign-off times it. Shift needs its slow session too, because routing took 0.24 ns from the removal
+# slack of the scan-mode reset paths at the slow corner in run r05.
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -33,7 +35,7 @@ utl::report "parasitics from $::env(SPEF)"
 
 set block [ord::get_db_block]
 set stage $::env(STAGE_NAME)_${mode}_${corner}
-set check [dict get {slow max fast min} $corner]
+set check [expr {$mode eq "func" && $corner eq "slow" ? "max" : "min"}]
 set slack [sta::time_sta_ui [sta::worst_slack_cmd $check]]
 utl::report "worst [dict get {max setup min hold} $check] slack before the ECO: [format %.3f $slack] ns"
 report_clock_slack $corner $reports/${stage}_slack_before.rpt
@@ -44,8 +46,86 @@ report_clock_hold $corner $reports/${stage}_hold_before.rpt
 # fanout violations crashed OpenSTA on this database (sta::CheckFanouts, run r05).
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 utl::report "electrical violations before the ECO: $electrical"
-if {$corner ne "slow"} {
+if {$check ne "max"} {
   set electrical 0
+}
+
+# Incremental detailed route
+# The router leaves alone the wires of nets that the ECO did not touch, and two things then stop it. A cell placed
+# beside an untouched one can leave that cell's pin without an access point (DRT-1231), and a new cell placed under an
+# untouched wire shorts with it (1,171 shorts that 60 iterations did not remove, in the first ECO of run r05). The
+# wires of the nets named in either case are taken up too, and the route is run again.
+proc destroy_wires {nets} {
+  set block [ord::get_db_block]
+  set destroyed {}
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 42 "no net $name"
+    }
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    lappend destroyed $name
+  }
+  return $destroyed
+}
+
+proc route_changed {drc_file log_stem} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 6} {incr attempt} {
+    set log ${log_stem}_$attempt.log
+    set options [list -output_drc $drc_file -verbose 1]
+    set failed [catch {tee -quiet -file $log [list detailed_route {*}$options]} message]
+    if {$failed && $message ne "DRT-1231"} {
+      utl::error FLW 41 "detailed route stopped with $message, log $log"
+    }
+    set nets {}
+    if {$failed} {
+      set channel [open $log]
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+      close $channel
+      if {![llength $pins]} {
+        utl::error FLW 45 "DRT-1231 without a pin name in $log"
+      }
+      foreach {line pin} $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getNet] getName]
+          }
+        }
+      }
+      set cause "pins without access point"
+    } else {
+      set violations [drt::detailed_route_num_drvs]
+      utl::report "detailed route attempt $attempt: $violations violations, log $log"
+      if {$violations == 0} {
+        return 0
+      }
+      set channel [open $drc_file]
+      foreach {line sources} [regexp -all -inline {srcs: ([^\n]*)} [read $channel]] {
+        foreach source [split $sources " "] {
+          if {[string match net:* $source]} {
+            lappend nets [string range $source 4 end]
+          }
+        }
+      }
+      close $channel
+      set cause "$violations violations"
+    }
+    if {$attempt == 5} {
+      if {$failed} {
+        utl::error FLW 44 "detailed route still stops with DRT-1231 after $attempt attempts"
+      }
+      break
+    }
+    global_route -start_incremental
+    set destroyed [destroy_wires $nets]
+    utl::warn FLW 43 "$cause after attempt $attempt: [llength $destroyed] nets routed again"
+    global_route -end_incremental
+    if {![llength $destroyed]} break
+  }
+  return [drt::detailed_route_num_drvs]
 }
 
 set changed {}
@@ -97,12 +177,11 @@ if {$slack < 0 || $electrical > 0} {
   utl::report "$rerouted nets to route again"
   global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
-  set route_options [list -output_drc $reports/${stage}_drc.rpt -verbose 1]
-  detailed_route {*}$route_options
+  set violations [route_changed $reports/${stage}_drc.rpt $reports/${stage}_route]
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     check_legal
-    detailed_route {*}$route_options
+    set violations [route_changed $reports/${stage}_drc.rpt $reports/${stage}_antenna_$round]
   }
   check_antennas -report_file $reports/${stage}_antennas.rpt
   global_connect
@@ -113,7 +192,7 @@ set channel [open $reports/${stage}_summary.rpt w]
 puts $channel "slack_before_ns [format %.3f $slack]"
 puts $channel "electrical_violations_before $electrical"
 puts $channel "changed_cells [llength $changed]"
-puts $channel "router_violations [expr {[llength $changed] ? [drt::detailed_route_num_drvs] : 0}]"
+puts $channel "router_violations [expr {[llength $changed] ? $violations : 0}]"
 close $channel
 
 write_db $::env(STAGE_OUTPUT)

@@ -284,7 +284,8 @@ signoff: handoff
 	exit $$status
 
 # Own sign-off scripts
-# These cover what signoff does not measure: clock tree figures, scan shift, reset to known outputs and utilization.
+# These cover what signoff does not measure: clock tree figures, scan shift, reset to known outputs, utilization and
+# the divider flops' fanout.
 # Each exits non-zero on a miss. A *-bad target runs its script on a bad input from tests/cases/ and passes only when
 # the script fails there with the expected message.
 SCRIPTS_OUT := build/scripts
@@ -292,11 +293,12 @@ CLOCK_DB ?= $(RESULTS)/6_final.odb
 CLOCK_SPEF_DIR ?=
 SCAN_DB ?= $(RESULTS)/6_final.odb
 UTILIZATION_DB ?= $(CI_DB)
+DIVIDER_DB ?= $(RESULTS)/6_final.odb
 
-.PHONY: own-checks clock-report scan-shift reset-check utilization
-.PHONY: own-checks-bad clock-report-bad scan-shift-bad reset-check-bad utilization-bad
+.PHONY: own-checks clock-report scan-shift reset-check utilization divider-paths
+.PHONY: own-checks-bad clock-report-bad scan-shift-bad reset-check-bad utilization-bad divider-paths-bad
 
-own-checks: clock-report scan-shift reset-check utilization
+own-checks: clock-report scan-shift reset-check utilization divider-paths
 
 clock-report:
 	python3 scripts/clock_report.py $(CLOCK_DB) $(if $(CLOCK_SPEF_DIR),--spef-dir $(CLOCK_SPEF_DIR)) \
@@ -311,7 +313,11 @@ reset-check:
 utilization:
 	python3 scripts/utilization.py $(UTILIZATION_DB)
 
-own-checks-bad: clock-report-bad scan-shift-bad reset-check-bad utilization-bad
+divider-paths:
+	mkdir -p $(SCRIPTS_OUT)
+	python3 scripts/divider_paths.py $(DIVIDER_DB) | tee $(SCRIPTS_OUT)/divider_paths.txt
+
+own-checks-bad: clock-report-bad scan-shift-bad reset-check-bad utilization-bad divider-paths-bad
 
 clock-report-bad:
 	mkdir -p $(SCRIPTS_OUT)
@@ -343,6 +349,14 @@ utilization-bad:
 	if python3 scripts/utilization.py $(SCRIPTS_OUT)/utilization_bad.odb > $(SCRIPTS_OUT)/utilization_bad.txt; then \
 	  echo "utilization passed an overfull core"; exit 1; fi
 	grep "lies outside" $(SCRIPTS_OUT)/utilization_bad.txt
+
+divider-paths-bad:
+	mkdir -p $(SCRIPTS_OUT)
+	GOOD_DB=$(DIVIDER_DB) BAD_DB=$(SCRIPTS_OUT)/divider_path_bad.odb \
+	  openroad -exit -no_init -threads 1 tests/cases/divider_path_bad.tcl > $(SCRIPTS_OUT)/divider_path_bad.log 2>&1
+	if python3 scripts/divider_paths.py $(SCRIPTS_OUT)/divider_path_bad.odb > $(SCRIPTS_OUT)/divider_paths_bad.txt; then \
+	  echo "divider paths passed a phase register on a divider flop"; exit 1; fi
+	grep "phase_from_divider/D .*DATA PATH" $(SCRIPTS_OUT)/divider_paths_bad.txt
 
 # Directed tests
 # The bench cannot make a cache read meet a write of the same word at one edge, so the translation cache's retry

@@ -141,7 +141,7 @@ SIGNOFF_OUT := build/signoff/dcu
 HANDOFF := build/handoff
 SINGLE_ENV := REPORTS_DIR=$(REPORTS) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow
 
-.PHONY: cts route eco final gds handoff picture power-sources
+.PHONY: cts route eco final gds handoff picture power-sources congestion-picture
 
 # $(1) stage, $(2) script, $(3) input, $(4) stamp of the input
 define late_stage
@@ -236,6 +236,17 @@ $(RESULTS)/6_final.gds: $(STAMPS)/6_final_gds | $(RESULTS)/6_final.odb $(KLAYOUT
 	mv $@.new $@
 
 gds: $(RESULTS)/6_final.gds
+
+# Congestion picture
+# doc/images/dcu_congestion.png is made by this target from the global route and committed with the run records.
+CONGESTION_DB ?= $(RESULTS)/5_2_grt_hold.odb
+
+congestion-picture: $(CONGESTION_DB)
+	mkdir -p doc/images $(REPORTS)
+	CONGESTION_DB=$(CONGESTION_DB) CONGESTION_CSV=$(REPORTS)/congestion.csv MACRO_BOXES=$(REPORTS)/macro_boxes.csv \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui -threads $(THREADS) flow/congestion.tcl \
+	  > $(LOGS)/congestion.log 2>&1 || { tail -n 20 $(LOGS)/congestion.log; exit 1; }
+	python3 flow/congestion_picture.py $(REPORTS)/congestion.csv $(REPORTS)/macro_boxes.csv doc/images/dcu_congestion.png
 
 # Supply feed points for signoff/dcu.toml
 power-sources: $(RESULTS)/6_final.odb

@@ -50,11 +50,10 @@ if {$check ne "max"} {
   set electrical 0
 }
 
-# Incremental detailed route
-# The router leaves alone the wires of nets that the ECO did not touch, and two things then stop it. A cell placed
-# beside an untouched one can leave that cell's pin without an access point (DRT-1231), and a new cell placed under an
-# untouched wire shorts with it (1,171 shorts that 60 iterations did not remove, in the first ECO of run r05). The
-# wires of the nets named in either case are taken up too, and the route is run again.
+# Detailed route
+# A cell placed beside an untouched one can leave that cell's pin without an access point (DRT-1231), which stops the
+# router, and the incremental route can end with violations that its iterations do not remove. The wires of the nets
+# named in either case are taken up too, and the route is run again, up to six times.
 proc destroy_wires {nets} {
   set block [ord::get_db_block]
   set destroyed {}
@@ -135,6 +134,11 @@ if {$slack < 0 || $electrical > 0} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  # The incremental global route keeps the global route stage's layer adjustments.
+  set_global_routing_layer_adjustment met1 0.45
+  set_global_routing_layer_adjustment met2 0.35
+  set_global_routing_layer_adjustment met3 0.15
+  set_global_routing_layer_adjustment met4 0.10
   global_route -start_incremental
   if {$electrical > 0} {
     repair_design -slew_margin 10 -cap_margin 10
@@ -177,6 +181,19 @@ if {$slack < 0 || $electrical > 0} {
   utl::report "$rerouted nets to route again"
   global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
+  # Full detailed route after the setup and electrical repair
+  # Its few hundred changed cells left the incremental route with 1,171 shorts that no attempt removed, on run r05's
+  # route, so every signal wire is taken up and the router starts afresh on the global route's guides. The hold
+  # sessions change a few cells each and route incrementally.
+  if {$check eq "max"} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    utl::report "$destroyed nets to route afresh"
+  }
   set violations [route_changed $reports/${stage}_drc.rpt $reports/${stage}_route]
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30

@@ -127,6 +127,51 @@ proc route_changed {drc_file log_stem} {
   return [drt::detailed_route_num_drvs]
 }
 
+# Antenna diodes
+# repair_antennas places its diodes without regard to the conb_1 padding, and in run r06 the placement check that
+# followed it failed (DPL-0033). The new diodes are therefore legalized with every other cell locked, and the nets of
+# the diodes that moved lose their wires and get new guides, so that the next route connects them where they stand.
+proc place_diodes {{ratio_margin 30}} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $ratio_margin
+  set diodes {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend diodes $inst [$inst getLocation]
+      $inst setPlacementStatus PLACED
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_legal
+  set nets {}
+  set moved 0
+  foreach {inst location} $diodes {
+    if {[$inst getLocation] ne $location} {
+      incr moved
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend nets [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  utl::report "[expr {[llength $diodes] / 2}] diodes inserted, $moved moved by legalization"
+  global_route -start_incremental
+  destroy_wires $nets
+  global_route -end_incremental
+}
+
 set changed {}
 if {$slack < 0 || $electrical > 0} {
   # Unchanged cells are locked around legalization, so that only new and resized cells move.
@@ -196,8 +241,7 @@ if {$slack < 0 || $electrical > 0} {
   }
   set violations [route_changed $reports/${stage}_drc.rpt $reports/${stage}_route]
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    check_legal
+    place_diodes
     set violations [route_changed $reports/${stage}_drc.rpt $reports/${stage}_antenna_$round]
   }
   check_antennas -report_file $reports/${stage}_antennas.rpt

@@ -128,9 +128,10 @@ proc route_changed {drc_file log_stem} {
 }
 
 # Antenna diodes
-# repair_antennas places its diodes without regard to the conb_1 padding, and in run r06 the placement check that
-# followed it failed (DPL-0033). The new diodes are therefore legalized with every other cell locked, and the nets of
+# repair_antennas places its own diodes, and in run r06 the placement check that followed it failed (DPL-0033); the
+# failing cells were not read, and a diode beside a padded conb_1 cell is the likely cause. The new diodes are therefore legalized with every other cell locked, and the nets of
 # the diodes that moved lose their wires and get new guides, so that the next route connects them where they stand.
+# Where none moved, the router takes the diodes up as repair_antennas left them, as in the route stage.
 proc place_diodes {{ratio_margin 30}} {
   set block [ord::get_db_block]
   set before [dict create]
@@ -167,9 +168,11 @@ proc place_diodes {{ratio_margin 30}} {
     }
   }
   utl::report "[expr {[llength $diodes] / 2}] diodes inserted, $moved moved by legalization"
-  global_route -start_incremental
-  destroy_wires $nets
-  global_route -end_incremental
+  if {$moved} {
+    global_route -start_incremental
+    destroy_wires $nets
+    global_route -end_incremental
+  }
 }
 
 set changed {}

@@ -52,8 +52,12 @@ if {$check ne "max"} {
 
 # Detailed route
 # A cell placed beside an untouched one can leave that cell's pin without an access point (DRT-1231), which stops the
-# router, and the incremental route can end with violations that its iterations do not remove. The wires of the nets
-# named in either case are taken up too, and the route is run again, up to six times.
+# router. A second detailed_route in the same session then routes the whole block again over the wires that are
+# still there: in run r07 the hold session at ff went from 36 changed cells to 27,075 violations, and six thousand
+# were left after four iterations. So the first failure of the incremental route, DRT-1231 or violations, takes up
+# every signal wire and routes the block afresh on the guides, which the setup session at ss does from the start
+# (0 violations in one attempt in r07). Violations left after that take up the wires of the nets named in them, up to
+# six attempts in all.
 proc destroy_wires {nets} {
   set block [ord::get_db_block]
   set destroyed {}
@@ -69,7 +73,17 @@ proc destroy_wires {nets} {
   return $destroyed
 }
 
-proc route_changed {drc_file log_stem} {
+proc destroy_all_wires {} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  return $destroyed
+}
+
+proc route_changed {drc_file log_stem {fresh 0}} {
   set block [ord::get_db_block]
   for {set attempt 0} {$attempt < 6} {incr attempt} {
     set log ${log_stem}_$attempt.log
@@ -117,6 +131,11 @@ proc route_changed {drc_file log_stem} {
         utl::error FLW 44 "detailed route still stops with DRT-1231 after $attempt attempts"
       }
       break
+    }
+    if {!$fresh} {
+      set fresh 1
+      utl::warn FLW 46 "$cause after attempt $attempt: every signal net routed afresh, [destroy_all_wires] nets"
+      continue
     }
     global_route -start_incremental
     set destroyed [destroy_wires $nets]
@@ -233,16 +252,11 @@ if {$slack < 0 || $electrical > 0} {
   # Its few hundred changed cells left the incremental route with 1,171 shorts that no attempt removed, on run r05's
   # route, so every signal wire is taken up and the router starts afresh on the global route's guides. The hold
   # sessions change a few cells each and route incrementally.
-  if {$check eq "max"} {
-    set destroyed 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-    utl::report "$destroyed nets to route afresh"
+  set fresh [expr {$check eq "max"}]
+  if {$fresh} {
+    utl::report "[destroy_all_wires] nets to route afresh"
   }
-  set violations [route_changed $reports/${stage}_drc.rpt $reports/${stage}_route]
+  set violations [route_changed $reports/${stage}_drc.rpt $reports/${stage}_route $fresh]
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     place_diodes
     set violations [route_changed $reports/${stage}_drc.rpt $reports/${stage}_antenna_$round]

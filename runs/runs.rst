@@ -3,7 +3,9 @@ Runs
 
 One row for each flow run that decided something; each has a record beside this file. WNS and TNS are setup slack in
 ``func`` at ss_100C_1v60, and hold is the worst hold or removal slack over the modes and corners that the run timed
-(for r05, sign-off's own timing on extracted parasitics; the -0.152 ns is removal in ``shift``).
+(for r05, sign-off's own timing on extracted parasitics; the -0.152 ns is removal in ``shift``). For r06 and r07,
+which stopped in the ECO, WNS and hold are the ECO's own figures on its extraction of the routed block before
+repair, in its ``func`` sessions at ss and ff.
 
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  =============================
 run  stage reached                   commit   WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC       area (um2)       record
@@ -13,4 +15,6 @@ r02  detailed placement, delay map   537898e  +1.836     0         not timed  no
 r03  detailed placement, area map    57c445a  +1.676     0         not timed  not run   -         456,000 (cells)  r03_area_mapping.rst
 r04  detailed placement, frozen RTL  a66f4ad  +1.676     0         not timed  not run   -         457,421 (cells)  r04_placed_signoff_checks.rst
 r05  GDS and sign-off (no ECO)       e9a4de5  +0.416     0         -0.152     0         0 router  516,853 (cells)  r05_first_full_pass.rst
+r06  ECO, stopped (DPL-0033)         20f9e89  -1.190     not read   not timed  0         0 router  not measured     r06_clean_signoff.rst
+r07  ECO, stopped by hand            4dc2fee  -0.031     not read   -0.028     0         0 router  not measured     r07_clean_signoff_eco_retry.rst
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  =============================

@@ -1,11 +1,12 @@
-r07: make signoff from a clean checkout, stopped in the ECO's hold session
-=========================================================================
+r07: make signoff from a clean checkout, stopped by hand in the ECO's hold session
+=================================================================================
 
 r07 is ``make signoff`` at 4dc2fee on a new build machine, from a fresh checkout with an empty ``build/``. The
 stages up to detailed routing were started as ``make route`` at 20f9e89, whose inputs to those stages are the same
 files as 4dc2fee's; 4dc2fee changed only the ECO stage's antenna round (r06's stop). The run was stopped by hand in
-the ECO's second session, because its incremental route was not converging. The design is flat, so the level's
-timing is the flat timing of the whole block.
+the ECO's second session, on a misreading of its router's progress: the retry after DRT-1231 was taken for a route
+that did not converge, and in fact it had reached 0 violations and was in its antenna round when it was stopped.
+The design is flat, so the level's timing is the flat timing of the whole block.
 
 Flow
 ----
@@ -45,9 +46,10 @@ Flow
        and routed afresh: 0 violations in one attempt. Antenna rounds: 154 diodes, then 17, none moved by the
        legalization, each routed with 0 violations; then 0 antenna nets
    * - 5_4_eco, ``func`` at ff
-     - stopped
+     - about 17 min, then stopped
      - hold -0.028 ns before the ECO, 36 cells changed. The incremental route stopped with DRT-1231 on an untouched
-       flop; the retry then ran into the shorts below
+       flop; the retry routed with 0 violations in 12 minutes, and the first antenna round inserted 63 diodes (none
+       moved) before the run was stopped
 
 Where it stopped
 ----------------
@@ -58,14 +60,16 @@ The first detailed route of the hold session stopped with::
 
 The stage took up the six nets of that flop and called ``detailed_route`` again in the same session. That call did
 not route incrementally: its track assignment took every net of the block (199,268 vertical wires), over the wires
-still in the database, and the 0th iteration ended with 27,075 violations (12,464 met1 shorts), then 11,874,
-10,906 and 6,178 after the third iteration. r05's ECO test had shown the same pattern (1,171 shorts unchanged over
-60 iterations). The run was stopped by hand at that point.
+still in the database, and its iterations ended with 27,075, 11,874, 10,906, 1,329, 75 and 0 violations, in 12
+minutes. The progress lines of the third iteration (6,178 violations at 70%) were read as a route that would not
+converge, like r05's ECO test (1,171 shorts unchanged over 60 iterations), and the run was stopped by hand about a
+minute after the route had in fact finished clean.
 
-Fix (8aeacf1): the first failure of an incremental route, DRT-1231 or violations, now takes up every signal wire and
-routes the whole block afresh on its guides, which is what the setup session does from the start and which routed
-with 0 violations in one attempt here. Only violations left after that fall back to taking up the nets named in
-them. r08 reruns the ECO with it.
+Change that followed (8aeacf1): the first failure of an incremental route, DRT-1231 or violations, now takes up
+every signal wire and routes the whole block afresh on its guides, which is what the setup session does from the
+start (0 violations in one attempt here). It costs about as long as r07's retry did, and it routes from clean
+wires rather than over the old ones, whose outcome r05 showed can stall. Only violations left after it fall back to
+taking up the nets named in them. r08 reruns the ECO with it.
 
 Test of the antenna round
 -------------------------
@@ -73,6 +77,6 @@ Test of the antenna round
 Before r07 reached its ECO, the new antenna round was run in a scratch session on r07's routed database with a ratio
 margin of 60, to force diodes on a routed block: 1,138 violations, 3,632 diodes, one moved 2.7 um by the
 legalization and its net rerouted after an incremental global route, and the placement check passed. The route that
-followed stopped with DRT-1231 as well, and its retry stayed at 7,813 violations, the same pattern as the hold
-session's. The scratch session was stopped there. On the global-routed database
-the same test with the stage's margin of 30 inserted 148 diodes, none moved.
+followed stopped with DRT-1231 as well; its retry ended with 7,813 violations, and the session was stopped during
+the third attempt, which took up the 4,111 nets named in them. On the global-routed database the same test with the
+stage's margin of 30 inserted 148 diodes, none moved.

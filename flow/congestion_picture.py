@@ -58,6 +58,7 @@ def main():
     # Gcells under macros are full by construction and stay out of the figures.
     macros = [box for box in boxes if box[0] != "die"]
     values = []
+    cells = []
     with open(args.congestion) as table:
         reader = csv.reader(table)
         next(reader)
@@ -67,6 +68,7 @@ def main():
             centre = ((x0 + x1) / 2, (y0 + y1) / 2)
             if not any(box[1] <= centre[0] <= box[3] and box[2] <= centre[1] <= box[4] for box in macros):
                 values.append(value)
+                cells.append((centre, value))
     worst = max(values)
     share = {limit: sum(value >= limit for value in values) / len(values) * 100 for limit in (90, 100)}
 
@@ -79,7 +81,27 @@ def main():
 
     write_png(args.out, width, height, pixels)
     print(f"{args.out}: {width} x {height} pixels; outside macros the highest gcell usage is {worst:.0f}%, "
-          f"{share[90]:.1f}% of gcells at 90% or more and {share[100]:.2f}% at 100% or more")
+          f"{share[90]:.1f}% of gcells at 90% or more and {share[100]:.2f}% at 100% or more, "
+          f"{sum(value > 100 for value in values)} gcells over 100%")
+
+    # Macro gaps
+    # A gap is the channel between two macros of one row (same bottom and top edge) with no macro between them. Its
+    # gcells are those whose centre lies in it.
+    gaps = []
+    for left in macros:
+        right = min((box for box in macros if box[2] == left[2] and box[4] == left[4] and box[1] >= left[3]),
+                    key=lambda box: box[1], default=None)
+        if right is not None:
+            gaps.append((left[0], right[0], left[3], left[2], right[1], left[4]))
+    if not gaps:
+        raise SystemExit("no macro gap found in " + args.macros)
+    for left, right, x0, y0, x1, y1 in sorted(gaps, key=lambda gap: (gap[3], gap[2])):
+        inside = [value for (x, y), value in cells if x0 <= x <= x1 and y0 <= y <= y1]
+        if not inside:
+            raise SystemExit(f"no gcell in the gap between {left} and {right}")
+        print(f"gap {x0:.1f}-{x1:.1f} x {y0:.1f}-{y1:.1f} um ({left} | {right}): {len(inside)} gcells, "
+              f"highest {max(inside):.1f}%, mean {sum(inside) / len(inside):.1f}%, "
+              f"{sum(value >= 100 for value in inside)} at 100% or more, {sum(value > 100 for value in inside)} over 100%")
 
 
 if __name__ == "__main__":

@@ -205,6 +205,12 @@ routing to a sign-off run (its record is in runs/).
    * - r05, global route
      - DR-12
      - No overflow on any layer (met1 33%, met2 31%, met3 23%, met4 11% used); no congestion picture committed
+   * - r07, global route (shared by r08), and ``make congestion-picture``
+     - DR-12
+     - No overflow on any layer after the router's extra iterations (met1 32.5%, met2 29.9%, met3 23.3%, met4 11.6%
+       used). In the six macro gaps the mean gcell usage is 57 to 74% and no gcell is over 100%. Two gaps have
+       gcells at exactly 100% (57 and 58), each a column that straddles a macro edge, whose obstruction takes part
+       of its capacity; the other four peak at 86.4 to 95.7%. The picture is ``doc/images/dcu_congestion.png``
    * - r05, clock tree and ``make clock-report``
      - DR-3, DR-7
      - The clk_pair and clk_quad paths are reported per clock pair. Insertion 5.0 to 5.7 ns at ss against 3.5 ns,
@@ -212,6 +218,10 @@ routing to a sign-off run (its record is in runs/).
    * - r05, clock tree timing
      - DR-6
      - Not checked: no report of the paths that start at a divider flop was made
+   * - r07 (shared by r08), placement and clock tree, ``make divider-paths``
+     - DR-6
+     - Pass on the placed and on the clock tree database: each divider flop reaches only its own D pin, the quad
+       divider's D pin and its test mux's A0 input, so no data path starts at a divider flop
    * - r05, sign-off timing in ``shift`` at ss, tt and ff
      - DR-8, R2-6
      - Setup and hold met; the shift hold session repaired 632 endpoints at ff after the tree. Removal misses by

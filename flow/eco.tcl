@@ -53,11 +53,15 @@ if {$check ne "max"} {
 # Detailed route
 # A cell placed beside an untouched one can leave that cell's pin without an access point (DRT-1231), which stops the
 # router. A second detailed_route in the same session then routes the whole block again over the wires that are
-# still there: in run r07 the hold session at ff went from 36 changed cells to 27,075 violations, and six thousand
-# were left after four iterations. So the first failure of the incremental route, DRT-1231 or violations, takes up
-# every signal wire and routes the block afresh on the guides, which the setup session at ss does from the start
-# (0 violations in one attempt in r07). Violations left after that take up the wires of the nets named in them, up to
-# six attempts in all.
+# still there; in run r07 that took a hold session from 27,075 violations to 0 in 12 minutes, and in r05's ECO test
+# it stalled at 1,171 shorts. So the first failure of an incremental route in a session, DRT-1231 or violations,
+# takes up every signal wire and routes the block afresh on the guides, as the setup session does from the start.
+# Violations left after that take up every signal net whose guides cross a window around a violation, with new
+# guides from an incremental global route. In run r08 taking up only the nets that the violations name gave the same
+# 161 violations five times over, beside the supply vias above the south SRAM row, so each attempt widens the window
+# (0, 5, 15, 30 um), up to six attempts in all. The fresh route runs at most once in a session.
+set ::routed_afresh 0
+
 proc destroy_wires {nets} {
   set block [ord::get_db_block]
   set destroyed {}
@@ -74,6 +78,7 @@ proc destroy_wires {nets} {
 }
 
 proc destroy_all_wires {} {
+  set ::routed_afresh 1
   set destroyed 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
@@ -83,8 +88,49 @@ proc destroy_all_wires {} {
   return $destroyed
 }
 
-proc route_changed {drc_file log_stem {fresh 0}} {
+# Signal nets whose guides cross the box of a violation in the router's report, widened by margin_um on each side
+proc nets_near_violations {drc_file margin_um} {
   set block [ord::get_db_block]
+  set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
+  set scale [$block getDbUnitsPerMicron]
+  set channel [open $drc_file]
+  set text [read $channel]
+  close $channel
+  set windows {}
+  foreach {all x0 y0 x1 y1} [regexp -all -inline \
+    {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    lappend windows [list [expr {round($x0 * $scale) - $margin}] [expr {round($y0 * $scale) - $margin}] \
+      [expr {round($x1 * $scale) + $margin}] [expr {round($y1 * $scale) + $margin}]]
+  }
+  if {![llength $windows]} {
+    utl::error FLW 47 "no violation box in $drc_file"
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set hit 0
+      foreach window $windows {
+        lassign $window a b c d
+        if {[$box xMax] >= $a && [$box xMin] <= $c && [$box yMax] >= $b && [$box yMin] <= $d} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        lappend nets [$net getName]
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+proc route_changed {drc_file log_stem} {
+  set block [ord::get_db_block]
+  set widths {0 5 15 30}
+  set widening 0
   for {set attempt 0} {$attempt < 6} {incr attempt} {
     set log ${log_stem}_$attempt.log
     set options [list -output_drc $drc_file -verbose 1]
@@ -132,10 +178,15 @@ proc route_changed {drc_file log_stem {fresh 0}} {
       }
       break
     }
-    if {!$fresh} {
-      set fresh 1
+    if {!$::routed_afresh} {
       utl::warn FLW 46 "$cause after attempt $attempt: every signal net routed afresh, [destroy_all_wires] nets"
       continue
+    }
+    if {!$failed} {
+      set width [lindex $widths [expr {min($widening, [llength $widths] - 1)}]]
+      incr widening
+      lappend nets {*}[nets_near_violations $drc_file $width]
+      set cause "$cause, window $width um"
     }
     global_route -start_incremental
     set destroyed [destroy_wires $nets]
@@ -252,11 +303,10 @@ if {$slack < 0 || $electrical > 0} {
   # Its few hundred changed cells left the incremental route with 1,171 shorts that no attempt removed, on run r05's
   # route, so every signal wire is taken up and the router starts afresh on the global route's guides. The hold
   # sessions change a few cells each and route incrementally.
-  set fresh [expr {$check eq "max"}]
-  if {$fresh} {
+  if {$check eq "max"} {
     utl::report "[destroy_all_wires] nets to route afresh"
   }
-  set violations [route_changed $reports/${stage}_drc.rpt $reports/${stage}_route $fresh]
+  set violations [route_changed $reports/${stage}_drc.rpt $reports/${stage}_route]
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     place_diodes
     set violations [route_changed $reports/${stage}_drc.rpt $reports/${stage}_antenna_$round]

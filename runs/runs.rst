@@ -17,4 +17,5 @@ r04  detailed placement, frozen RTL  a66f4ad  +1.676     0         not timed  no
 r05  GDS and sign-off (no ECO)       e9a4de5  +0.416     0         -0.152     0         0 router  516,853 (cells)  r05_first_full_pass.rst
 r06  ECO, stopped (DPL-0033)         20f9e89  -1.190     not read   not timed  0         0 router  not measured     r06_clean_signoff.rst
 r07  ECO, stopped by hand            4dc2fee  -0.031     not read   -0.028     0         0 router  not measured     r07_clean_signoff_eco_retry.rst
+r08  ECO, stopped by hand            8aeacf1  -0.031     not read   -0.028     0         161       not measured     r08_eco_fresh_route.rst
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  =============================

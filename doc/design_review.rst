@@ -157,7 +157,8 @@ Results
 
 Each result names the run that produced it. The bench runs were made on the RTL in the bench check of ``signoff``.
 The flow runs r01 to r04 end at synthesis or detailed placement; r05 is the first run through the clock tree and
-routing to a sign-off run (its record is in runs/).
+routing to a sign-off run, and r06 to r08 are ``make signoff`` runs from a clean checkout that stopped in the ECO
+(their records are in runs/).
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +223,13 @@ routing to a sign-off run (its record is in runs/).
      - DR-6
      - Pass on the placed and on the clock tree database: each divider flop reaches only its own D pin, the quad
        divider's D pin and its test mux's A0 input, so no data path starts at a divider flop
+   * - r07 (shared by r08 and r09), clock tree and ``make clock-report`` on placement parasitics
+     - DR-3, DR-7, DR-8
+     - Per clock pair the arrivals differ by at most 0.56 ns at ss and 0.28 ns at ff, in ``func`` and ``shift``,
+       with every pair's setup and hold slack positive (DR-3 and DR-8 met on this tree). Insertion 5.50 to 5.98 ns at
+       ss against 3.5 ns (not met, open), 2.10 to 2.40 ns at ff. Skew at ss 0.40 to 0.57 ns, but 0.81 ns on
+       ``clk_fetch`` (not met). Report in ``runs/r07_clock_report_cts.txt``; the routed figures wait for a run that
+       finishes the ECO
    * - r05, sign-off timing in ``shift`` at ss, tt and ff
      - DR-8, R2-6
      - Setup and hold met; the shift hold session repaired 632 endpoints at ff after the tree. Removal misses by

@@ -19,9 +19,14 @@ registers and behaviour at the ports). `doc/design_review.rst` keeps the review 
 
 ## Status
 
-The block is not signed off. The RTL (frozen), the bench, the constraints and the flow to GDS are in place, and the
-first full pass (run r05) went through routing and GDS to a first sign-off run, with the misses listed in
-`signoff/pending`. Figures below come from the runs named in `runs/runs.rst`.
+The block is not signed off. The RTL (frozen), the bench, the constraints and the flow to GDS are in place. Run r05
+went through routing and GDS to a first sign-off run, with the misses listed in `signoff/pending`. Since then
+`make signoff` has run from a clean checkout on a new build machine (runs r06 to r08), and each run stopped in the
+ECO stage, whose route after the repairs has been made more robust step by step: r06 stopped in the antenna round's
+placement check (DPL-0033), r07 was stopped by hand on a misread route, and in r08 the shift hold session kept 161
+route violations through five retries. Run r09 (0f11f53) is the next. The stages before the ECO are the same in
+r07 to r09: the clock trees now arrive together (per clock pair within 0.6 ns at ss and ff), and global routing has
+no overflow in the macro gaps. Figures below come from the runs named in `runs/runs.rst`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -30,25 +35,39 @@ first full pass (run r05) went through routing and GDS to a first sign-off run, 
 | outline | 1.6:1, long side north, 45% start | core 2789.4 x 1743.5 um (1.6:1), 44.1% at floorplan, 47.6% placed | r03, 57c445a |
 | throughput | 1.0 pixel pair per `clk_pair` cycle | 1.0 (bench `test=workload`) | bench in r05 sign-off, a95ac9f |
 | pixel latency | at most 6 `clk_pair` cycles | 5 (bench `test=late`) | bench in r05 sign-off, a95ac9f |
-| setup, `func`, ss_100C_1v60, placed, ideal clocks | WNS no worse than -0.57 ns on `clk_fetch` | +1.676 ns (`clk_fetch`), all clocks met | r04, a66f4ad |
+| setup, `func`, ss_100C_1v60, placed, ideal clocks | WNS no worse than -0.57 ns on `clk_fetch` | +1.676 ns (`clk_fetch`), all clocks met | r07, 4dc2fee (as r04) |
+| setup, `func`, ss, clock tree and global route | no violation | +0.996 ns after the tree, +0.510 ns at global route (`clk_fetch`), +0.133 ns on the crossing bounds | r07, 4dc2fee |
 | setup and hold, both modes, ss and ff, routed | no violation | setup met in both modes at every corner (func ss +0.416 ns); hold met in func; removal in shift -0.152 ns (ss) on five ring registers | r05, e9a4de5 |
-| skew per domain | 0.6 ns | 1.25 to 1.74 ns at ss, 0.54 to 0.71 ns at ff (not met) | r05, e9a4de5 |
-| insertion delay per domain | 3.5 ns | 5.0 to 5.7 ns at ss (not met) | r05, e9a4de5 |
-| clock arrival difference per clock pair | 0.6 ns at both corners | at ss 0.49 ns (clk_fetch to clk_pair) and 0.53 ns (clk_pair to clk_quad) but 1.00 ns (clk_quad to clk_pair) and up to 1.42 ns between clk_fetch and clk_quad; at ff only clk_fetch to clk_quad misses, at 0.61 ns (not met) | r05, e9a4de5 |
+| skew per domain | 0.6 ns | after the tree (placement parasitics): 0.40 to 0.57 ns at ss but `clk_fetch` 0.81 ns (not met), 0.19 to 0.44 ns at ff | r07, 4dc2fee |
+| insertion delay per domain | 3.5 ns | after the tree: 5.50 to 5.98 ns at ss (not met), 2.10 to 2.40 ns at ff | r07, 4dc2fee |
+| clock arrival difference per clock pair | 0.6 ns at both corners | after the tree: at most 0.56 ns at ss and 0.28 ns at ff, in `func` and `shift` | r07, 4dc2fee |
+| global route | no overflow in the macro gaps | no overflow on any layer; gaps at 57 to 74% mean usage, none over 100% | r07, 4dc2fee |
 | static IR drop | 3% per rail | 0.20% (VDD), 0.21% (VSS), fed at both ends of every met5 strap, 86.4 mW workload power | r05, 236ae1b |
 | sign-off | SIGNOFF PASS in both modes at both corners | not signed off: slack (shift removal), clocks, electrical, antenna and gatesim fail; lock, design, bench, coverage (98.6% of lines and branches), mutants (26 of 30, 16 of 20), size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, corners, parasitics, sdc, constrained, exceptions, ir, drc (0 markers) and lvs pass | r05, e9a4de5 |
 
+The clock figures after the tree are from `make clock-report` on the clock tree database with placement parasitics
+(`runs/r07_clock_report_cts.txt`); the routed ones wait for a run that finishes the ECO.
+
+![Global route usage, run r07](doc/images/dcu_congestion.png)
+
+The picture is the global route's usage from `make congestion-picture` (grey under 50%, yellow to orange up to 90%,
+red up to 100%, magenta over it; macros in blue). The middle band is the busiest, at up to 100% with no overflow.
+
 Closed: specification, reference model and bench (ten runs, all passing), a directed test of the cache's
-read-during-write retry, full-size RTL of every unit, the cell
-count and the `REGIONS` choice (runs r01 to r03), constraints of both modes, synthesis, floorplan, power grid, scan
-insertion and placement with placed timing met, the first route to GDS with DRC, LVS, IR drop and setup clean (r05).
+read-during-write retry, full-size RTL of every unit, the cell count and the `REGIONS` choice (runs r01 to r03),
+constraints of both modes, synthesis, floorplan, power grid, scan insertion and placement with placed timing met,
+the first route to GDS with DRC, LVS, IR drop and setup clean (r05), clock trees balanced per clock pair (r07),
+DR-6 (no data path from a divider flop, `make divider-paths` on the placed and clock tree databases of r07) and
+DR-12 (no overflow in the macro gaps, r07).
 
 RTL freeze is declared at commit 5d1b62c, the last change to `rtl/`: from there on an RTL change needs a reason from
 a report, a review or a failing test, written in its commit, and CI runs the coverage check.
 
-Open: the clock tree's insertion delay, skew and slew, the electrical limits, one antenna net, removal in shift, the
-ECO stage (it crashed in r05's fanout count, and its rerun stopped in detailed routing with DRT-1231), the hand-off views from a signed-off run, a
-whole `make signoff` from a clean checkout, and the gate-level test-mode run on the final netlist.
+Open: a `make signoff` that reaches its verdict from a clean checkout (the ECO stage's route, see above), and with
+it the routed figures of the new trees, the electrical limits, antennas, removal in shift and `runs/signoff.csv`;
+the insertion delay at ss and `clk_fetch`'s skew at ss; the hand-off views from a signed-off run; and the
+gate-level test-mode run on the final netlist, whose r05 miss was traced to a kit delay cell in the tree padding
+(now clock buffers only) and has not been rerun.
 
 ## Tools
 
@@ -66,7 +85,12 @@ It runs `signoff run signoff/dcu.toml --only lock,design,bench,coverage,mutants`
 retry and its bad copy, the flow through global placement and the scan stitch, `signoff run --early` on that
 database, and the floorplan and scan check (`scripts/check_floorplan.py`).
 
-Other targets: `make synth`, `make place` (through detailed placement), `make own-checks` (clock report, scan shift
-simulation, four-state reset simulation, utilization) and `make own-checks-bad` (each of those scripts on a bad input,
-where it must fail). `build/` holds every result and can be a link to a cache folder; each stage reruns when the
+`make signoff` builds every stage from synthesis to GDS and the hand-off views, runs
+`signoff run signoff/dcu.toml --record` and then `make own-checks`, and fails if either failed. In run r07 the stages up to
+detailed routing took 48 minutes on 8 threads; in r08 the ECO's first two sessions took 41 minutes.
+
+Other targets: `make synth`, `make place` (through detailed placement), `make route`, `make eco`, `make gds`,
+`make own-checks` (clock report, scan shift simulation, four-state reset simulation, utilization, divider fanout)
+and `make own-checks-bad` (each of those scripts on a bad input, where it must fail), `make congestion-picture`
+(global route usage with a line for each macro gap) and `make picture` (the routed layout). `build/` holds every result and can be a link to a cache folder; each stage reruns when the
 content of its inputs changes.

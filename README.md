@@ -21,12 +21,13 @@ registers and behaviour at the ports). `doc/design_review.rst` keeps the review 
 
 The block is not signed off. The RTL (frozen), the bench, the constraints and the flow to GDS are in place. Run r05
 went through routing and GDS to a first sign-off run, with the misses listed in `signoff/pending`. Since then
-`make signoff` has run from a clean checkout on a new build machine (runs r06 to r08), and each run stopped in the
-ECO stage, whose route after the repairs has been made more robust step by step: r06 stopped in the antenna round's
-placement check (DPL-0033), r07 was stopped by hand on a misread route, and in r08 the shift hold session kept 161
-route violations through five retries. Run r09 (0f11f53) is the next. The stages before the ECO are the same in
-r07 to r09: the clock trees now arrive together (per clock pair within 0.6 ns at ss and ff), and global routing has
-no overflow in the macro gaps. Figures below come from the runs named in `runs/runs.rst`.
+`make signoff` has run from a clean checkout on a new build machine (runs r06 to r09), and each run stopped in the
+ECO stage: r06 in the antenna round's placement check (DPL-0033, fixed), r07 by hand on a misread route, and r08
+and r09 in the shift hold session, whose route keeps 161 violations however it is retried. r09 showed why: with the
+ECO's repair cells and diodes in, the placement no longer routes globally without overflow, so the ECO needs routing
+headroom in the middle band rather than more retries (`runs/r09_eco_widened_retry.rst`). The stages before the ECO
+are the same in r07 to r09: the clock trees now arrive together (per clock pair within 0.6 ns at ss and ff), and
+global routing has no overflow in the macro gaps. Figures below come from the runs named in `runs/runs.rst`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -63,11 +64,11 @@ DR-12 (no overflow in the macro gaps, r07).
 RTL freeze is declared at commit 5d1b62c, the last change to `rtl/`: from there on an RTL change needs a reason from
 a report, a review or a failing test, written in its commit, and CI runs the coverage check.
 
-Open: a `make signoff` that reaches its verdict from a clean checkout (the ECO stage's route, see above), and with
-it the routed figures of the new trees, the electrical limits, antennas, removal in shift and `runs/signoff.csv`;
-the insertion delay at ss and `clk_fetch`'s skew at ss; the hand-off views from a signed-off run; and the
-gate-level test-mode run on the final netlist, whose r05 miss was traced to a kit delay cell in the tree padding
-(now clock buffers only) and has not been rerun.
+Open: a `make signoff` that reaches its verdict from a clean checkout, which waits for an ECO stage that routes
+(routing headroom for the ECO's cells, see r09's record), and with it the routed figures of the new trees, the
+electrical limits, antennas, removal in shift and `runs/signoff.csv`; the insertion delay at ss and `clk_fetch`'s
+skew at ss; the hand-off views from a signed-off run; and the gate-level test-mode run on the final netlist, whose
+r05 miss was traced to a kit delay cell in the tree padding (now clock buffers only) and has not been rerun.
 
 ## Tools
 

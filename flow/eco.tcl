@@ -59,7 +59,9 @@ if {$check ne "max"} {
 # Violations left after that take up every signal net whose guides cross a window around a violation, with new
 # guides from an incremental global route. In run r08 taking up only the nets that the violations name gave the same
 # 161 violations five times over, beside the supply vias above the south SRAM row, so each attempt widens the window
-# (0, 5, 15, 30 um), up to six attempts in all. The fresh route runs at most once in a session.
+# (0, 5, 15, 30 um), up to six attempts in all. The fresh route runs at most once in a session. In run r09 the
+# widened windows (up to 7,537 nets) gave the same 161 too, and that placement no longer routed globally without
+# overflow: such violations come from the routing demand of the ECO's cells, which no retry here removes.
 set ::routed_afresh 0
 
 proc destroy_wires {nets} {

@@ -55,19 +55,23 @@ Three scratch sessions on r09's databases, with 6 threads beside the run's 8:
   ``dlygate4sd3_1``; 64 of the 161 violations lie within 20 um of one, so most lie elsewhere.
 - That placement with every signal wire taken up and a full global route at the stage's layer adjustments (met1
   0.45, met2 0.35, met3 0.15, met4 0.10): 201 gcells of overflow (met2 38, met3 124, met4 39) and GRT-0116, against
-  none at r07's global route; wirelength 4,356,425 um against 4,224,124 um. The block's routing demand has grown
-  past what these adjustments leave, by the ECO's 324 new and resized cells and 269 antenna diodes in its first two
-  sessions and the shift session's 94 cells.
+  none at r07's global route; wirelength 4,356,425 um against 4,224,124 um. Rerun with the congestion allowed, at
+  these adjustments and at two lower sets, the overflowed gcells reported were 45 (0.45, 0.35, 0.15, 0.10), 28
+  (0.35, 0.25, 0.10, 0.05) and 6 (0.25, 0.20, 0.10, 0.05), nearly all in the strip between the north SRAM row
+  and the north edge (y 1,500 to 1,765 um), where the AXI ports are.
 
 Diagnosis
 ---------
 
-The violations do not move with the nets around them, whichever nets are taken up and however wide the window, and
-the same placement no longer routes globally without overflow. So they come from the placement and its routing
-demand, not from the order of routing: the ECO's cells (repair buffers, hold cells and diodes) land in a middle band
-whose gcells were at up to 100% usage at r07's global route (15.4% of them at 90% or more), and in the rows above
-the south SRAM row where the macros' long-wire read-data buffers stand beside the grid's via stacks. No route retry
-can remove them. The next step is headroom for the ECO, not another retry: less routing demand in the middle band
-(the placement density there, cell padding, or the layer adjustments, judged at global route with the ECO's cells
-in), fewer ECO cells (antenna jumpers before diodes, smaller repair margins), and the ECO's sessions made to repair
-first and route once.
+The violations do not move with the nets around them, whichever nets are taken up and however wide the window, so
+they do not come from the order of routing: something fixed at each site (a pin, a supply via, a cell that a
+repair placed) leaves the router no legal way. What that is was not read: the run's routed database of the shift
+session was never written, since the session was stopped before its end. The global route tells a second, separate
+thing: with the ECO's cells in (324 new and resized cells and 269 antenna diodes in its first two sessions, then the
+shift session's 94), the block no longer routes globally without overflow at the stage's adjustments, and the
+overflow lies along the north edge, not where the 161 violations are (75 of them within 100 um above the south SRAM
+row, 62 in the middle band, 24 under the north row). Both say the same about the next step: the ECO needs to be
+read at its violation sites and given routing headroom, rather than more retries. Candidates, each to be judged at
+global route with the ECO's cells in: less demand along the north edge and in the middle band (placement density or
+padding there, or the layer adjustments), fewer ECO cells (antenna jumpers before diodes, smaller repair margins),
+and the ECO's sessions made to repair first and route once.

@@ -60,8 +60,8 @@ if {$check ne "max"} {
 # guides from an incremental global route. In run r08 taking up only the nets that the violations name gave the same
 # 161 violations five times over, beside the supply vias above the south SRAM row, so each attempt widens the window
 # (0, 5, 15, 30 um), up to six attempts in all. The fresh route runs at most once in a session. In run r09 the
-# widened windows (up to 7,537 nets) gave the same 161 too, and that placement no longer routed globally without
-# overflow: such violations come from the routing demand of the ECO's cells, which no retry here removes.
+# widened windows (up to 7,537 nets) gave the same 161 too, so something fixed at their sites blocks them, which no
+# retry here removes; that placement also no longer routed globally without overflow, along the north edge.
 set ::routed_afresh 0
 
 proc destroy_wires {nets} {

@@ -453,11 +453,48 @@ estimate_parasitics -placement
 
 # Wide trunks
 # Every clock net that reaches no register directly (the pin trunk and the upper levels of each tree) is routed at
-# twice the width and spacing on met3 and met4.
+# twice the width and spacing on met3 and met4. A clock net is one reached from the clock ports or the test muxes'
+# outputs through clock cells alone. The cell types by themselves also took in 125 data nets between the clkbuf_2
+# cells that repair_design strings along long wires (128 nets on the rule in run r07, 3 of them clock nets), and
+# their wide spacing beside the SRAM rows gave 82 of the 161 route violations that no reroute removed in run r09.
+set clock_nets [dict create]
+set queue {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in {clk_fetch clk_ring} && [$bterm getNet] ne "NULL"} {
+    lappend queue [$bterm getNet]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match u_clocks/u_*_mux/u_cell [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $clock_nets [$net getName]]} continue
+  dict set clock_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {![regexp {clkbuf|clkdlybuf|dlclkp|clkinv} [[$load getMaster] getName]]
+        && ![string match u_clocks/u_*_mux/u_cell [$load getName]]} continue
+    foreach output [$load getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+utl::report "[dict size $clock_nets] nets in the clock network"
+
 create_ndr -name clock_trunk -width {met3:met4 0.6} -spacing {met3:met4 0.6}
 set trunks 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
+  if {[$net getSigType] ne "SIGNAL" || ![dict exists $clock_nets [$net getName]]} continue
   set driver [net_driver $net]
   if {$driver eq "NULL"} {
     if {"clk_fetch" ni [lmap bterm [$net getBTerms] { $bterm getName }]} continue

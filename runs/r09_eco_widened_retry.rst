@@ -75,3 +75,18 @@ read at its violation sites and given routing headroom, rather than more retries
 global route with the ECO's cells in: less demand along the north edge and in the middle band (placement density or
 padding there, or the layer adjustments), fewer ECO cells (antenna jumpers before diodes, smaller repair margins),
 and the ECO's sessions made to repair first and route once.
+
+Cause found after the run
+-------------------------
+
+The shift session was rerun in a scratch session up to its fresh route, and its database read at each violation.
+The 81 met3 spacing faults and one met2 short, 82 of the 161, are on nets that carry the clock trunk's non-default
+rule (twice the width and spacing on met3 and met4), and those nets are not clock nets: they join the ``clkbuf_2``
+cells that repair_design strings along the SRAMs' long read-data wires (``wire3124`` to ``wire3125``, for
+instance). The clock tree stage gave the rule to every net whose driver and loads are all clock-type cells, which
+took in 125 such data nets besides the 3 real trunk nets, and their wide spacing cannot be met in the crowded rows
+beside the SRAM rows. The rule now goes only to nets reached from the clock ports or the test muxes through clock
+cells (flow/cts.tcl): on r07's placement the clock tree stage then gives it to 3 nets (``clk_fetch``, and the two
+nets of the delay element), and none of them is driven by a wire buffer. The other 79 violations (49 met1 and 21
+met2 shorts, 9 spacing faults) lie on data nets, many beside the shift session's hold cells; they were not read
+further. The change reruns every stage from the clock tree, which did not fit in this session.

@@ -24,9 +24,11 @@ went through routing and GDS to a first sign-off run, with the misses listed in 
 `make signoff` has run from a clean checkout on a new build machine (runs r06 to r09), and each run stopped in the
 ECO stage: r06 in the antenna round's placement check (DPL-0033, fixed), r07 by hand on a misread route, and r08
 and r09 in the shift hold session, whose route keeps 161 violations however it is retried. In r09 the violations stayed
-whichever nets were taken up (up to 7,537), so something fixed at their sites blocks them, and with the ECO's repair
-cells and diodes in, the placement no longer routes globally without overflow (along the north edge): the ECO needs
-its violation sites read and routing headroom, not more retries (`runs/r09_eco_widened_retry.rst`). The stages before the ECO
+whichever nets were taken up (up to 7,537). Reading their sites showed that 82 of them are on data nets that the
+clock tree stage had given the clock trunk's wide rule (125 nets between repair_design's wire buffers); the rule now
+goes to clock nets only (1c9481c), which reruns every stage from the clock tree. The other 79 lie on data nets, many
+beside the shift session's hold cells, and with the ECO's cells in the placement no longer routes globally without
+overflow along the north edge (`runs/r09_eco_widened_retry.rst`). The stages before the ECO
 are the same in r07 to r09: the clock trees now arrive together (per clock pair within 0.6 ns at ss and ff), and
 global routing has no overflow in the macro gaps. Figures below come from the runs named in `runs/runs.rst`.
 
@@ -66,7 +68,7 @@ RTL freeze is declared at commit 5d1b62c, the last change to `rtl/`: from there 
 a report, a review or a failing test, written in its commit, and CI runs the coverage check.
 
 Open: a `make signoff` that reaches its verdict from a clean checkout, which waits for an ECO stage that routes
-(see r09's record), and with it the routed figures of the new trees, the
+(the next run, with the trunk rule on clock nets only, shows how many of r09's violations remain; see r09's record), and with it the routed figures of the new trees, the
 electrical limits, antennas, removal in shift and `runs/signoff.csv`; the insertion delay at ss and `clk_fetch`'s
 skew at ss; the hand-off views from a signed-off run; and the gate-level test-mode run on the final netlist, whose
 r05 miss was traced to a kit delay cell in the tree padding (now clock buffers only) and has not been rerun.

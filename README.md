@@ -68,7 +68,8 @@ RTL freeze is declared at commit 5d1b62c, the last change to `rtl/`: from there 
 a report, a review or a failing test, written in its commit, and CI runs the coverage check.
 
 Open: a `make signoff` that reaches its verdict from a clean checkout, which waits for an ECO stage that routes
-(the next run, with the trunk rule on clock nets only, shows how many of r09's violations remain; see r09's record), and with it the routed figures of the new trees, the
+(the next run, with the trunk rule on clock nets only, shows how many of r09's violations remain; that change has
+run only through the clock tree stage; see r09's record), and with it the routed figures of the new trees, the
 electrical limits, antennas, removal in shift and `runs/signoff.csv`; the insertion delay at ss and `clk_fetch`'s
 skew at ss; the hand-off views from a signed-off run; and the gate-level test-mode run on the final netlist, whose
 r05 miss was traced to a kit delay cell in the tree padding (now clock buffers only) and has not been rerun.

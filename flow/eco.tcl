@@ -90,6 +90,9 @@ proc destroy_all_wires {} {
   return $destroyed
 }
 
+# Every incremental global route names its congestion report: in run r09 one without a name wrote its report into
+# the working folder under a name of unprintable bytes.
+
 # Signal nets whose guides cross the box of a violation in the router's report, widened by margin_um on each side
 proc nets_near_violations {drc_file margin_um} {
   set block [ord::get_db_block]
@@ -193,7 +196,7 @@ proc route_changed {drc_file log_stem} {
     global_route -start_incremental
     set destroyed [destroy_wires $nets]
     utl::warn FLW 43 "$cause after attempt $attempt: [llength $destroyed] nets routed again"
-    global_route -end_incremental
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_retry_congestion.rpt
     if {![llength $destroyed]} break
   }
   return [drt::detailed_route_num_drvs]
@@ -243,7 +246,7 @@ proc place_diodes {{ratio_margin 30}} {
   if {$moved} {
     global_route -start_incremental
     destroy_wires $nets
-    global_route -end_incremental
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_diode_congestion.rpt
   }
 }
 

@@ -416,9 +416,9 @@ module dcu_tb;
 
   // Start-up: ring first, then the video side on the staged image
 
-  task automatic set_panel(input int lines, input int h_total);
+  task automatic set_panel(input int lines, input int h_total, input int blank_lines = 4);
     pixels.v_active = lines;
-    pixels.v_total = lines + 4;
+    pixels.v_total = lines + blank_lines;
     pixels.v_sync_start = lines + 1;
     pixels.v_sync_end = lines + 2;
     pixels.h_total = h_total;
@@ -781,7 +781,10 @@ module dcu_tb;
   // Regions on the edges and side by side, then wrong references
   task automatic run_crc();
     logic [15:0] value;
-    set_panel(8, 1016);
+
+    // 1017 pairs by 13 lines gives an odd frame length, so vertical blank starts in the first and in the second
+    // clk_pair cycle of a clk_quad cycle in turn, and each frame's compare must be taken in either phase.
+    set_panel(8, 1017, 5);
     repeat (8) @(posedge clk_fetch);
     ring.hold_reset(4);
     ring.expect_read(REG_ID, ID_VALUE, "ID");

@@ -75,6 +75,7 @@
       "+test=crc",
       "+test=late",
       "+test=rewalk",
+      "+test=overlay_off",
       "+test=test_mode"
     ]
   },

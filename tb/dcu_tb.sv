@@ -580,6 +580,31 @@ module dcu_tb;
     check_snapshot(3, IMG_REWALK, 0, region_count, 8'h00, 1);
   endtask
 
+  // The overlay is switched off by a commit that arrives while the overlay's first walk of the shown frame waits on a
+  // held L2 beat. The shown frame keeps its overlay, and the next frame has none.
+  task automatic run_overlay_off();
+    logic [31:0] first_beat;
+    first_beat = l2_beat_address(image_word(IMG_FLIP_1, WORD_PT_BASE + 1), image_word(IMG_FLIP_1, WORD_BASE + 1));
+    set_panel(8, 1000);
+    memory.arm_hold(first_beat, 0);
+    power_up(IMG_FLIP_1, 0, MAX_REGIONS);
+
+    write_image(IMG_BASE_ONLY, 0, MAX_REGIONS, -1);
+    commit();
+    pixels.schedule[1] = IMG_BASE_ONLY;
+    last_decision = decision(1, flipping(IMG_FLIP_1, IMG_BASE_ONLY));
+
+    // The beat is answered once the video side has the set, more than a line before line 0's deadline
+    repeat (50) @(negedge clk_ring);
+    if (!memory.hold_caught) fail("the overlay's first L2 beat was not requested before the commit arrived");
+    if (pixels.locked && position(pixels.frame, pixels.v, pixels.h) >= position(-1, pixels.v_total - 2, 0))
+      fail("the commit arrived too late to meet the held walk");
+    memory.release_hold();
+
+    check_snapshot(0, IMG_FLIP_1, 0, region_count, 8'h00, 1);
+    check_snapshot(1, IMG_BASE_ONLY, 0, region_count, 8'h00, 1);
+  endtask
+
   // Scan capture on one clock: the reset pins act directly, and the automatic commit takes a fixed number of edges
   task automatic run_test_mode();
     int earlier;
@@ -940,6 +965,7 @@ module dcu_tb;
       "crc": run_crc();
       "late": run_late();
       "rewalk": run_rewalk();
+      "overlay_off": run_overlay_off();
       "test_mode": run_test_mode();
       default: fail("unknown test");
     endcase

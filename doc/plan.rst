@@ -698,17 +698,21 @@ is tested alone, in mid-traffic, with an access in the first cycle after it ends
    * - ``test=fault``
      - Invalid entries, walker read errors and pixel burst errors
    * - ``test=crc``
-     - Regions on the panel edges and side by side, wrong references
+     - Regions on the panel edges and side by side, wrong references, on an odd frame length so that vertical blank
+       starts in either ``clk_pair`` phase of a ``clk_quad`` cycle
    * - ``test=late``
      - A page missing late in a line, a late burst, pixel latency
    * - ``test=rewalk``
      - A refused flip to a frame 8 MB away, whose cache entries carry the shown frame's tags, then the walk back held
        at the second page of line 0
+   * - ``test=overlay_off``
+     - A commit that switches the overlay off while the overlay's first walk of the shown frame waits on a held L2
+       beat: the shown frame keeps its overlay and the next has none
    * - ``test=test_mode``
      - Scan capture on one clock, ring and video resets without synchronizers, the edge count of the automatic
        commit, then functional mode again
 
-All ten runs pass on the RTL in the bench check of ``signoff``, and the phase and crossing assertions in the RTL hold
+All eleven runs pass on the RTL in the bench check of ``signoff``, and the phase and crossing assertions in the RTL hold
 in every run. The bench cannot make a cache lookup meet a walker write of the same word, so the translation cache's
 retry has a directed simulation of its own (``make tlb-retry``). It passes, and it fails as it must on a copy of the
 cache without the retry (``make tlb-retry-bad``).
@@ -716,15 +720,17 @@ cache without the retry (``make tlb-retry-bad``).
 ``signoff run`` at level ``dcu`` is the sign-off. Our own scripts measure skew, insertion delay and arrival differences
 per clock pair, utilization, the floorplan rules and the scan chains. Measured figures are recorded with the run that
 made them, in the run records under ``runs/`` and in the README's table of targets, and the figures in this plan name
-their runs. So far the lock, design and bench checks of ``signoff`` pass. The mutant check passes too, with 26 of 30
-mutants caught in the "all" draw (26 needed) and 16 of 20 in the control draw. Of the four survivors of the "all" draw,
-the inverted bit 6 of the completed-page distance changes no output, since only bits 8 to 15 decide the compare with
-256. The SRAM write clock inverted at one FIFO macro writes the same word half a cycle later, before the read side may
-see it. The translation macro's write enable stuck on rewrites only the slot that the walker writes next, which the
-distance check treats as not yet walked. The quad reset synchronizer's second stage without its reset leaves the
-``clk_quad`` domain stopped but not reset during a video reset. That domain is reset at its first edge after the
-release, at most 34 ns later, while the ring side samples the video side's toggles from the third ``clk_ring`` edge on,
-at least 80 ns later, so we found no port that shows it at the specified clock rates. The clock tree, global and
-detailed routing, extraction and the sign-off timing, power, IR drop, DRC and LVS checks have not been run, nor has our
-own clock report. The faults found in this plan before design work, with the test or run that covers each, are kept in
-the Tunduru-DCU design review.
+their runs. The mutant check passes, with 26 of 30 mutants caught in the "all" draw (26 needed) and 18 of 20 in the
+control draw (14 needed), in the check run on commit a5f6351. Of the four survivors of the "all" draw, the inverted bit
+6 of the completed-page distance changes no output, since only bits 8 to 15 decide the compare with 256. The SRAM write
+clock inverted at one FIFO macro writes the same word to the same address half a cycle earlier, and the read side sees
+an entry only a cycle after the normal write. The translation macro's write enable stuck on rewrites only the slot that
+the walker writes next, which the distance check treats as not yet walked. The quad reset synchronizer's second stage
+without its reset leaves the ``clk_quad`` domain stopped but not reset during a video reset. That domain is reset at its
+first edge after the release, at most 34 ns later, while the ring side samples the video side's toggles from the third
+``clk_ring`` edge on, at least 80 ns later, so we found no port that shows it at the specified clock rates. Of the two
+control survivors, ``read_done`` in the translation cache without its reset only copies ``read_pending``, which is
+reset, and the cache gets a clock edge while still in reset. The walker's busy flag that compares the other plane only
+delays a plane's frame step until the walker is idle, which changes the order of walker reads that the specification
+leaves free. Layout and sign-off results are kept in the run records and the README. The faults found in this plan
+before design work, with the test or run that covers each, are kept in the Tunduru-DCU design review.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Four-state Icarus run of the dcu RTL: no control output may be unknown once the resets have acted."""
+"""Four-state Icarus run of the dcu RTL, as Yosys elaborates it: no control output may be unknown once the resets have
+acted."""
 
 import argparse
 import json
@@ -58,17 +59,32 @@ def main():
                 return 1
         sources = [os.path.join(copy, source) for source in sources]
 
+    # Icarus 13.0 stops on an internal assertion (elab_expr.cc) at a member of an unpacked array of packed
+    # structures in rtl/dcu_walker.sv, so Yosys elaborates the RTL first: read_slang, proc and bwmuxmap keep every
+    # register with its reset or without one as written, and the kit's cells and macros stay instances, read as
+    # black boxes from their Liberty. Icarus then runs that elaborated design in four states.
+    elaborated = os.path.join(args.out, "dcu_elaborated.v")
+    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
+    libraries = [os.path.join(kit, "sky130_fd_sc_hd", "lib", "sky130_fd_sc_hd__tt_025C_1v80.lib")] + [
+        os.path.join(kit, "sky130_sram_macros", "lib", f"{name}_TT_1p8V_25C.lib")
+        for name in ("sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8")]
+    elaborate_script = "".join(f"read_liberty -lib {path}; " for path in libraries) + (
+        f"read_slang {' '.join(sources)} --top dcu; hierarchy -top dcu; proc; bwmuxmap; opt_clean; "
+        f"write_verilog -noattr {elaborated}")
+    elaborate_command = ["yosys", "-q", "-p", elaborate_script]
+
     # The kit's cells in the wrappers run at zero delay, except the delay cells, which the project models.
     simulation = os.path.join(args.out, "reset_check.vvp")
     compile_command = [
         "iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=", *guard_macros(models),
         "-s", "reset_check_tb", "-o", simulation,
-        os.path.join(HERE, "reset_check_tb.sv"), *sources, *models,
+        os.path.join(HERE, "reset_check_tb.sv"), elaborated, *models,
         *kit_models.cell_models(), *kit_models.sram_models(args.out),
     ]
     log_path = os.path.join(args.out, "reset_check.log")
     try:
         with open(log_path, "w") as log:
+            subprocess.run(elaborate_command, check=True, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
             subprocess.run(compile_command, check=True, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
             subprocess.run(["vvp", "-n", simulation, f"+cycles={args.cycles}"], check=True, stdout=log,
                            stderr=subprocess.STDOUT, timeout=args.timeout)

@@ -234,6 +234,37 @@ routing to a sign-off run, and r06 to r08 are ``make signoff`` runs from a clean
      - DR-8, R2-6
      - Setup and hold met; the shift hold session repaired 632 endpoints at ff after the tree. Removal misses by
        0.152 ns at ss on five ring registers, listed as open
+   * - r11, global route and ``make congestion-picture``
+     - DR-12
+     - No overflow on any layer after 17 extra iterations (met1 28.8%, met2 26.2%, met3 25.7%, met4 13.5% used). In
+       the six macro gaps the mean gcell usage is 57.0 to 75.1% and no gcell is over 100%; two gaps have columns
+       that straddle a macro edge at exactly 100% (57 and 58 gcells), the other four peak at 87.0 to 91.3%. The
+       picture is ``doc/images/dcu_congestion.png``
+   * - r11, ``make divider-paths`` on the final database
+     - DR-6
+     - Pass: each divider flop reaches only its own D pin, the quad divider's D pin and its test mux
+   * - r11, sign-off timing in ``shift`` at ss, tt and ff
+     - DR-8, R2-6
+     - Setup, hold and removal met: hold +0.146 ns (ss), +0.061 (tt), +0.032 (ff); removal +0.464, +0.269 and
+       +0.175 ns. The ECO's shift sessions found hold positive (+0.009 ns at ff) and changed nothing
+   * - r11, ``make clock-report`` on the final database with sign-off's parasitics
+     - DR-3, DR-7, DR-8
+     - Every clock pair's setup and hold slack positive in ``func`` and ``shift`` at ss and ff (DR-3, DR-8).
+       Insertion 5.70 to 5.97 ns at ss against 3.5 ns in every domain (DR-7 not met), 2.01 to 2.16 ns at ff; skew at
+       ss 0.857 ns (``clk_fetch``) and 0.792 ns (``clk_quad``) against 0.6; arrival differences at ss up to 0.759 ns
+       (``clk_quad`` to ``clk_pair``) against 0.6. Sign-off's SPEF of this run lost the parasitics of the leaf
+       padding nets, whose names were those of their buffers, so these leaves read early; r12 repeats the report
+   * - r12, ``make clock-report`` on the final database with sign-off's parasitics (net names apart)
+     - DR-3, DR-7, DR-8
+     - Every clock pair's setup and hold slack positive in ``func`` and ``shift`` at ss and ff (DR-3, DR-8). Insertion
+       5.80 to 6.29 ns at ss against 3.5 ns (DR-7 not met, open), 2.09 to 2.22 ns at ff; skew at ss 0.863 ns
+       (``clk_fetch``), 0.723 (``clk_ring``), 0.603 (``clk_quad``) against 0.6; arrival differences within 0.40 ns
+       but ``clk_quad`` to ``clk_pair`` at ss, 0.654 ns (``func``) and 0.673 ns (``shift``). Each miss is in
+       ``signoff/pending`` under an own key
+   * - r12, sign-off timing in ``shift`` at ss, tt and ff
+     - DR-8, R2-6
+     - Setup, hold and removal met: hold +0.153 ns (ss), +0.061 (tt), +0.033 (ff); removal +0.471, +0.222 and
+       +0.167 ns
 
 ``test=wrap`` also found the walker dropping its L1 entry at every new walk configuration. The walker now keeps the
 entry across frames and drops it only when the plane's page-table base changes, as the Tunduru-DCU interface

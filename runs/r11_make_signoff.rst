@@ -137,7 +137,9 @@ Hold at ss in ``func`` before the ECO
   On the routed database with its extraction at ss, hold in ``func`` was -0.118 ns: ``scan_in[5]`` to the scan input
   of ``u_ring/u_video/active_cfg[72]`` (``clk_quad``), with the port's minimum input delay of 0 at ``clk_fetch``'s
   mean arrival (4.94 ns) against a capture clock at 5.72 ns. The locked limits time the scan ports in ``func`` too,
-  and the ECO repairs hold only in its ff sessions and in ``shift`` at ss, so no session repairs this one.
+  and the ECO repairs hold only in its ff sessions and in ``shift`` at ss, so no session repairs this one. Sign-off's
+  own timing of the final database found hold in ``func`` at ss met (+0.164 ns, ``scan_in[4]`` to a scan input);
+  why the two differ (the ECO's changes after this reading, or the two timers' setup) was not read.
 
 Leaf padding of the clock trees
   The latest ``clk_fetch`` sink at ss (``u_fifo1/write_valid``, 6.11 ns on the clock tree database) hangs on

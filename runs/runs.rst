@@ -3,7 +3,7 @@ Runs
 
 One row for each flow run that decided something; each has a record beside this file. WNS and TNS are setup slack in
 ``func`` at ss_100C_1v60, and hold is the worst hold or removal slack over the modes and corners that the run timed
-(for r05 and r11, sign-off's own timing on extracted parasitics; the -0.152 ns is removal in ``shift``). For r06 to r10,
+(for r05, r11 and r12, sign-off's own timing on extracted parasitics; the -0.152 ns is removal in ``shift``). For r06 to r10,
 which stopped in the ECO, WNS and hold are the ECO's own figures on its extraction of the routed block before
 repair, in its ``func`` sessions at ss and ff; overflow is the global route stage's, and DRC the router's last
 count (for r08 and r09, the ECO's shift session at ff; for r10, its ``func`` session at ff).
@@ -22,4 +22,8 @@ r08  ECO, stopped by hand            8aeacf1  -0.031     not read   -0.028     0
 r09  ECO, stopped by hand            0f11f53  -0.031     not read   -0.028     0         161       not measured     r09_eco_widened_retry.rst
 r10  ECO, cut off (machine down)    a3a179b  +0.019     not read   -0.021     0         1         not measured     r10_clean_checkout_cut_off.rst
 r11  make signoff, verdict         9d62747  -0.585     -0.585     +0.027     0         0         514,212 (cells)  r11_make_signoff.rst
+r12  sign-off from 6_final         c1b4627  -0.607     -0.620     +0.027     0         0         514,212 (cells)  r12_final_net_names.rst
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  =============================
+
+``runs/signoff.csv`` is written by ``signoff run signoff/dcu.toml --record`` (the ``make signoff`` target); the
+committed copy is run r12's.

@@ -571,7 +571,8 @@ domain, and the eight are shared among the four domains in proportion to their f
 chain ends on a synchronizer's first stage, and the divider flops stay out of the chains. Flops are swapped to their
 sky130 scan twins after synthesis and stitched by location after global placement by our own script. Clock gates are
 sdlclkp cells with the test enable on ``scan_en``. Our own scripts simulate a shift through every chain and run a
-short four-state simulation in which no control output is unknown after reset.
+short four-state simulation in which no control output is unknown after reset (the RTL as Yosys elaborates it, run in
+Icarus).
 
 
 Constraints and timing budgets

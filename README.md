@@ -31,6 +31,8 @@ utilization PASS, divider paths PASS, clock report FAIL (below). The four-state 
 r12, since Icarus stops on an internal assertion in the walker's RTL; from 007c00b Yosys elaborates the RTL first,
 and `make reset-check` then passed on this machine (and its bad copy failed), in CI too.
 
+CI (`make ci` through `.ci/run`) passed in a clean clone of 578172a on the build machine in 9 min 16 s.
+
 What the sign-off runs measured, each figure with its run:
 
 | target | specification | measured | run, commit |

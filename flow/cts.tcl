@@ -79,14 +79,17 @@ foreach inst $clock_unit {
 
 # Trunks from the pins
 # The clk_fetch and clk_ring pins are on the south edge, so their nets run about 0.9 mm to the clock unit. The wide
-# upper metal is cheap next to a buffer's own delay, so each net gets one clock buffer for each millimetre, from the
-# pin toward the unit. Without one, the clk_ring pin drove 228 fF against its driver's 199 fF limit in run r12.
+# upper metal is cheap next to a buffer's own delay, so each net gets one clock buffer for each 600 um, from the pin
+# toward the unit. Without one, the clk_ring pin drove 228 fF against its driver's 199 fF limit in run r12. With one
+# for each millimetre, the divider flops' clock pins at the end of r17's 868 um buffer net saw 160 ps of slew at tt,
+# against sign-off's 150 ps. The second buffer puts 0.17 ns on every tree's insertion at ss (r17's placement, at the
+# clock tree stage); one buffer half way instead left the pin's driver with 434 um of wire and put on 0.47 ns.
 foreach {port load} {clk_fetch u_clocks/u_delay_0/A clk_ring u_clocks/u_ring_mux/u_cell/A0} {
   set load_pin [[$block findInst [file dirname $load]] findITerm [file tail $load]]
   set pin_box [[$block findBTerm $port] getBBox]
   set pin_location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}] [expr {[$core yMin] / double($units) + 5}]]
   set unit_location [location_um [$load_pin getInst]]
-  set trunk_stages [expr {int(ceil([distance_um $pin_location $unit_location] / 1000.0))}]
+  set trunk_stages [expr {int(ceil([distance_um $pin_location $unit_location] / 600.0))}]
   for {set stage 0} {$stage < $trunk_stages} {incr stage} {
     set fraction [expr {double($stage) / $trunk_stages}]
     set x [expr {[lindex $pin_location 0] + $fraction * ([lindex $unit_location 0] - [lindex $pin_location 0])}]
@@ -128,14 +131,22 @@ detailed_placement
 # root buffers, the mux drove the trunks itself: beside the mux, the long trunk nets spread the branches' arrivals by
 # 0.75 ns at ss, a third of the way out the clk_fetch mux's net reached 0.90 ns of slew, and with the trunks held
 # within 200 um, the trunk nets reached 0.94 ns.
+# Leaf loads follow sign-off's clock-pin slew limit at tt (150 ps), read on r17's routed and extracted block: a copy
+# of the clock gate (sdlclkp_4) reached 0.120 ns at most with 3 to 5 registers, 0.135 ns with 6 to 8 and 0.213 ns
+# with 12 to 14 (166 of its 213 leaves over), a clkbuf_16 leaf 0.131 ns with 18 to 20, and a clkbuf_8 leaf 0.124 ns
+# with up to 8 and 0.193 ns with 18 to 20. With copies of up to 8 registers on r17's placement, the placement
+# estimate still gave 0.164 ns at tt on 8-register copies (32 pins over), so the copies take 6. The gates' leaves
+# are then about a third more, so the trees get up to 16 trunks (12 in r17, whose trunk nets with 8 to 10 branches
+# reached 0.60 to 0.68 ns of slew at ss and spread the trunk outputs' arrivals by 0.43 ns within a clock).
 set leaf_sinks 20
 set leaf_span 200.0
-set gate_sinks 12
+set small_leaf_sinks 8
+set gate_sinks 6
 set gate_span 120.0
 set leaves_per_branch 6
 set branch_span 300.0
 set branches_per_trunk 5
-set trunks_per_tree 12
+set trunks_per_tree 16
 set trunks_per_root 4
 set trunk_reach 400.0
 
@@ -202,11 +213,11 @@ proc drive {net children} {
 
 # Leaf buffers over a list of clock pins; returns the leaf inputs as {x y input}
 proc add_leaves {prefix pins} {
-  global leaf_sinks leaf_span
+  global leaf_sinks leaf_span small_leaf_sinks
   set items [lmap pin $pins { list {*}[pin_location $pin] $pin }]
   set leaves {}
   foreach group [split_groups $items $leaf_sinks $leaf_span] {
-    set master [expr {[llength $group] > 12 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
+    set master [expr {[llength $group] > $small_leaf_sinks ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
     set leaf [add_clock_buffer ${prefix}_leaf_[llength $leaves] $master [centre $group]]
     drive [[[[lindex $leaf 2] getInst] findITerm X] getNet] $group
     lappend leaves $leaf
@@ -318,8 +329,15 @@ while {$inst ne "NULL" && [$inst findITerm CLK] eq "NULL"} {
 if {$inst eq "NULL"} {
   utl::error FLW 23 "no register drives pix_data\[0\]"
 }
-$forward_pin connect [[$inst findITerm CLK] getNet]
-utl::report "clk_pair_out taken from [[[$inst findITerm CLK] getNet] getName], the clock of [$inst getName]"
+# The chain hangs on a buffer of its own beside that register's leaf, driven by the leaf's branch, so that it sits at
+# the leaf's depth. Hung on the leaf itself in r17, the chain's far input stretched the leaf net to 943 x 250 um and
+# the pixel registers on it saw 296 ps of clock slew at tt, against sign-off's 150 ps.
+set leaf [net_driver [[$inst findITerm CLK] getNet]]
+set leaf_input [$leaf findITerm [expr {[$leaf findITerm A] ne "NULL" ? "A" : "CLK"}]]
+set forward [add_clock_buffer clock_pair_forward sky130_fd_sc_hd__clkbuf_16 [location_um $leaf]]
+[lindex $forward 2] connect [$leaf_input getNet]
+$forward_pin connect [[[[lindex $forward 2] getInst] findITerm X] getNet]
+utl::report "clk_pair_out taken from [[$leaf_input getNet] getName], beside [$leaf getName], the clock of [$inst getName]"
 
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -364,9 +382,11 @@ report_clock_latencies $reports/4_1_cts_latency_built.rpt slow
 # Leaf and branch sizes
 # Branches differ in wire and leaves in load, so a buffer whose registers arrive more than the margin from their
 # clock's mean is resized: a late leaf buffer to clkbuf_16, an early leaf buffer to clkbuf_8, the smallest size whose
-# registers still meet the clock slew limit, and an early branch buffer down to clkbuf_4. The gates' copies keep their
-# size, since the kit has no stronger one. Splitting late buffers in two instead loaded their trunks and spread the arrivals further (3 ns at ss).
+# registers still meet the clock slew limit (up to 8 registers, as the leaves above), and an early branch buffer down
+# to clkbuf_4. The gates' copies keep their size, since the kit has no stronger one. Splitting late buffers in two
+# instead loaded their trunks and spread the arrivals further (3 ns at ss).
 proc balance_buffers {margin} {
+  global small_leaf_sinks
   set arrivals [dict create]
   set means [dict create]
   dict for {clock pins} [clock_sinks] {
@@ -396,7 +416,8 @@ proc balance_buffers {margin} {
     if {$gap > $margin && [string match *_leaf_* [$inst getName]] && $master ne "sky130_fd_sc_hd__clkbuf_16"} {
       replace_cell [$inst getName] sky130_fd_sc_hd__clkbuf_16
       incr resized
-    } elseif {$gap < -$margin && $master eq "sky130_fd_sc_hd__clkbuf_16"} {
+    } elseif {$gap < -$margin && $master eq "sky130_fd_sc_hd__clkbuf_16"
+              && (![string match *_leaf_* [$inst getName]] || [llength $entries] <= $small_leaf_sinks)} {
       replace_cell [$inst getName] sky130_fd_sc_hd__clkbuf_8
       incr resized
     } elseif {$gap < -$margin && $master eq "sky130_fd_sc_hd__clkbuf_8" && [string match *_branch_* [$inst getName]]} {

@@ -1,0 +1,96 @@
+r18 and r19: clock leaves sized to the clock-pin slew limit
+===========================================================
+
+What r17's route showed
+-----------------------
+
+signoff's clocks check (``signoff run signoff/dcu.toml --only clocks``) was run on r17's routed database (the
+ECO had not finished, so ``5_3_route.odb`` stood in for the final database in a scratch checkout of a90679b). Port
+skew passed in both modes at every corner (0.49 ns at most at ss, against 1.2), and clock-pin slew at tt failed::
+
+    fail slew/func/tt_025C_1v80: 255.25 ps (at most 150), u_pixel_out/pix_data[14]$_DFF_PN0_/CLK; 2541 of 6823 pins over
+
+A scratch script read the same database with the check's tt SPEF and listed each net that drives clock pins, with
+its driver, its registers and the worst slew among them. By driver and register count:
+
+=============  =========  ====  ============  =====================
+driver         registers  nets  nets over     worst slew at tt (ns)
+=============  =========  ====  ============  =====================
+sdlclkp_4      0 to 2     131   0             0.103
+sdlclkp_4      3 to 5     160   0             0.120
+sdlclkp_4      6 to 8     175   0             0.135
+sdlclkp_4      9 to 11    92    31            0.177
+sdlclkp_4      12 to 14   213   166           0.213
+clkbuf_8       up to 8    138   0             0.124
+clkbuf_8       9 to 11    29    0             0.149
+clkbuf_8       18 to 20   11    11            0.193
+clkbuf_16      18 to 20   21    0             0.131
+=============  =========  ====  ============  =====================
+
+Three causes, each fixed in 20071b9 (``flow/cts.tcl``):
+
+- The copies of the clock gates took up to 12 registers. They now take 6.
+- The leaf sizing by arrival turned early clkbuf_16 leaves of up to 20 registers into clkbuf_8. A clkbuf_8 leaf
+  now drives at most 8 registers, whether built so or resized.
+- The clk_pair_out buffer chain hung on the pixel registers' leaf, whose net then spanned 943 x 250 um (296 ps at
+  the pixel registers). The chain now has a clkbuf_16 of its own beside that leaf, on the same branch.
+- The divider flops at the end of the clk_fetch pin buffer's 868 um net saw 160 ps. The pin nets get a buffer for
+  each 600 um instead of each millimetre.
+
+The same scratch script on the clock arrivals at ss gave the skew's make-up: within each video clock the trunk
+outputs alone spread by 0.43 ns (clk_fetch 2.536 to 2.965 ns), the trunk nets with 8 to 10 branches reaching 0.60
+to 0.68 ns of slew, and leaves of 2 registers arrived about 0.3 ns before copies of 12. The trees now get up to 16
+trunks (12 before), so that the gates' extra leaves do not load the trunks further.
+
+Trials at the clock tree stage on r17's placement (4 threads)
+-------------------------------------------------------------
+
+Clock-pin slew at tt on placement parasitics, from a scratch session (tt Liberty, ``estimate_parasitics
+-placement``); r17's own tree gave 2,626 pins over on the same estimate, against 2,541 routed and extracted:
+
+=================================================  ==============  =========  =====================================
+tree                                               pins over 150   worst      insertion at ss (``4_1_cts_latency``)
+=================================================  ==============  =========  =====================================
+r17 (a90679b)                                      2,626           0.217 ns   3.876 to 3.972 ns
+copies of 8, pin buffer each 600 um                32              0.164 ns   4.007 to 4.184 ns
+copies of 8, one pin buffer half way               not measured    -          4.316 to 4.493 ns
+=================================================  ==============  =========  =====================================
+
+All 32 pins left over were on copies with 8 registers, so the copies take 6 in 20071b9. The second pin buffer costs
+0.17 ns of insertion on every tree; the one buffer half way left the pin's driver 434 um of wire and cost 0.47 ns.
+
+The runs
+--------
+
+r18 is ``make signoff`` from a clean checkout of 60229b3 (the r17 trees, with the data paths and the ECO's repair on
+the global route's estimate), started first and then kept at the lowest scheduling priority beside r19 as a
+comparison. r19 is ``make signoff`` from a clean checkout of 0b14fd3 (the leaves above, and the pending rows that
+r17's measurements show passing taken out). Both run at 8 threads.
+
+Global route, r18 (60229b3), with the data paths: 0 overflow, 23.89% of the derated resources, 3,969,728 um of
+wire; the stage took 48 minutes (r17: 16), most of it in the congestion iterations and three antenna rounds (2,458
+diodes in the first). At ss on the global route's estimate (``5_1_grt_slack_slow.rpt``), setup is met with
+``clk_quad`` at +0.047 ns, and clock skew is 0.882 ns on ``clk_fetch``, 0.642 on ``clk_pair``, 0.635 on ``clk_quad``
+and 0.399 on ``clk_ring``. The same estimate lists 379 slew violations (``5_1_grt_electrical.rpt``), the worst at
+``u_ring/u_registers/_4813_/B`` (3.32 ns) and the translation macro's ``addr0[8]`` (2.95 ns), and twenty-odd antenna
+diodes at 2.21 ns on the net of ``r_data_buffer742/A``; the ECO's slow session repairs on this estimate.
+
+Clock tree, r19 (0b14fd3), at ss on placement parasitics (``4_1_cts_latency.rpt``), with 84 nets on the wide rule::
+
+    corner   clock             sinks   min_ns  mean_ns   max_ns  skew_ns
+    slow     clk_fetch           825    3.272    3.784    4.122    0.850
+    slow     clk_pair           1341    3.419    3.689    3.977    0.558
+    slow     clk_quad           3007    3.506    3.739    4.020    0.514
+    slow     clk_ring           1666    2.474    2.647    2.767    0.294
+
+The trees have 193, 280, 519 and 284 leaves (clk_fetch, clk_pair, clk_quad, clk_ring), with 92, 193, 452 and 277
+copies of the clock gates. Clock-pin slew at tt on the placement estimate (the scratch session above): no pin over
+150 ps, the worst 132 ps (``u_ring/u_video/active_cfg[106]``), 194 pins over 120 ps. Setup is met at ss
+(``clk_fetch`` +1.243 ns).
+
+Skew is worse on ``clk_fetch`` (0.850 ns against r17's 0.707 at this stage). Its latest registers sit under a
+trunk whose net reaches 0.43 ns of slew and a clkbuf_16 branch of six gate copies (branch output 3.70 ns, against
+2.99 for the earliest branch); the branch outputs alone spread by 0.72 ns. A trial that also let early branches of
+one or two leaves shrink to clkbuf_2 and clkbuf_1, with five sizing rounds, gave 0.845 ns on r19's placement, so
+the branch sizes are not what limits it: the trunk and branch wires differ in length, and balancing them is
+structural work for the next attempt.

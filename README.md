@@ -21,30 +21,34 @@ one, and `doc/integration.rst` is for the SoC team.
 
 ## Status
 
-The block is not signed off, and no sign-off run has been made of its current design. Run r12 (commit c1b4627) was
-the last one: SIGNOFF OPEN, with slack, clocks and electrical open (`runs/r12_final_net_names.rst`). Since then the
-misses have been worked at their causes, each judged at the clock tree stage, at global route or on the routed
+The block is not signed off, and no sign-off run has finished on its current design. Run r12 (commit c1b4627) was
+the last verdict: SIGNOFF OPEN, with slack, clocks and electrical open (`runs/r12_final_net_names.rst`). Since then
+the misses have been worked at their causes, each judged at the clock tree stage, at global route or on a routed
 block:
 
 - The clock trees are built by structure (`flow/cts.tcl`): every register sits four cells below its test mux (root,
   trunk, branch, leaf), with clock gates copied as leaf cells and no padding. Routed, insertion at ss fell from 5.8
   to 6.5 ns (r12) to 4.0 to 4.2 ns (r17), against the requirements' 3.5 ns, which three attempts have missed; the
   stage budget that limits it is in the plan (Clock trees).
+- The leaves follow sign-off's clock-pin slew limit at tt (150 ps), which r17's route missed on 2,541 of 6,823 pins
+  (255 ps): gate copies of at most 6 registers, clkbuf_8 leaves of at most 8, the forwarded clock on a leaf of its
+  own and a pin buffer each 600 um (20071b9). At r19's clock tree stage no clock pin is over 150 ps at tt on
+  placement parasitics (`runs/r18_r19_leaf_slew.rst`).
 - The dividers are held in reset by `test_mode`, so they are no `clk_fetch` port registers in scan shift (an RTL
-  change, with r12's port skew report as its reason).
+  change, with r12's port skew report as its reason). signoff's clocks check on r17's route passes port skew.
 - Each functional `scan_in` is timed against the clock of the chain it feeds, which removes r12's -0.607 ns miss.
 - Extraction, ECO and hand-off read parasitics as sign-off does; on r12's final database the flow's setup, hold and
-  slew and capacitance counts equal sign-off's at ss and ff in both modes. The ECO repairs slew on placement
-  estimates, where it had used wire load models.
+  slew and capacitance counts equal sign-off's at ss and ff in both modes. The ECO repairs slew on the global
+  route's estimate, where it had used wire load models.
 - The R data and SRAM read data are laid out at placement (`flow/data_paths.tcl`): chained buffers per R data bit and
-  a buffer at every read data pin. Run r15 placed and globally routed it (at 4 threads); no routed run uses it yet.
+  a buffer at every read data pin. r18 globally routed it with no overflow.
 - The die is 1.6:1 (2824.40 x 1765.28 um, 4.99 mm2), within the locked die-area goal.
 
-Run r17 is `make signoff` at a90679b in the build of r16, whose stages through the clock tree it reuses. It routed
-the block with no router violation and was still in the ECO when this session ended, so there is no final database,
-GDS or sign-off verdict of the current design. Its routed database, extracted and timed as sign-off does, meets
-setup in both modes at ss and ff, with the `scan_in` bounds at +4.560 ns, and misses hold by 0.023 ns on one
-`clk_pair` path at ff before the ECO's hold sessions (`runs/r16_r17_route.rst`).
+Runs r18 (60229b3, the r17 trees) and r19 (0b14fd3, the trees above) are `make signoff` from clean checkouts. Neither
+had finished when this was written; `runs/r18_r19_leaf_slew.rst` has what they measured so far. r17, the last
+routed run, met setup in both modes at ss and ff on its routed database before the ECO, with the `scan_in` bounds
+at +4.560 ns, and missed hold by 0.023 ns on one `clk_pair` path at ff before the ECO's hold sessions
+(`runs/r16_r17_route.rst`).
 
 What the runs measured, each figure with its run and commit:
 
@@ -60,8 +64,10 @@ What the runs measured, each figure with its run and commit:
 | insertion delay per domain | 3.5 ns | routed, ss: 4.00 to 4.12 ns on the video clocks in `func` (4.20 in `shift`), 2.77 ns on `clk_ring` (not met); ff: 1.44 to 1.48 ns | r17, a90679b |
 | skew per domain | 0.6 ns | routed, ss: 0.77 (`clk_fetch`), 0.78 (`clk_pair`), 0.76 (`clk_quad`) not met, 0.45 (`clk_ring`); ff: 0.17 to 0.31 | r17, a90679b |
 | clock slew and load at the clock tree stage | within the 0.75 ns limit | no violation at ss on placement parasitics | r16, 65ccb88 |
+| clock-pin slew at tt | at most 150 ps (sign-off) | routed: 255 ps, 2,541 of 6,823 pins over; clock tree stage, placement parasitics: 132 ps, none over | r17, a90679b (signoff's clocks check); r19, 0b14fd3 |
+| port registers' spread about the clock mean | sign-off's: 2% of the period or 300 ps (3% or 500 with macros) | routed: 0.49 ns at most at ss, within the limit in both modes at every corner | r17, a90679b (signoff's clocks check) |
 | clock arrival difference per clock pair | 0.6 ns at both corners | routed: within 0.51 ns at ss but `clk_quad` to `clk_pair`, 0.639 ns in `func` (not met), 0.587 in `shift`; within 0.23 ns at ff | r17, a90679b |
-| global route | no overflow | 0 after 72 extra iterations, 25.8% used; with the data paths 0, 23.9% | r17, a90679b; r15, ca4cf1b |
+| global route | no overflow | 0 after 72 extra iterations, 25.8% used; with the data paths 0, 23.9% | r17, a90679b; r18, 60229b3 |
 | setup and hold, both modes, ss and ff, routed | no violation | before the ECO: setup met (+0.787 ns `func` at ss, +2.429 `shift` at ss), hold +0.018 to +0.207 ns but -0.023 ns on one `clk_pair` path in `func` at ff; tt not timed | r17, a90679b |
 | slew and capacitance, routed | within the limits | before the ECO: 1,197 slew and 18 capacitance pins at ss, 21 and 8 at ff (693 of them antenna diodes on long nets) | r17, a90679b |
 | routing | clean | 0 router violations, 1 antenna net left after three rounds of diodes | r17, a90679b |
@@ -94,15 +100,13 @@ Open, each in `signoff/pending` with its figure or listed here:
 
 - The requirements' insertion delay of 3.5 ns at ss: 4.00 to 4.20 ns on r17's routed database, missed by three
   attempts (the plan's clock stage budget gives the limit); skew at ss 0.76 to 0.78 ns on the video clocks against
-  0.6; the `clk_quad` to `clk_pair` arrival difference 0.639 ns at ss in `func` against 0.6.
-- Before r17's ECO: hold -0.023 ns on one `clk_pair` path at ff, and 1,197 slew and 18 capacitance pins at ss. The
-  ECO's repair on placement estimates found 2 of them; b151f5c repairs on the global route's estimate, which finds
-  480 slew and 25 capacitance pins there, and has not run in an ECO yet.
-- A finished and signed-off run of the current design: the sign-off misses of r12 (setup from `scan_in`, clock slew
-  and port skew, electrical) have fixes at their causes that no sign-off run has measured yet; a `make signoff` from
-  a clean checkout of the last commit has not been run.
-- The data path layout (`flow/data_paths.tcl`) has been placed and globally routed (r15, 4 threads) but not routed in
-  detail or signed off.
+  0.6 (r19's trees: 0.51 to 0.85 ns at the clock tree stage); the `clk_quad` to `clk_pair` arrival difference
+  0.639 ns at ss in `func` against 0.6 (r17).
+- Electrical: 1,197 slew and 18 capacitance pins at ss on r17's routed database before its ECO. The ECO now repairs
+  on the global route's estimate, which found 480 slew and 25 capacitance pins there; no ECO has finished with it.
+- Hold -0.023 ns on one `clk_pair` path at ff on r17's routed database, before the ECO's hold sessions.
+- A finished and signed-off run of the current design: r19 is the first `make signoff` from a clean checkout with
+  every fix above; its verdict is not in yet.
 - The hand-off views, the crossing report and the macro power figures are those of r12, which is not signed off,
   and the integration notes give r12's figures. Release 1.0 waits for a signed-off run.
 
@@ -122,7 +126,7 @@ It runs `signoff run signoff/dcu.toml --only lock,design,bench,coverage,mutants`
 retry, the clock unit's resets, the SRAM wrappers' write ports, the cache's flags in reset) and the four-state reset
 check, each with its bad copy, the flow through global placement and the scan stitch, `signoff run --early` on that
 database, and the floorplan and scan check (`scripts/check_floorplan.py`) with its bad copy (`make floorplan-bad`).
-CI passed in clean clones of ef05534 and 30e8a09 on the build machine, in about 11 and 14 minutes.
+CI passed in clean clones of ef05534, 30e8a09 and 0b14fd3 on the build machine, in about 11 to 14 minutes.
 
 `make signoff` builds every stage from synthesis to GDS and the hand-off views, runs
 `signoff run signoff/dcu.toml --record` and then `make own-checks`, and fails if either failed. In r11 the whole of

@@ -7,7 +7,7 @@ not listed below held when recomputed (macro and core size, channel fit, the por
 48% of the R channel, about 10.6 us of bus latency tolerance, the 5-cycle pixel latency and the static IR drop with
 edge feeds). Rows DR-1 to DR-12 are the faults found then. Rows R2-1 to R2-6 were found when the translation ring,
 the line deadlines and the commit rules were checked again after they changed. Rows R3-1 to R3-7 come from the
-sign-off runs r11 and r12, whose misses were traced to their causes. Every fix is in the Tunduru-DCU plan
+sign-off runs r11 and r12, and R3-8 from signoff's clocks check on r17's route, each traced to its cause. Every fix is in the Tunduru-DCU plan
 and the Tunduru-DCU interface.
 
 Bench runs are named after their plusargs. Flow runs are recorded under ``runs/`` by stage.
@@ -217,6 +217,15 @@ Bench runs are named after their plusargs. Flow runs are recorded under ``runs/`
      - The floorplan makes the die 1.6:1 and fits the core inside it (2824.40 x 1765.28 um), and the floorplan check
        holds the die to the ratio.
      - ``make ci`` (the floorplan check and ``make floorplan-bad``)
+   * - R3-8
+     - The clock leaves were loaded past sign-off's clock-pin slew limit at tt: on r17's route, 2,541 of 6,823
+       clock pins over 150 ps (255 ps at worst), behind gate copies of up to 12 registers, clkbuf_8 leaves of up to
+       20 and the pixel leaf that also fed the forwarded clock's chain.
+     - major
+     - Gate copies take at most 6 registers and clkbuf_8 leaves at most 8; the forwarded clock has a leaf of its
+       own; the pin nets get a buffer each 600 um (20071b9).
+     - r19 (no pin over 150 ps at the clock tree stage on placement parasitics; the routed figure comes from its
+       sign-off)
 
 Results
 -------

@@ -177,12 +177,12 @@ two-flop synchronizer (``dcu_sync``).
 Clock trees
 ~~~~~~~~~~~
 
-The ``clk_fetch`` pin on the south edge gets one clock buffer and runs about 0.9 mm to the clock unit in the middle of
-the core. There it clocks the two divider flops and passes a delay element that stands in for their clock-to-Q on the
+The ``clk_fetch`` pin on the south edge gets a clock buffer for each 600 um of its way, two in all, and runs about
+0.9 mm to the clock unit in the middle of the core. There it clocks the two divider flops and passes a delay element that stands in for their clock-to-Q on the
 ``clk_fetch`` path. The delayed pin is the test clock of four test muxes, one in front of each tree. The ``clk_fetch``
 mux has both inputs on the delayed pin, so in ``shift`` all four trees have the same root path, and in ``func`` the
-three video trees differ only by the divider against the delay element. The ``clk_ring`` pin gets its own buffer on
-the way to its mux. The generated clocks are created on the mux outputs, never on the divider flops. The divider flops
+three video trees differ only by the divider against the delay element. The ``clk_ring`` pin gets its own buffers on
+the way to its mux, by the same rule. The generated clocks are created on the mux outputs, never on the divider flops. The divider flops
 are clocked ahead of the trees, so they stay out of the scan chains and out of the skew figures, and in test mode
 they are held in reset.
 
@@ -190,20 +190,25 @@ We build the trees below the muxes ourselves in the clock tree stage. Every regi
 four cells below its mux:
 
 * a root buffer (clkbuf_16) beside the mux, one for each group of up to four trunks;
-* a trunk buffer (clkbuf_16), one for each group of up to five branches, placed half way from the mux to its branches
-  and at most 400 um from the mux;
+* a trunk buffer (clkbuf_16), up to 16 for each tree and at least five branches for each, placed half way from the
+  mux to its branches and at most 400 um from the mux;
 * a branch buffer (clkbuf_16), one for each group of up to six leaves within 300 um, at their centre;
-* a leaf cell at the centre of up to 20 registers within 200 um. For ungated registers it is a clock buffer. For gated
-  registers it is a copy of their clock gate, with the gate's enable and test enable, each copy driving up to 12
-  registers.
+* a leaf cell at the centre of up to 20 registers within 200 um. For ungated registers it is a clock buffer, a
+  clkbuf_16, or a clkbuf_8 for up to 8 registers. For gated registers it is a copy of their clock gate, with the
+  gate's enable and test enable, each copy driving up to 6 registers within 120 um.
+
+The leaf loads follow sign-off's clock-pin slew limit at the typical corner (150 ps), as read on run r17's route:
+copies of the kit's clock gate reached 0.135 ns with 6 to 8 registers and 0.213 ns with 12 to 14, and clkbuf_8
+leaves 0.193 ns with 18 to 20. The buffer chain of the forwarded ``clk_pair_out`` hangs on a clkbuf_16 of its own
+beside the pixel registers' leaf, on the same branch, so that its long net loads no register's clock.
 
 Groups are found by cutting the sinks at the median of their longer spread until each group is small enough, so the
 tree follows the placement. The kit's clock gate drives like a clkbuf_4, so a gate that drove a buffer tree of its own
 was a level deeper and about 0.9 ns slower at ss than its neighbours, and its registers then had to be padded against
 the ungated ones. Copying the gate keeps gated and ungated registers at one depth, and sign-off's equivalence check
 takes copied clock gates as enables (the sign-off command's help, logic). After the build, a leaf buffer whose
-registers arrive more than 0.12 ns after their clock's mean is made a clkbuf_16, and an early one a clkbuf_8, the
-smallest that keeps the clock pins' slew within 150 ps at the typical corner. Early branch buffers may go down to
+registers arrive more than 0.12 ns after their clock's mean is made a clkbuf_16, and an early one of up to 8
+registers a clkbuf_8, the smallest that keeps the clock pins' slew within 150 ps at the typical corner. Early branch buffers may go down to
 clkbuf_4. The delay element then takes the pair of cells that brings the mean ``clk_fetch`` arrival nearest the mean
 of the divided clocks at ss. In ``shift`` the trees must match below the test inputs, so an early tree's mux gets
 clkbuf_1 cells ahead of its test input only. The pin trunks and the nets of the muxes, root and trunk buffers are

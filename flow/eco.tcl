@@ -274,23 +274,17 @@ if {$slack < 0 || $electrical > 0} {
   set_global_routing_layer_adjustment met2 0.35
   set_global_routing_layer_adjustment met3 0.15
   set_global_routing_layer_adjustment met4 0.10
-  # The estimate needs a global route of every net as the routed block has it. The guides saved with the database
-  # predate the route stage's antenna diodes, and on runs r18 and r19 estimate_parasitics -global_routing stopped on
-  # such a net (RSZ-0074, a route to 1 of its 2 pins). So a session that repairs slew first routes every net globally
-  # again, only to estimate and to guide the incremental route; overflow does not stop it, since detailed routing
-  # follows its own rules.
-  if {$electrical > 0} {
-    set_routing_layers -signal met1-met4 -clock met3-met4
-    global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $reports/${stage}_estimate_congestion.rpt
-  }
   global_route -start_incremental
   # The resizer does not see a SPEF's parasitics: without an estimate of its own it repaired on wire load models
-  # (EST-0027), put buffers at the driving end of long nets and left 703 of run r12's 826 slew violations. It
-  # repairs on the global route's estimate instead, and the SPEF is read again for the timing repair. On run r17's
-  # routed block, where the extraction gave 1,197 slew and 18 capacitance pins at ss, the placement estimate found
-  # 10 and 0 and the global route's 480 and 25.
+  # (EST-0027), put buffers at the driving end of long nets and left 703 of run r12's 826 slew violations. It repairs
+  # on the placement estimate, and the SPEF is read again for the timing repair. On run r17's routed block, where the
+  # extraction gave 1,197 slew and 18 capacitance pins at ss, the placement estimate found 10 and 0 and the global
+  # route's 480 and 25; but the repair on the global route's estimate (b151f5c) stopped at its first iteration on
+  # runs r18 and r19 (RSZ-0074 on u_walker/_00176_, a global route that reaches 1 of its 2 pins, after EST-0026 on
+  # many nets), and a full global route in the session ahead of it (4825156) did not change that. The slew left over
+  # is sign-off's to count until the repair has an estimate that sees it.
   if {$electrical > 0} {
-    estimate_parasitics -global_routing
+    estimate_parasitics -placement
     repair_design -slew_margin 10 -cap_margin 10
     read_parasitics
   }

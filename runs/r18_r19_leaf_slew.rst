@@ -65,7 +65,10 @@ The runs
 r18 is ``make signoff`` from a clean checkout of 60229b3 (the r17 trees, with the data paths and the ECO's repair on
 the global route's estimate), started first and then kept at the lowest scheduling priority beside r19 as a
 comparison. r19 is ``make signoff`` from a clean checkout of 0b14fd3 (the leaves above, and the pending rows that
-r17's measurements show passing taken out). Both run at 8 threads.
+r17's measurements show passing taken out). Both run at 8 threads. Both stopped in the ECO's first session (see
+below); r18 was left there, and r19 was resumed in its own checkout from the ECO on, as the stamps allow, at
+4825156 and then at 6f413d6, whose only changes to its inputs are in ``flow/eco.tcl``. So r19 from the ECO on is
+not a run from a clean checkout: its stages up to the route are those of 0b14fd3.
 
 Global route, r18 (60229b3), with the data paths: 0 overflow, 23.89% of the derated resources, 3,969,728 um of
 wire; the stage took 48 minutes (r17: 16), most of it in the congestion iterations and three antenna rounds (2,458
@@ -94,3 +97,36 @@ trunk whose net reaches 0.43 ns of slew and a clkbuf_16 branch of six gate copie
 one or two leaves shrink to clkbuf_2 and clkbuf_1, with five sizing rounds, gave 0.845 ns on r19's placement, so
 the branch sizes are not what limits it: the trunk and branch wires differ in length, and balancing them is
 structural work for the next attempt.
+
+Global route and route, r19
+---------------------------
+
+Global route: 0 overflow, 4,040,101 um of wire, 23.99% of met3 and 11.66% of met4 (``5_1_grt.log``); the first
+route took 14 minutes and the stage 55, most of it in the antenna rounds (1,072 violations, 403 jumpers, 2,504
+diodes). On the global route's estimate at ss, setup is -0.057 ns on one ``clk_quad`` endpoint after the stage's
+own repair (``5_1_grt_slack_slow.rpt``), skew 0.880 ns on ``clk_fetch``, 0.596 on ``clk_pair``, 0.593 on
+``clk_quad`` and 0.303 on ``clk_ring`` (``5_1_grt_latency.rpt``), and 467 slew pins are listed. After the hold
+sessions, the worst hold at ff is +0.027 ns (``shift``) and +0.050 ns (``func``).
+
+Detailed route (52 minutes): 0 router violations and 0 antenna violations after the stage's antenna rounds; 48,632
+cells, 499,672 um2 of cell area (``5_3_route_summary.rpt``). r18's route (60229b3) also ended with 0 violations
+(47 minutes).
+
+signoff's clocks check on r19's routed database (``signoff run signoff/dcu.toml --only clocks`` in a scratch
+checkout of 0b14fd3, with ``5_3_route.odb`` standing in for the final database): passed. Clock-pin slew at tt
+137 ps at most (``u_request/g_plane[0].g_slot[3].entry[41]``), no pin over 150 ps, against 2,541 pins over on r17's
+route; port skew within its limit in both modes at every corner (0.21 ns at ff in ``shift``).
+
+The ECO
+-------
+
+Extracted as sign-off does, r18's route had +0.947 ns of setup at ss in ``func`` and 487 slew and capacitance
+pins, and r19's +1.063 ns and 601. In both, the slow session's repair on the global route's estimate (b151f5c)
+stopped in its first iteration::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_walker/_09059_/Y' and net 'u_walker/_00176_' at grid (969450, 583050): found route to 1 pins, expected 2
+
+after EST-0026 (a missing route to a pin) on many nets. 4825156 routed every net globally in that session before
+the estimate; resumed at that commit, r19 stopped again at the same net within a minute, and the log shows no
+global route output, so the route was not redone there. 6f413d6 repairs on placement estimates again, as r17 did.
+Why the global route in an ECO session misses those pins was not found.

@@ -44,11 +44,12 @@ block:
   a buffer at every read data pin. r18 globally routed it with no overflow.
 - The die is 1.6:1 (2824.40 x 1765.28 um, 4.99 mm2), within the locked die-area goal.
 
-Runs r18 (60229b3, the r17 trees) and r19 (0b14fd3, the trees above) are `make signoff` from clean checkouts. Neither
-had finished when this was written; `runs/r18_r19_leaf_slew.rst` has what they measured so far. r17, the last
-routed run, met setup in both modes at ss and ff on its routed database before the ECO, with the `scan_in` bounds
-at +4.560 ns, and missed hold by 0.023 ns on one `clk_pair` path at ff before the ECO's hold sessions
-(`runs/r16_r17_route.rst`).
+Runs r18 (60229b3, the r17 trees) and r19 (0b14fd3, the trees above) are `make signoff` from clean checkouts. Both
+routed with no router or antenna violation and then stopped in the ECO's first session, whose slew repair on the
+global route's estimate (b151f5c) ends with RSZ-0074 on the routed block. 6f413d6 puts that repair back on placement
+estimates, and r19 was resumed from the ECO on in its own checkout at that commit; it had not finished when this was
+written, so there is still no sign-off verdict of the current design. signoff's clocks check passes on r19's routed
+database: clock-pin slew at tt 137 ps at most, no pin over 150 ps (`runs/r18_r19_leaf_slew.rst`).
 
 What the runs measured, each figure with its run and commit:
 
@@ -62,15 +63,15 @@ What the runs measured, each figure with its run and commit:
 | setup, `func`, ss, placed, ideal clocks | no violation | +1.614 ns (`clk_fetch`), all clocks met | r14, fc60113 |
 | setup, `func`, ss, clock tree, placement parasitics | no violation | +1.247 ns (`clk_fetch`), all clocks met | r16, 65ccb88 |
 | insertion delay per domain | 3.5 ns | routed, ss: 4.00 to 4.12 ns on the video clocks in `func` (4.20 in `shift`), 2.77 ns on `clk_ring` (not met); ff: 1.44 to 1.48 ns | r17, a90679b |
-| skew per domain | 0.6 ns | routed, ss: 0.77 (`clk_fetch`), 0.78 (`clk_pair`), 0.76 (`clk_quad`) not met, 0.45 (`clk_ring`); ff: 0.17 to 0.31 | r17, a90679b |
+| skew per domain | 0.6 ns | routed, ss: 0.77 (`clk_fetch`), 0.78 (`clk_pair`), 0.76 (`clk_quad`) not met, 0.45 (`clk_ring`); ff: 0.17 to 0.31. r19's trees on the global route's estimate at ss: 0.88 (`clk_fetch`, not met), 0.60, 0.59, 0.30 | r17, a90679b; r19, 0b14fd3 |
 | clock slew and load at the clock tree stage | within the 0.75 ns limit | no violation at ss on placement parasitics | r16, 65ccb88 |
-| clock-pin slew at tt | at most 150 ps (sign-off) | routed: 255 ps, 2,541 of 6,823 pins over; clock tree stage, placement parasitics: 132 ps, none over | r17, a90679b (signoff's clocks check); r19, 0b14fd3 |
-| port registers' spread about the clock mean | sign-off's: 2% of the period or 300 ps (3% or 500 with macros) | routed: 0.49 ns at most at ss, within the limit in both modes at every corner | r17, a90679b (signoff's clocks check) |
+| clock-pin slew at tt | at most 150 ps (sign-off) | routed: 137 ps, no pin over (r17's trees: 255 ps, 2,541 of 6,823 pins over) | r19, 0b14fd3 (signoff's clocks check on the routed database); r17, a90679b |
+| port registers' spread about the clock mean | sign-off's: 2% of the period or 300 ps (3% or 500 with macros) | routed: within the limit in both modes at every corner (r17: 0.49 ns at most at ss) | r19, 0b14fd3 and r17, a90679b (signoff's clocks check) |
 | clock arrival difference per clock pair | 0.6 ns at both corners | routed: within 0.51 ns at ss but `clk_quad` to `clk_pair`, 0.639 ns in `func` (not met), 0.587 in `shift`; within 0.23 ns at ff | r17, a90679b |
 | global route | no overflow | 0 after 72 extra iterations, 25.8% used; with the data paths 0, 23.9% | r17, a90679b; r18, 60229b3 |
-| setup and hold, both modes, ss and ff, routed | no violation | before the ECO: setup met (+0.787 ns `func` at ss, +2.429 `shift` at ss), hold +0.018 to +0.207 ns but -0.023 ns on one `clk_pair` path in `func` at ff; tt not timed | r17, a90679b |
-| slew and capacitance, routed | within the limits | before the ECO: 1,197 slew and 18 capacitance pins at ss, 21 and 8 at ff (693 of them antenna diodes on long nets) | r17, a90679b |
-| routing | clean | 0 router violations, 1 antenna net left after three rounds of diodes | r17, a90679b |
+| setup and hold, both modes, ss and ff, routed | no violation | before the ECO: setup +1.063 ns in `func` at ss (r18: +0.947); r17: hold -0.023 ns on one `clk_pair` path at ff before its hold sessions; tt not timed | r19, 0b14fd3; r17, a90679b |
+| slew and capacitance, routed | within the limits | before the ECO: 601 pins at ss (r18: 487; r17: 1,197 slew and 18 capacitance) | r19, 0b14fd3 |
+| routing | clean | 0 router violations, 0 antenna violations, 48,632 cells, 499,672 um2 | r19, 0b14fd3 |
 | DRC, LVS, IR drop | clean, 3% per rail | previous design: DRC 0, LVS pass, IR 0.196% (VDD) and 0.212% (VSS) | r12, c1b4627 |
 | sign-off | SIGNOFF PASS in both modes at every corner | not run on the current design; r12's was SIGNOFF OPEN | r12, c1b4627 |
 
@@ -102,11 +103,14 @@ Open, each in `signoff/pending` with its figure or listed here:
   attempts (the plan's clock stage budget gives the limit); skew at ss 0.76 to 0.78 ns on the video clocks against
   0.6 (r19's trees: 0.51 to 0.85 ns at the clock tree stage); the `clk_quad` to `clk_pair` arrival difference
   0.639 ns at ss in `func` against 0.6 (r17).
-- Electrical: 1,197 slew and 18 capacitance pins at ss on r17's routed database before its ECO. The ECO now repairs
-  on the global route's estimate, which found 480 slew and 25 capacitance pins there; no ECO has finished with it.
+- Electrical: 601 slew and capacitance pins at ss on r19's routed database before its ECO (r17: 1,215). The ECO's
+  repair on placement estimates finds almost none of them (1 cell changed in r19's slow session), and the repair on
+  the global route's estimate, which found 505 of r17's, stops with RSZ-0074 on the routed block, for a cause not
+  yet found.
 - Hold -0.023 ns on one `clk_pair` path at ff on r17's routed database, before the ECO's hold sessions.
-- A finished and signed-off run of the current design: r19 is the first `make signoff` from a clean checkout with
-  every fix above; its verdict is not in yet.
+- A finished and signed-off run of the current design: r19 reached the ECO from a clean checkout of 0b14fd3 and was
+  resumed from there at 6f413d6; its verdict is not in yet. The ECO's setup session reroutes every net afresh for
+  its one changed cell (about 45 minutes).
 - The hand-off views, the crossing report and the macro power figures are those of r12, which is not signed off,
   and the integration notes give r12's figures. Release 1.0 waits for a signed-off run.
 

@@ -184,11 +184,12 @@ Bench runs are named after their plusargs. Flow runs are recorded under ``runs/`
        where sign-off read +0.183 ns. Its slew repair ran on wire load models.
      - serious
      - Extraction, ECO and hand-off share sign-off's names, via resistances and divider, read the SPEF before and
-       after the SDC, and the ECO repairs slew on the global route's estimate.
+       after the SDC, and the ECO repairs slew on placement estimates. Open: an estimate that sees the routed slew.
      - r12's final database timed both ways: setup, hold and the slew and capacitance counts equal at ss and ff in
        ``func`` and ``shift``. r17's ECO found 2 of the 1,215 slew and capacitance pins of its routed database on
-       placement estimates; the global route's estimate finds 480 slew and 25 capacitance pins there, and the ECO
-       now repairs on it (not yet run in an ECO)
+       placement estimates; the global route's estimate finds 480 slew and 25 capacitance pins there, but the
+       ECO's repair on it (b151f5c) stopped with RSZ-0074 on r18's and r19's routed blocks, and 6f413d6 took it
+       back to placement estimates
    * - R3-5
      - The 128-bit R data left the capture registers on one net per bit to both planes' write registers, up to
        1.4 mm apart, and each SRAM read data pin drove its own wire into the logic. Left to repair, r12 had 826 pins
@@ -197,11 +198,12 @@ Bench runs are named after their plusargs. Flow runs are recorded under ``runs/`
      - serious
      - Placement fixes each R capture flop beside its pin and each write register beside its macro, chains every R
        data bit with a buf_4 each 400 um along a path round the macros, and puts a buffer beside every SRAM read data
-       pin, sized for its wire. The ECO repairs slew on the global route's estimate (R3-4).
+       pin, sized for its wire. The ECO repairs what is left (R3-4).
      - Placement trials on r12's databases: R data at most 0.42 ns at ss before repair (7.5 ns before), read data
        pins at most 10.4 fF; a trial global route left four read data pins over their load, where the router detours
        round the band. r15, placement on the 1.6:1 die: 271 chains with 935 buf_4 and 288 read data buffers, no
-       slew or capacitance violator, setup +1.614 ns at ss. No routed run uses it yet (r14 does not)
+       slew or capacitance violator, setup +1.614 ns at ss. r18 and r19 routed it with no router violation; before
+       their ECOs, 487 and 601 pins were over their slew or capacitance limit at ss
    * - R3-6
      - r11's global route filled the middle band to 90 to 100% while its east third and the macro channels stayed
        under 50%.

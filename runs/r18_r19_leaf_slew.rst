@@ -130,3 +130,17 @@ after EST-0026 (a missing route to a pin) on many nets. 4825156 routed every net
 the estimate; resumed at that commit, r19 stopped again at the same net within a minute, and the log shows no
 global route output, so the route was not redone there. 6f413d6 repairs on placement estimates again, as r17 did.
 Why the global route in an ECO session misses those pins was not found.
+
+Two scratch sessions on r19's routed database (4 threads) looked for the cause:
+
+- ``global_route`` on the routed block routes no net (``Routed nets: 0``, 5 seconds): nets that have wires are
+  skipped, so 4825156's global route did nothing, and the ECO's estimate comes from the guides saved with the
+  database. ``estimate_parasitics -global_routing`` on them passes with EST-0026 (a missing route to a pin) on 281
+  pins, and ``repair_design`` then stops with RSZ-0074 on u_walker/_00176_, whose guides reach its driver and
+  loads.
+- With every signal wire taken up first, as the setup session does before its fresh route anyway, the global route
+  routed all 47,829 nets in 32 minutes and left 47 gcells of overflow after 100 extra iterations (allowed). The
+  estimate then returned EST-0005. ``repair_design`` ran through, and found 85 slew, 48 capacitance and 1 fanout
+  violation, with 10 buffers and 5 resized cells against r19's 601 extracted pins.
+
+Neither gives an estimate that matches the extraction, so the ECO keeps the placement estimate (6f413d6).

@@ -144,3 +144,9 @@ Two scratch sessions on r19's routed database (4 threads) looked for the cause:
   violation, with 10 buffers and 5 resized cells against r19's 601 extracted pins.
 
 Neither gives an estimate that matches the extraction, so the ECO keeps the placement estimate (6f413d6).
+
+r19's resumed ECO at 6f413d6 (59 minutes; ``5_4_eco_*_summary.rpt``): the slow ``func`` session changed 1 cell
+for the 601 pins, routed every net afresh with 0 router violations, and placed diodes in its antenna rounds. The
+hold sessions found nothing to repair: worst hold on the extracted routed block +0.041 ns at ff in ``func`` and
+in ``shift``, and +0.341 ns at ss in ``shift``. Fill followed; the final stage, GDS, hand-off views and sign-off
+were still running when this record was written.

@@ -69,7 +69,7 @@ What the runs measured, each figure with its run and commit:
 | port registers' spread about the clock mean | sign-off's: 2% of the period or 300 ps (3% or 500 with macros) | routed: within the limit in both modes at every corner (r17: 0.49 ns at most at ss) | r19, 0b14fd3 and r17, a90679b (signoff's clocks check) |
 | clock arrival difference per clock pair | 0.6 ns at both corners | routed: within 0.51 ns at ss but `clk_quad` to `clk_pair`, 0.639 ns in `func` (not met), 0.587 in `shift`; within 0.23 ns at ff | r17, a90679b |
 | global route | no overflow | 0 after 72 extra iterations, 25.8% used; with the data paths 0, 23.9% | r17, a90679b; r18, 60229b3 |
-| setup and hold, both modes, ss and ff, routed | no violation | before the ECO: setup +1.063 ns in `func` at ss (r18: +0.947); r17: hold -0.023 ns on one `clk_pair` path at ff before its hold sessions; tt not timed | r19, 0b14fd3; r17, a90679b |
+| setup and hold, both modes, ss and ff, routed | no violation | before the ECO: setup +1.063 ns in `func` at ss (r18: +0.947); hold +0.041 ns at ff in `func` and `shift` (the ECO's hold sessions, nothing to repair); tt not timed | r19, 0b14fd3 (ECO at 6f413d6) |
 | slew and capacitance, routed | within the limits | before the ECO: 601 pins at ss (r18: 487; r17: 1,197 slew and 18 capacitance) | r19, 0b14fd3 |
 | routing | clean | 0 router violations, 0 antenna violations, 48,632 cells, 499,672 um2 | r19, 0b14fd3 |
 | DRC, LVS, IR drop | clean, 3% per rail | previous design: DRC 0, LVS pass, IR 0.196% (VDD) and 0.212% (VSS) | r12, c1b4627 |
@@ -107,7 +107,6 @@ Open, each in `signoff/pending` with its figure or listed here:
   repair on placement estimates finds almost none of them (1 cell changed in r19's slow session), and the repair on
   the global route's estimate, which found 505 of r17's, stops with RSZ-0074 on the routed block, for a cause not
   yet found.
-- Hold -0.023 ns on one `clk_pair` path at ff on r17's routed database, before the ECO's hold sessions.
 - A finished and signed-off run of the current design: r19 reached the ECO from a clean checkout of 0b14fd3 and was
   resumed from there at 6f413d6; its verdict is not in yet. The ECO's setup session reroutes every net afresh for
   its one changed cell (about 45 minutes).

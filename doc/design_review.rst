@@ -288,7 +288,8 @@ routing to a sign-off run, and r06 to r08 are ``make signoff`` runs from a clean
      - No overflow on any layer after the router's extra iterations (met1 32.5%, met2 29.9%, met3 23.3%, met4 11.6%
        used). In the six macro gaps the mean gcell usage is 57 to 74% and no gcell is over 100%. Two gaps have
        gcells at exactly 100% (57 and 58), each a column that straddles a macro edge, whose obstruction takes part
-       of its capacity; the other four peak at 86.4 to 95.7%. The picture is ``doc/images/dcu_congestion.png``
+       of its capacity; the other four peak at 86.4 to 95.7%. That run's picture has since been replaced in
+       ``doc/images/dcu_congestion.png`` by r19's
    * - r05, clock tree and ``make clock-report``
      - DR-3, DR-7
      - The clk_pair and clk_quad paths are reported per clock pair. Insertion 5.0 to 5.7 ns at ss against 3.5 ns,
@@ -315,8 +316,8 @@ routing to a sign-off run, and r06 to r08 are ``make signoff`` runs from a clean
      - DR-12
      - No overflow on any layer after 17 extra iterations (met1 28.8%, met2 26.2%, met3 25.7%, met4 13.5% used). In
        the six macro gaps the mean gcell usage is 57.0 to 75.1% and no gcell is over 100%; two gaps have columns
-       that straddle a macro edge at exactly 100% (57 and 58 gcells), the other four peak at 87.0 to 91.3%. The
-       picture is ``doc/images/dcu_congestion.png``
+       that straddle a macro edge at exactly 100% (57 and 58 gcells), the other four peak at 87.0 to 91.3%. That
+       run's picture has since been replaced in ``doc/images/dcu_congestion.png`` by r19's
    * - r11, ``make divider-paths`` on the final database
      - DR-6
      - Pass: each divider flop reaches only its own D pin, the quad divider's D pin and its test mux

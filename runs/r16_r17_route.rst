@@ -37,7 +37,8 @@ read data above its macros (``u_fifo1/read_word``) and the translation macro's (
     Total          1871100        482169           25.77%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 4221909 um
 
-The congestion picture (``doc/images/dcu_congestion.png``) is drawn from r17's global route database: no gcell over
+The congestion picture drawn from r17's global route database (since replaced in ``doc/images/dcu_congestion.png``
+by r19's): no gcell over
 100%, 17.9% of the gcells outside the macros at 90% or more, most of them in the middle band.
 
 Detailed route (r17)

@@ -148,5 +148,45 @@ Neither gives an estimate that matches the extraction, so the ECO keeps the plac
 r19's resumed ECO at 6f413d6 (59 minutes; ``5_4_eco_*_summary.rpt``): the slow ``func`` session changed 1 cell
 for the 601 pins, routed every net afresh with 0 router violations, and placed diodes in its antenna rounds. The
 hold sessions found nothing to repair: worst hold on the extracted routed block +0.041 ns at ff in ``func`` and
-in ``shift``, and +0.341 ns at ss in ``shift``. Fill followed; the final stage, GDS, hand-off views and sign-off
-were still running when this record was written.
+in ``shift``, and +0.341 ns at ss in ``shift``. Fill followed.
+
+The session that ran the ECO ended during the final stage. r19 was resumed once more in its checkout at 6f413d6
+(``make signoff``): the final stage ran again from the filled database, then GDS, hand-off views, sign-off with
+``--record`` and the own checks. So r19 past the route is a resumed run, not a clean checkout.
+
+Sign-off verdict: **SIGNOFF FAIL**, 26 checks passed (among them slack 48 of 48, clocks 19 of 19, routing, DRC,
+LVS, IR drop, power, crossings, equivalence, gate simulation), with
+
+- antenna: 1 net over the rule, ``r_data_chain282`` on met1 at ``u_fifo1/write_data[90]$_DFF_P_/D``, side-area
+  ratio 833.84 against 400. The ECO's third and last antenna round had placed one diode on it and was not checked
+  again; the ECO's own report shows the same net.
+- electrical (open under its pending row): slew over 0.75 ns on 567 pins at ss (worst
+  ``u_ring/u_node/_208_/A2``, 2.62 ns), 161 at tt and 50 at ff; capacitance over on 5 pins at ss (worst
+  ``u_ring/u_registers/_4255_/Y``, 430.5 fF against 334.2) and on ``u_tlb/u_sram/u_macro/dout1[27]`` at tt and ff
+  (50.82 fF against 27.56).
+
+Figures from sign-off (``runs/signoff.csv`` of that run): setup +1.076 ns, hold +0.041 ns, 46,695 timed endpoints,
+cell area 499,970 um2, wire 3.15 m, power 86.5 mW, die 4.986 mm2.
+
+Own checks: scan shift, reset check, utilization (45.8%) and divider paths pass; the clock report fails. At ss,
+insertion 4.12 to 4.29 ns on the video clocks in ``func`` (4.37 in ``shift``, and 4.16 on ``clk_ring`` in
+``shift``), skew 0.923 ns on ``clk_fetch`` and 0.636 on ``clk_quad`` (0.572 on ``clk_pair``), and the
+``clk_fetch`` to ``clk_quad`` arrival difference 0.609 ns in ``func`` and 0.691 in ``shift`` (setup +1.559, hold
++0.928 ns). At ff every domain and pair is within its target. Against r17 the new trees lowered clock-pin slew to
+pass sign-off but raised ``clk_fetch`` skew (0.771 to 0.923 ns) and insertion (by about 0.15 ns, the second pin
+buffer).
+
+Why the extraction sees slew that no estimate shows (scratch sessions on r19's route, 4 threads):
+
+- The 601 pins sit on 151 nets. The worst are ring input data: ``input1370`` (buf_12) at the port, then
+  ``wire4650`` (buf_16), which repair_design had put there for a long wire, driving 1,035 um of half-perimeter
+  that the router laid as 5.6 kohm and 0.50 pF; its far loads see 2.4 ns. Others are small drivers (nand2_1,
+  a21oi_1) on a few hundred um, the R data chain, and FIFO read-data buffers.
+- The kit's extraction rules at the max corner give 1.66 ohm/um on met1 and met2 and 0.232 on met3 and met4; the
+  platform's estimate takes 0.893 and 0.157, close to the min corner's. On two-pin nets of 50 to 1,000 um the
+  extraction gives a median of 1.69 to 1.79 ohm and 0.19 to 0.21 fF per um of half-perimeter.
+- With those figures in ``set_wire_rc``, the placement estimate still shows only 13 slew pins (50 at 2.0 ohm/um), so
+  the estimate can't stand in for the extraction on these nets: the routes that fail are far longer than their
+  half-perimeter.
+
+That is why the ECO's next repair works on the extraction itself.

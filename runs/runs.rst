@@ -10,8 +10,8 @@ count (for r08 and r09, the ECO's shift session at ff; for r10, its ``func`` ses
 that stopped before routing give the flow's own figures at the last stage they reached, on placement or global
 route parasitics: WNS at the clock tree stage (r14, r16) or the global route stage (r15), and hold before the hold
 sessions' repair at ff. r17's figures are the flow's timing of its routed database before the ECO, extracted and
-read as sign-off does. r18 and r19's WNS is the ECO's own figure on its extraction of the routed block before repair, and
-r19's hold the hold sessions' worst at ff after the global route.
+read as sign-off does. r18's WNS is the ECO's own figure on its extraction of the routed block before repair. r19's figures are
+sign-off's (its ECO and later stages were resumed at 6f413d6).
 
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 run  stage reached                   commit   WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC       area (um2)       record
@@ -34,7 +34,7 @@ r15  global route, 4 threads         ca4cf1b  +0.020     0         not timed  0 
 r16  global route, 6 overflow        65ccb88  +1.247     0         -0.167     6         -         not measured     r16_r17_route.rst
 r17  ECO, cut off by the session     a90679b  +0.787     0         -0.023     0         0 router  500,678 (cells)  r16_r17_route.rst
 r18  ECO, stopped (RSZ-0074)         60229b3  +0.947     0         not read   0         0 router  not measured     r18_r19_leaf_slew.rst
-r19  ECO, resumed at 6f413d6         0b14fd3  +1.063     0         +0.027     0         0 router  499,672 (cells)  r18_r19_leaf_slew.rst
+r19  sign-off FAIL, resumed         0b14fd3  +1.076     0         +0.041     0         0 router  499,970 (cells)  r18_r19_leaf_slew.rst
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dcu.toml --record`` (the ``make signoff`` target); the

@@ -8,7 +8,7 @@ two-level page-table walker and a 512x32 translation cache, blends the overlay o
 16-bit register ring carries the configuration. `clk_fetch` runs at 88.2 MHz; `clk_pair` and `clk_quad` are made on
 the block by dividing it by 2 and 4, and `clk_ring` (25 MHz) is asynchronous.
 
-![Routed layout of dcu, run r11](doc/images/dcu_layout.png)
+![Routed layout of dcu, run r19](doc/images/dcu_layout.png)
 
 The picture is the routed layout of run r11 (`make picture` draws it from the final DEF), the previous design on a
 die 15 um narrower: plane 0's four FIFO macros under the AXI pins on the north edge, plane 1's four along the south
@@ -78,12 +78,12 @@ What the runs measured, each figure with its run and commit:
 The routed clock figures are the own clock report (`scripts/clock_report.py`) on r17's routed database with the
 flow's extraction, which is sign-off's; there is no final database of these trees for `make clock-report` yet.
 
-![Global route usage, run r17](doc/images/dcu_congestion.png)
+![Global route usage, run r19](doc/images/dcu_congestion.png)
 
-The picture is the global route's usage on r17's global route database (`make congestion-picture` routes it again
+The picture is the global route's usage on r19's global route database (the hold stage's, drawn by the picture target's commands in r19's checkout) (`make congestion-picture` routes it again
 with the stage's layer settings: grey under 50%, yellow to orange up to 90%, red up to 100%, magenta over it; macros
-in blue). No gcell is over 100%; 17.9% of the gcells outside the macros are at 90% or more, most of them in the
-middle band, and each of the six macro gaps averages 57 to 74%.
+in blue). No gcell is over 100%; 18.1% of the gcells outside the macros are at 90% or more (4.9% at 100%), most of them in the
+middle band, and each of the six macro gaps averages 56 to 72%.
 
 Closed: specification, reference model and bench (eleven runs, all passing), directed tests of the cache's
 read-during-write retry, the clock unit's resets, the SRAM wrappers' write ports and the cache's result flags in

@@ -38,4 +38,4 @@ r19  sign-off FAIL, resumed         0b14fd3  +1.076     0         +0.041     0  
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dcu.toml --record`` (the ``make signoff`` target); the
-committed copy is run r12's.
+committed copy is run r19's (its sign-off at 6f413d6, on the route of a clean checkout of 0b14fd3).

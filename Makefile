@@ -177,8 +177,8 @@ endef
 # $(1) stage, $(2) input, $(3) stamp of the input, $(4) script, $(5) runs, $(6) parasitics
 define single_corner_stage
 $(STAMPS)/$(1): $(3) FORCE
-	$$(call stamp,$(4) flow/checks.tcl flow/clock_arrivals.tcl flow/extract.tcl flow/parasitics.tcl $(FUNC_SDC) $(SHIFT_SDC) \
-	  $(PLATFORM_DIR)/setRC.tcl $(3),\
+	$$(call stamp,$(4) $(if $(filter flow/eco.tcl,$(4)),flow/electrical.tcl) flow/checks.tcl flow/clock_arrivals.tcl \
+	  flow/extract.tcl flow/parasitics.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PLATFORM_DIR)/setRC.tcl $(3),\
 	  $(5) $(6) threads $(THREADS))
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1) | $(2)

@@ -13,6 +13,7 @@ set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/clock_arrivals.tcl
+source $::env(FLOW_DIR)/electrical.tcl
 
 set cell_corner [dict get {slow ss_100C_1v60 fast ff_n40C_1v95} $corner]
 define_corners $corner
@@ -53,12 +54,13 @@ utl::report "worst [dict get {max setup min hold} $check] slack before the ECO: 
 report_clock_slack $corner $reports/${stage}_slack_before.rpt
 report_clock_hold $corner $reports/${stage}_hold_before.rpt
 
-# Slew, capacitance and fanout are repaired in the slow session as well, because repair_design on route parasitics
-# was too slow to run at the global route stage. Only slew and capacitance decide whether it runs, since counting
-# fanout violations crashed OpenSTA on this database (sta::CheckFanouts, run r05).
+# Slew and capacitance are repaired in both slow sessions, on the extraction (flow/electrical.tcl): the functional
+# one repairs what the route left, and the shift one what the functional session's own route left. Only slew and
+# capacitance decide whether it runs, since counting fanout violations crashed OpenSTA on this database
+# (sta::CheckFanouts, run r05).
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 utl::report "electrical violations before the ECO: $electrical"
-if {$check ne "max"} {
+if {$corner ne "slow"} {
   set electrical 0
 }
 
@@ -66,8 +68,9 @@ if {$check ne "max"} {
 # A cell placed beside an untouched one can leave that cell's pin without an access point (DRT-1231), which stops the
 # router. A second detailed_route in the same session then routes the whole block again over the wires that are
 # still there; in run r07 that took a hold session from 27,075 violations to 0 in 12 minutes, and in r05's ECO test
-# it stalled at 1,171 shorts. So the first failure of an incremental route in a session, DRT-1231 or violations,
-# takes up every signal wire and routes the block afresh on the guides, as the setup session does from the start.
+# it stalled at 1,171 shorts. So the first incremental route in a session that leaves violations takes up every
+# signal wire and routes the block afresh on the guides. DRT-1231 takes up only the wires of the nets on the cell
+# whose pin has no access point, and routes again, as the sign-off command's closing help advises for ECOs on sky130hd.
 # Violations left after that take up every signal net whose guides cross a window around a violation, with new
 # guides from an incremental global route. In run r08 taking up only the nets that the violations name gave the same
 # 161 violations five times over, beside the supply vias above the south SRAM row, so each attempt widens the window
@@ -195,7 +198,9 @@ proc route_changed {drc_file log_stem} {
       }
       break
     }
-    if {!$::routed_afresh} {
+    # Pins without access point: those nets lose their wires and are routed again, as below. Violations: the first
+    # time, every net is routed afresh.
+    if {!$::routed_afresh && !$failed} {
       utl::warn FLW 46 "$cause after attempt $attempt: every signal net routed afresh, [destroy_all_wires] nets"
       continue
     }
@@ -262,6 +267,72 @@ proc place_diodes {{ratio_margin 30}} {
   }
 }
 
+# Extra diodes on nets that keep an antenna violation
+# repair_antennas adds no diode to a net that has one (GRT-0243). In run r19's ECO, and in the scratch ECO on its
+# route, r_data_chain282 kept a met1 side-area ratio of 834 against 400 at u_fifo1/write_data[90]$_DFF_P_/D through
+# every round, with one diode on it. So after two rounds each gate pin still over the rule gets count more diodes
+# beside its cell, which the legalizer places with every other cell locked; those nets lose their wires and get new
+# guides.
+proc add_diodes {report count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  check_antennas -report_file $report
+  set channel [open $report]
+  set net ""
+  set pin ""
+  set pins [dict create]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match "*(VIOLATED)*" $line]} {
+      dict set pins $pin $net
+    }
+  }
+  close $channel
+  if {![dict size $pins]} {
+    utl::error FLW 62 "antenna violations but no violating pin in $report"
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set nets {}
+  dict for {pin net_name} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ ""} $pin]]
+    }
+    if {$iterm eq "NULL"} {
+      utl::error FLW 63 "no pin $pin in the database"
+    }
+    set net [$iterm getNet]
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    for {set k 0} {$k < $count} {incr k} {
+      incr ::extra_diodes
+      set diode [odb::dbInst_create $block $master eco_antenna_diode_$::extra_diodes]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+    }
+    lappend nets [$net getName]
+    utl::report "$count diodes added on [$net getName] at $pin"
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_legal
+  global_route -start_incremental
+  destroy_wires $nets
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_diode_congestion.rpt
+}
+set ::extra_diodes 0
+
 set changed {}
 if {$slack < 0 || $electrical > 0} {
   # Unchanged cells are locked around legalization, so that only new and resized cells move.
@@ -275,18 +346,13 @@ if {$slack < 0 || $electrical > 0} {
   set_global_routing_layer_adjustment met3 0.15
   set_global_routing_layer_adjustment met4 0.10
   global_route -start_incremental
-  # The resizer does not see a SPEF's parasitics: without an estimate of its own it repaired on wire load models
-  # (EST-0027), put buffers at the driving end of long nets and left 703 of run r12's 826 slew violations. It repairs
-  # on the placement estimate, and the SPEF is read again for the timing repair. On run r17's routed block, where the
-  # extraction gave 1,197 slew and 18 capacitance pins at ss, the placement estimate found 10 and 0 and the global
-  # route's 480 and 25; but the repair on the global route's estimate (b151f5c) stopped at its first iteration on
-  # runs r18 and r19 (RSZ-0074 on u_walker/_00176_, a global route that reaches 1 of its 2 pins, after EST-0026 on
-  # many nets), and a full global route in the session ahead of it (4825156) did not change that. The slew left over
-  # is sign-off's to count until the repair has an estimate that sees it.
+  # Slew and capacitance on the extraction (flow/electrical.tcl), where nets that its buffers make or split are timed
+  # on the placement estimate one net at a time: a session-wide estimate followed by the SPEF gave those nets their
+  # old extracted wire again, and estimating a single net after that stops with EST-0104. repair_design is not used:
+  # the resizer does not see a SPEF's parasitics, and on its own estimates it found none (placement) of the 595 pins
+  # that r19's extraction shows at ss, or stopped on the routed block (global route, RSZ-0074, runs r18 and r19).
   if {$electrical > 0} {
-    estimate_parasitics -placement
-    repair_design -slew_margin 10 -cap_margin 10
-    read_parasitics
+    repair_electrical_extracted $corner
   }
   if {$check eq "max"} {
     repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 70 -skip_buffer_removal
@@ -326,16 +392,19 @@ if {$slack < 0 || $electrical > 0} {
   utl::report "$rerouted nets to route again"
   global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
-  # Full detailed route after the setup and electrical repair
-  # Its few hundred changed cells left the incremental route with 1,171 shorts that no attempt removed, on run r05's
-  # route, so every signal wire is taken up and the router starts afresh on the global route's guides. The hold
-  # sessions change a few cells each and route incrementally.
-  if {$check eq "max"} {
-    utl::report "[destroy_all_wires] nets to route afresh"
-  }
+  # Incremental detailed route of the nets that lost their wires
+  # The setup session used to route every net afresh, since run r05's few hundred changed cells had left the
+  # incremental route with 1,171 shorts; that took 45 minutes for one changed cell in run r19. Every session now routes
+  # incrementally, and route_changed falls back to the fresh route when the first attempt leaves violations.
   set violations [route_changed $reports/${stage}_drc.rpt $reports/${stage}_route]
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    place_diodes
+  # Run r19's ECO left one net over the antenna rule after its third round, so a round is checked after each route,
+  # up to six; from the third on, the nets still over get extra diodes (add_diodes).
+  for {set round 0} {$round < 6 && [check_antennas]} {incr round} {
+    if {$round < 2} {
+      place_diodes
+    } else {
+      add_diodes $reports/${stage}_antennas_left_$round.rpt 3
+    }
     set violations [route_changed $reports/${stage}_drc.rpt $reports/${stage}_antenna_$round]
   }
   check_antennas -report_file $reports/${stage}_antennas.rpt

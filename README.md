@@ -10,10 +10,9 @@ the block by dividing it by 2 and 4, and `clk_ring` (25 MHz) is asynchronous.
 
 ![Routed layout of dcu, run r19](doc/images/dcu_layout.png)
 
-The picture is the routed layout of run r11 (`make picture` draws it from the final DEF), the previous design on a
-die 15 um narrower: plane 0's four FIFO macros under the AXI pins on the north edge, plane 1's four along the south
-edge with the clock unit's gap between them, the translation macro on the west side and the logic in the middle
-band. No run of the current design has reached the final stage yet.
+The picture is the final layout of run r19 (`make picture` draws it from the final DEF): plane 0's four FIFO macros
+under the AXI pins on the north edge, plane 1's four along the south edge with the clock unit's gap between them, the
+translation macro on the west side and the logic in the middle band.
 
 The specification is in `doc/plan.rst` (design, clocking, floorplan, budgets, exceptions) and `doc/interface.rst`
 (ports, registers and behaviour at the ports). `doc/design_review.rst` keeps the review findings and what covers each
@@ -21,10 +20,10 @@ one, and `doc/integration.rst` is for the SoC team.
 
 ## Status
 
-The block is not signed off, and no sign-off run has finished on its current design. Run r12 (commit c1b4627) was
-the last verdict: SIGNOFF OPEN, with slack, clocks and electrical open (`runs/r12_final_net_names.rst`). Since then
-the misses have been worked at their causes, each judged at the clock tree stage, at global route or on a routed
-block:
+The block is not signed off. The last verdict is run r19's (0b14fd3, resumed from the ECO at 6f413d6): SIGNOFF FAIL
+on one antenna net, with electrical open and every other sign-off check passing, slack among them
+(`runs/r18_r19_leaf_slew.rst`). The misses have been worked at their causes, each judged at the clock tree stage, at
+global route or on a routed block:
 
 - The clock trees are built by structure (`flow/cts.tcl`): every register sits four cells below its test mux (root,
   trunk, branch, leaf), with clock gates copied as leaf cells and no padding. Routed, insertion at ss fell from 5.8
@@ -38,18 +37,22 @@ block:
   change, with r12's port skew report as its reason). signoff's clocks check on r17's route passes port skew.
 - Each functional `scan_in` is timed against the clock of the chain it feeds, which removes r12's -0.607 ns miss.
 - Extraction, ECO and hand-off read parasitics as sign-off does; on r12's final database the flow's setup, hold and
-  slew and capacitance counts equal sign-off's at ss and ff in both modes. The ECO repairs slew on the global
-  route's estimate, where it had used wire load models.
+  slew and capacitance counts equal sign-off's at ss and ff in both modes. Since 36c868c the ECO repairs slew and
+  capacitance on that extraction (`flow/electrical.tcl`): it upsizes drivers and lays repeater chains on the nets
+  that fail, since neither of the resizer's estimates sees them on the routed block. In a scratch ECO on r19's route
+  that took the 601 pins at ss to 142 (`runs/r20_eco_extracted.rst`). The ECO now routes its changes
+  incrementally, and adds diodes where `repair_antennas` adds none, for the net that failed r19's antenna check.
 - The R data and SRAM read data are laid out at placement (`flow/data_paths.tcl`): chained buffers per R data bit and
   a buffer at every read data pin. r18 globally routed it with no overflow.
 - The die is 1.6:1 (2824.40 x 1765.28 um, 4.99 mm2), within the locked die-area goal.
 
-Runs r18 (60229b3, the r17 trees) and r19 (0b14fd3, the trees above) are `make signoff` from clean checkouts. Both
-routed with no router or antenna violation and then stopped in the ECO's first session, whose slew repair on the
-global route's estimate (b151f5c) ends with RSZ-0074 on the routed block. 6f413d6 puts that repair back on placement
-estimates, and r19 was resumed from the ECO on in its own checkout at that commit; it had not finished when this was
-written, so there is still no sign-off verdict of the current design. signoff's clocks check passes on r19's routed
-database: clock-pin slew at tt 137 ps at most, no pin over 150 ps (`runs/r18_r19_leaf_slew.rst`).
+Runs r18 (60229b3, the r17 trees) and r19 (0b14fd3, the trees above) are `make signoff` from clean checkouts; both
+routed with no router or antenna violation and stopped in the ECO's first session (RSZ-0074). r19 was resumed in its
+own checkout at 6f413d6 and reached sign-off: 26 checks pass, among them slack (setup +1.076 ns, hold +0.041 ns),
+clocks (clock-pin slew at tt 137 ps), routing, DRC, LVS and IR drop. Antenna fails on `r_data_chain282` (side-area
+ratio 834 against 400 on met1), and 567 pins at ss are over the 0.75 ns slew limit and 5 over their capacitance limit
+(open). Run r20 (route from a clean checkout of 56dc836, whose route stages equal 36c868c's, then `make signoff` at
+36c868c) was in its ECO when this was written.
 
 What the runs measured, each figure with its run and commit:
 
@@ -62,26 +65,26 @@ What the runs measured, each figure with its run and commit:
 | pixel latency | at most 6 `clk_pair` cycles | 5 (bench `test=late`) | CI's bench check, ef05534 |
 | setup, `func`, ss, placed, ideal clocks | no violation | +1.614 ns (`clk_fetch`), all clocks met | r14, fc60113 |
 | setup, `func`, ss, clock tree, placement parasitics | no violation | +1.247 ns (`clk_fetch`), all clocks met | r16, 65ccb88 |
-| insertion delay per domain | 3.5 ns | routed, ss: 4.00 to 4.12 ns on the video clocks in `func` (4.20 in `shift`), 2.77 ns on `clk_ring` (not met); ff: 1.44 to 1.48 ns | r17, a90679b |
-| skew per domain | 0.6 ns | routed, ss: 0.77 (`clk_fetch`), 0.78 (`clk_pair`), 0.76 (`clk_quad`) not met, 0.45 (`clk_ring`); ff: 0.17 to 0.31. r19's trees on the global route's estimate at ss: 0.88 (`clk_fetch`, not met), 0.60, 0.59, 0.30 | r17, a90679b; r19, 0b14fd3 |
+| insertion delay per domain | 3.5 ns | final, ss: 4.12 to 4.29 ns on the video clocks in `func` (4.37 in `shift`), 2.91 ns on `clk_ring` (4.16 in `shift`), not met; ff: 1.06 to 1.57 ns (r17: 4.00 to 4.20 at ss) | r19, 0b14fd3 (own clock report, `make own-checks`) |
+| skew per domain | 0.6 ns | final, ss: 0.923 (`clk_fetch`) and 0.636 (`clk_quad`) not met, 0.572 (`clk_pair`), 0.403 (`clk_ring`); ff: 0.13 to 0.35 (r17: 0.76 to 0.78 at ss on the video clocks) | r19, 0b14fd3 (own clock report) |
 | clock slew and load at the clock tree stage | within the 0.75 ns limit | no violation at ss on placement parasitics | r16, 65ccb88 |
 | clock-pin slew at tt | at most 150 ps (sign-off) | routed: 137 ps, no pin over (r17's trees: 255 ps, 2,541 of 6,823 pins over) | r19, 0b14fd3 (signoff's clocks check on the routed database); r17, a90679b |
 | port registers' spread about the clock mean | sign-off's: 2% of the period or 300 ps (3% or 500 with macros) | routed: within the limit in both modes at every corner (r17: 0.49 ns at most at ss) | r19, 0b14fd3 and r17, a90679b (signoff's clocks check) |
-| clock arrival difference per clock pair | 0.6 ns at both corners | routed: within 0.51 ns at ss but `clk_quad` to `clk_pair`, 0.639 ns in `func` (not met), 0.587 in `shift`; within 0.23 ns at ff | r17, a90679b |
+| clock arrival difference per clock pair | 0.6 ns at both corners | final: within 0.55 ns at ss but `clk_fetch` to `clk_quad`, 0.609 ns in `func` and 0.691 in `shift` (not met); within 0.27 ns at ff | r19, 0b14fd3 (own clock report) |
 | global route | no overflow | 0 after 72 extra iterations, 25.8% used; with the data paths 0, 23.9% | r17, a90679b; r18, 60229b3 |
-| setup and hold, both modes, ss and ff, routed | no violation | before the ECO: setup +1.063 ns in `func` at ss (r18: +0.947); hold +0.041 ns at ff in `func` and `shift` (the ECO's hold sessions, nothing to repair); tt not timed | r19, 0b14fd3 (ECO at 6f413d6) |
-| slew and capacitance, routed | within the limits | before the ECO: 601 pins at ss (r18: 487; r17: 1,197 slew and 18 capacitance) | r19, 0b14fd3 |
-| routing | clean | 0 router violations, 0 antenna violations, 48,632 cells, 499,672 um2 | r19, 0b14fd3 |
-| DRC, LVS, IR drop | clean, 3% per rail | previous design: DRC 0, LVS pass, IR 0.196% (VDD) and 0.212% (VSS) | r12, c1b4627 |
-| sign-off | SIGNOFF PASS in both modes at every corner | not run on the current design; r12's was SIGNOFF OPEN | r12, c1b4627 |
+| setup and hold, both modes, ss, tt and ff, final | no violation | sign-off's slack check: 48 of 48 pass; setup +1.076 ns, hold +0.041 ns | r19, 0b14fd3 (resumed at 6f413d6) |
+| slew and capacitance, final | within the limits | sign-off: 567 slew and 5 capacitance pins at ss, 161 and 1 at tt, 50 and 1 at ff (not met). A scratch ECO with the repair on the extraction (36c868c's, before its macro rule) left 121 and 21 at ss on r19's route | r19, 0b14fd3 (resumed at 6f413d6); scratch ECO, `runs/r20_eco_extracted.rst` |
+| routing | clean | route stage: 0 router and 0 antenna violations, 48,632 cells, 499,672 um2; sign-off: routing passes, antenna fails on 1 net (`r_data_chain282`, met1 side-area ratio 834 against 400) | r19, 0b14fd3 (resumed at 6f413d6) |
+| DRC, LVS, IR drop | clean, 3% per rail | sign-off's drc, lvs and ir checks pass | r19, 0b14fd3 (resumed at 6f413d6) |
+| sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF FAIL: antenna failed, electrical open, 26 checks passed | r19, 0b14fd3 (resumed at 6f413d6) |
 
-The routed clock figures are the own clock report (`scripts/clock_report.py`) on r17's routed database with the
-flow's extraction, which is sign-off's; there is no final database of these trees for `make clock-report` yet.
+The clock figures are the own clock report (`scripts/clock_report.py`, `make clock-report`) on r19's final database
+with sign-off's extraction.
 
 ![Global route usage, run r19](doc/images/dcu_congestion.png)
 
-The picture is the global route's usage on r19's global route database (the hold stage's, drawn by the picture target's commands in r19's checkout) (`make congestion-picture` routes it again
-with the stage's layer settings: grey under 50%, yellow to orange up to 90%, red up to 100%, magenta over it; macros
+The picture is the global route's usage on r19's global route database after its hold stage (`make
+congestion-picture` routes it again with the stage's layer settings: grey under 50%, yellow to orange up to 90%, red up to 100%, magenta over it; macros
 in blue). No gcell is over 100%; 18.1% of the gcells outside the macros are at 90% or more (4.9% at 100%), most of them in the
 middle band, and each of the six macro gaps averages 56 to 72%.
 
@@ -99,17 +102,18 @@ port skew report as its reason, written in its commit. CI runs the coverage chec
 
 Open, each in `signoff/pending` with its figure or listed here:
 
-- The requirements' insertion delay of 3.5 ns at ss: 4.00 to 4.20 ns on r17's routed database, missed by three
-  attempts (the plan's clock stage budget gives the limit); skew at ss 0.76 to 0.78 ns on the video clocks against
-  0.6 (r19's trees: 0.51 to 0.85 ns at the clock tree stage); the `clk_quad` to `clk_pair` arrival difference
-  0.639 ns at ss in `func` against 0.6 (r17).
-- Electrical: 601 slew and capacitance pins at ss on r19's routed database before its ECO (r17: 1,215). The ECO's
-  repair on placement estimates finds almost none of them (1 cell changed in r19's slow session), and the repair on
-  the global route's estimate, which found 505 of r17's, stops with RSZ-0074 on the routed block, for a cause not
-  yet found.
-- A finished and signed-off run of the current design: r19 reached the ECO from a clean checkout of 0b14fd3 and was
-  resumed from there at 6f413d6; its verdict is not in yet. The ECO's setup session reroutes every net afresh for
-  its one changed cell (about 45 minutes).
+- The requirements' insertion delay of 3.5 ns at ss: 4.12 to 4.37 ns on r19's final database, missed by three
+  attempts (the plan's clock stage budget gives the limit); skew at ss 0.923 ns on `clk_fetch` and 0.636 on
+  `clk_quad` against 0.6, from trunk and branch wires of different length; the `clk_fetch` to `clk_quad` arrival
+  difference 0.609 ns in `func` and 0.691 in `shift` at ss against 0.6 (r19).
+- Electrical: 567 slew and 5 capacitance pins at ss in r19's sign-off. 36c868c repairs them on the extraction in the
+  ECO; a scratch ECO on r19's route left 121 slew and 21 capacitance pins at ss (the 21 are SRAM read-data pins,
+  which a rule added after it leaves to repeaters), and the shift session at ss now repairs again what the first
+  route left. Run r20 is its first full test.
+- Antenna: `r_data_chain282` in r19's sign-off. 36c868c adds three diodes beside a gate that stays over the rule
+  after two rounds; whether that suffices is shown by r20.
+- A signed-off run: r20 (route from a clean checkout of 56dc836, then `make signoff` at 36c868c) was in its ECO at
+  this commit. A full `make signoff` takes 5 to 6 hours on this machine.
 - The hand-off views, the crossing report and the macro power figures are those of r12, which is not signed off,
   and the integration notes give r12's figures. Release 1.0 waits for a signed-off run.
 

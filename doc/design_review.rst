@@ -184,12 +184,15 @@ Bench runs are named after their plusargs. Flow runs are recorded under ``runs/`
        where sign-off read +0.183 ns. Its slew repair ran on wire load models.
      - serious
      - Extraction, ECO and hand-off share sign-off's names, via resistances and divider, read the SPEF before and
-       after the SDC, and the ECO repairs slew on placement estimates. Open: an estimate that sees the routed slew.
+       after the SDC. Since 36c868c the ECO repairs slew and capacitance on that extraction itself (upsizing,
+       repeater chains; ``flow/electrical.tcl``), since no estimate of the resizer sees the routed slew.
      - r12's final database timed both ways: setup, hold and the slew and capacitance counts equal at ss and ff in
        ``func`` and ``shift``. r17's ECO found 2 of the 1,215 slew and capacitance pins of its routed database on
        placement estimates; the global route's estimate finds 480 slew and 25 capacitance pins there, but the
        ECO's repair on it (b151f5c) stopped with RSZ-0074 on r18's and r19's routed blocks, and 6f413d6 took it
-       back to placement estimates
+       back to placement estimates. r19's sign-off: 567 slew and 5 capacitance pins at ss. A scratch ECO with the
+       repair on the extraction, on r19's route: 121 slew and 21 capacitance pins left at ss of 601. Open until a
+       full run (r20) shows them gone
    * - R3-5
      - The 128-bit R data left the capture registers on one net per bit to both planes' write registers, up to
        1.4 mm apart, and each SRAM read data pin drove its own wire into the logic. Left to repair, r12 had 826 pins

@@ -9,8 +9,8 @@
 # 1. A cell driver is upsized within its family, to the smallest size that brings its loads under the target. The
 #    net keeps its extracted parasitics, so the effect is timed at once.
 # 2. Loads still over the target get a chain of repeaters from the driver to their centre, one every spacing_um of
-#    Manhattan distance, the last one beside them. A capacitance violation on a cell, or an input port's net over the
-#    target, gets one buffer beside the driver that takes every load instead.
+#    a Manhattan path round the macros, the last one beside them. A capacitance violation on a cell, or an input
+#    port's net over the target, gets one buffer beside the driver that takes every load instead.
 # New nets have no extraction, so they are timed on the placement estimate with the wire resistance and capacitance
 # that r19's extraction gave per um of half-perimeter, and the next pass repairs what that shows. The route that
 # follows is judged by the next session's extraction and by sign-off.
@@ -97,6 +97,100 @@ proc larger_sizes {master} {
   return $names
 }
 
+# Repeater paths round the macros
+# In a scratch ECO on r19's route a chain drawn straight from u_walker/_13240_ to its loads crossed the translation
+# macro; the legalizer moved the repeater that fell inside it 206 um to the side, and the driver's wire to it took
+# 1.8 ns. So a chain follows a Manhattan path from the driver to the loads, with each leg that crosses a macro (with
+# a 10 um halo) replaced by a detour along the macro's nearer side, and the shorter of the two L shapes is taken. A
+# point that still falls in a macro goes to the macro's nearest edge.
+proc macro_boxes {} {
+  set block [ord::get_db_block]
+  set halo [expr {10 * [$block getDbUnitsPerMicron]}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  return $boxes
+}
+
+# One axis-aligned leg from (x0, y0) to (x1, y1) as points, round the first macro it crosses
+proc leg_points {x0 y0 x1 y1} {
+  foreach box $::electrical_macros {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 == $x1} {
+      set lo [expr {min($y0, $y1)}]
+      set hi [expr {max($y0, $y1)}]
+      if {$x0 > $bx0 && $x0 < $bx1 && $hi > $by0 && $lo < $by1} {
+        set side [expr {$x0 - $bx0 < $bx1 - $x0 ? $bx0 : $bx1}]
+        return [list [list $x0 $y0] [list $side $y0] [list $side $y1] [list $x1 $y1]]
+      }
+    } else {
+      set lo [expr {min($x0, $x1)}]
+      set hi [expr {max($x0, $x1)}]
+      if {$y0 > $by0 && $y0 < $by1 && $hi > $bx0 && $lo < $bx1} {
+        set side [expr {$y0 - $by0 < $by1 - $y0 ? $by0 : $by1}]
+        return [list [list $x0 $y0] [list $x0 $side] [list $x1 $side] [list $x1 $y1]]
+      }
+    }
+  }
+  return [list [list $x0 $y0] [list $x1 $y1]]
+}
+
+proc path_length {path} {
+  set length 0
+  for {set i 1} {$i < [llength $path]} {incr i} {
+    lassign [lindex $path [expr {$i - 1}]] ax ay
+    lassign [lindex $path $i] bx by
+    set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
+  }
+  return $length
+}
+
+proc chain_path {dx dy px py} {
+  set best {}
+  foreach corner [list [list $px $dy] [list $dx $py]] {
+    lassign $corner cx cy
+    set path [leg_points $dx $dy $cx $cy]
+    lappend path {*}[lrange [leg_points $cx $cy $px $py] 1 end]
+    if {![llength $best] || [path_length $path] < [path_length $best]} {
+      set best $path
+    }
+  }
+  return $best
+}
+
+# The point at a fraction of the path's length from its start
+proc path_point {path fraction} {
+  set goal [expr {$fraction * [path_length $path]}]
+  set walked 0
+  for {set i 1} {$i < [llength $path]} {incr i} {
+    lassign [lindex $path [expr {$i - 1}]] ax ay
+    lassign [lindex $path $i] bx by
+    set step [expr {abs($bx - $ax) + abs($by - $ay)}]
+    if {$step > 0 && $walked + $step >= $goal} {
+      set t [expr {($goal - $walked) / double($step)}]
+      return [list [expr {round($ax + ($bx - $ax) * $t)}] [expr {round($ay + ($by - $ay) * $t)}]]
+    }
+    set walked [expr {$walked + $step}]
+  }
+  return [lindex $path end]
+}
+
+proc outside_macros {x y} {
+  foreach box $::electrical_macros {
+    lassign $box bx0 by0 bx1 by1
+    if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+      set moves [list [list [expr {$x - $bx0}] $bx0 $y] [list [expr {$bx1 - $x}] $bx1 $y] \
+        [list [expr {$y - $by0}] $x $by0] [list [expr {$by1 - $y}] $x $by1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+
 set ::electrical_buffers 0
 set ::electrical_verbose 0
 set ::electrical_nets {}
@@ -181,12 +275,12 @@ proc repair_electrical_net {name target spacing_um cap_violation} {
   set px [expr {$px / [llength $over]}]
   set py [expr {$py / [llength $over]}]
   set scale [expr {double([$block getDbUnitsPerMicron])}]
-  set distance [expr {(abs($px - $dx) + abs($py - $dy)) / $scale}]
+  set path [chain_path $dx $dy [expr {round($px)}] [expr {round($py)}]]
+  set distance [expr {[path_length $path] / $scale}]
   set count [expr {max(1, int(ceil($distance / $spacing_um)))}]
   set next_loads $over
   for {set k $count} {$k >= 1} {incr k -1} {
-    set x [expr {round($dx + ($px - $dx) * $k / double($count))}]
-    set y [expr {round($dy + ($py - $dy) * $k / double($count))}]
+    lassign [outside_macros {*}[path_point $path [expr {double($k) / $count}]]] x y
     set buffer [new_buffer $cell [get_nets $name] $next_loads $x $y]
     set next_loads [list [list cell $buffer/A $x $y]]
   }
@@ -196,6 +290,7 @@ proc repair_electrical_net {name target spacing_um cap_violation} {
 # Passes over every violating net, each followed by a fresh estimate of the nets that buffers split or made
 proc repair_electrical_extracted {corner {target 0.70} {spacing_um 300} {passes 3}} {
   set_extracted_wire_rc $corner
+  set ::electrical_macros [macro_boxes]
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set slew_pins [violating_pins max_slew]
     set cap_pins [violating_pins max_capacitance]

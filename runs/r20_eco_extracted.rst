@@ -51,6 +51,14 @@ by hand on r19's ``5_3_route.odb`` and its extraction at 8 threads, beside r20's
   only. 44 are antenna diodes from the ECO's own rounds, on nets that the repair had made, and 3 are inputs of
   ``clock_quad_branch`` buffers, which the repair leaves alone (clock nets).
 
+Its worst setup path after the route (+0.201 ns, ``clk_fetch`` to ``clk_quad``, into
+``u_walker/walk_req_addr[15]``) runs through a chain that the repair drew straight from ``u_walker/_13240_`` through
+the translation macro: the repeater that fell inside it was legalized 206 um to the east, and the driver's wire to it
+(0.44 pF) took 1.8 ns. The repair now draws each chain along a Manhattan path that goes round the macros with a
+10 um halo, the shorter of the two L shapes (after 36c868c). Run alone on r19's route (no route after it), the
+repair then made 247 buffers in two passes and put no repeater inside a macro; the route and the extraction after
+it were not run with this version.
+
 ``add_diodes`` was tried on that session's output (scratch, 4 threads): three diodes on ``r_data_chain282``, then the
 incremental route. Its result is below.
 

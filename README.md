@@ -42,6 +42,8 @@ global route or on a routed block:
   that fail, since neither of the resizer's estimates sees them on the routed block. In a scratch ECO on r19's route
   that took the 601 pins at ss to 142 (`runs/r20_eco_extracted.rst`). The ECO now routes its changes
   incrementally, and adds diodes where `repair_antennas` adds none, for the net that failed r19's antenna check.
+  c46b86f draws the repeater chains round the macros, after a repeater legalized out of the translation macro set
+  the scratch ECO's worst path (+0.201 ns); r20 runs the version before it.
 - The R data and SRAM read data are laid out at placement (`flow/data_paths.tcl`): chained buffers per R data bit and
   a buffer at every read data pin. r18 globally routed it with no overflow.
 - The die is 1.6:1 (2824.40 x 1765.28 um, 4.99 mm2), within the locked die-area goal.

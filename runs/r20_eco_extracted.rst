@@ -59,8 +59,11 @@ the translation macro: the repeater that fell inside it was legalized 206 um to 
 repair then made 247 buffers in two passes and put no repeater inside a macro; the route and the extraction after
 it were not run with this version.
 
-``add_diodes`` was tried on that session's output (scratch, 4 threads): three diodes on ``r_data_chain282``, then the
-incremental route. Its result is below.
+``add_diodes`` was tried on that session's output (scratch, 4 threads): three diodes went beside
+``u_fifo1/write_data[90]$_DFF_P_`` on ``r_data_chain282`` and were legalized. The incremental route after them first
+stopped on DRT-1231 at an untouched reset pin (``u_walker/g_cfg_bank[1].cfg[3]$_DFFE_PN0P_/RESET_B``); the retry with
+that cell's nets taken up had 28,808 violations after its first iteration when it was stopped, 45 minutes in, to
+give r20 the cores. So whether three diodes clear the net is not known; r20's ECO is its test.
 
 r20
 ---

@@ -70,4 +70,9 @@ r20
 
 ``make route`` from a clean checkout of 56dc836 (the route stages are the same as at the commit of this record; the
 stamps hash their inputs, and only the ECO's changed), then the checkout moved to the commit that brings this
-repair and ``make signoff`` from there. Results follow when it ends.
+repair and ``make signoff`` from there. Its stages to the route took 25 minutes for placement, 7 for the tree,
+77 for the global route (0 overflow, 24.3% used) and 60 for the route (0 router and 0 antenna violations), sharing
+the machine with the scratch sessions above. Its ECO read +1.063 ns of setup before repair, as r19's did on the same
+route, and its repair made 233 buffers and changed 318 cells in all, with 1 capacitance pin left on the estimate.
+The ECO's first incremental route stopped on DRT-1231 as in the scratch session and was routing its 12 nets again
+when this record was last written; the rest of the run is for the next record.

@@ -74,5 +74,6 @@ repair and ``make signoff`` from there. Its stages to the route took 25 minutes 
 77 for the global route (0 overflow, 24.3% used) and 60 for the route (0 router and 0 antenna violations), sharing
 the machine with the scratch sessions above. Its ECO read +1.063 ns of setup before repair, as r19's did on the same
 route, and its repair made 233 buffers and changed 318 cells in all, with 1 capacitance pin left on the estimate.
-The ECO's first incremental route stopped on DRT-1231 as in the scratch session and was routing its 12 nets again
-when this record was last written; the rest of the run is for the next record.
+The ECO's first incremental route stopped on DRT-1231 as in the scratch session; with those 12 nets taken up
+the second reached 0 router violations. Its first antenna round found 65 nets over and placed 209 diodes, and was
+routing them when this record was last written (18:52 UTC); the rest of the run is for the next record.

@@ -77,3 +77,8 @@ route, and its repair made 233 buffers and changed 318 cells in all, with 1 capa
 The ECO's first incremental route stopped on DRT-1231 as in the scratch session; with those 12 nets taken up
 the second reached 0 router violations. Its first antenna round found 65 nets over and placed 209 diodes, and was
 routing them when this record was last written (18:52 UTC); the rest of the run is for the next record.
+
+The machine was replaced between two sessions while r20's ECO was in that antenna round: its checkout and build
+folder were gone at the next session's start (19:10 UTC, 2026-12-23), and nothing of its ECO after the figures above
+was read. r20 has no verdict. r21 repeats it from a clean checkout of 39467fe (which brings the repeater chains
+round the macros), ``make signoff`` from synthesis.

@@ -43,7 +43,7 @@ global route or on a routed block:
   that took the 601 pins at ss to 142 (`runs/r20_eco_extracted.rst`). The ECO now routes its changes
   incrementally, and adds diodes where `repair_antennas` adds none, for the net that failed r19's antenna check.
   c46b86f draws the repeater chains round the macros, after a repeater legalized out of the translation macro set
-  the scratch ECO's worst path (+0.201 ns); r20 runs the version before it.
+  the scratch ECO's worst path (+0.201 ns).
 - The R data and SRAM read data are laid out at placement (`flow/data_paths.tcl`): chained buffers per R data bit and
   a buffer at every read data pin. r18 globally routed it with no overflow.
 - The die is 1.6:1 (2824.40 x 1765.28 um, 4.99 mm2), within the locked die-area goal.
@@ -53,8 +53,9 @@ routed with no router or antenna violation and stopped in the ECO's first sessio
 own checkout at 6f413d6 and reached sign-off: 26 checks pass, among them slack (setup +1.076 ns, hold +0.041 ns),
 clocks (clock-pin slew at tt 137 ps), routing, DRC, LVS and IR drop. Antenna fails on `r_data_chain282` (side-area
 ratio 834 against 400 on met1), and 567 pins at ss are over the 0.75 ns slew limit and 5 over their capacitance limit
-(open). Run r20 (route from a clean checkout of 56dc836, whose route stages equal 36c868c's, then `make signoff` at
-36c868c) was in its ECO when this was written.
+(open). Run r20 (route from a clean checkout of 56dc836, then `make signoff` at 36c868c) was lost in its ECO when the
+machine was replaced; r21 is `make signoff` from a clean checkout of 39467fe, which also draws the repeater chains
+round the macros.
 
 What the runs measured, each figure with its run and commit:
 
@@ -111,11 +112,11 @@ Open, each in `signoff/pending` with its figure or listed here:
 - Electrical: 567 slew and 5 capacitance pins at ss in r19's sign-off. 36c868c repairs them on the extraction in the
   ECO; a scratch ECO on r19's route left 121 slew and 21 capacitance pins at ss (the 21 are SRAM read-data pins,
   which a rule added after it leaves to repeaters), and the shift session at ss now repairs again what the first
-  route left. Run r20 is its first full test.
+  route left. Run r21 is its first full test (r20 was lost with the machine).
 - Antenna: `r_data_chain282` in r19's sign-off. 36c868c adds three diodes beside a gate that stays over the rule
-  after two rounds; whether that suffices is shown by r20.
-- A signed-off run: r20 (route from a clean checkout of 56dc836, then `make signoff` at 36c868c) was in its ECO at
-  this commit. A full `make signoff` takes 5 to 6 hours on this machine.
+  after two rounds; whether that suffices is shown by r21.
+- A signed-off run: r21 (`make signoff` from a clean checkout of 39467fe) was running at this commit. A full `make
+  signoff` takes 5 to 6 hours on this machine.
 - The hand-off views, the crossing report and the macro power figures are those of r12, which is not signed off,
   and the integration notes give r12's figures. Release 1.0 waits for a signed-off run.
 

@@ -41,8 +41,10 @@ set unit_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $units}]
 set unit_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $units}]
 set clock_unit {}
 foreach pattern {u_clocks/u_delay_* u_clocks/u_*_divider/divided* u_clocks/u_*_mux/u_cell} {
-  foreach inst [lsort [lmap inst [$block getInsts] { expr {[string match $pattern [$inst getName]] ? $inst : [continue]} }]] {
-    lappend clock_unit $inst
+  # Sorted by name: the handles' own text holds their addresses, which differ from one run to the next.
+  set names [lmap inst [$block getInsts] { expr {[string match $pattern [$inst getName]] ? [$inst getName] : [continue]} }]
+  foreach name [lsort $names] {
+    lappend clock_unit [$block findInst $name]
   }
 }
 if {[llength $clock_unit] != 8} {
@@ -436,6 +438,86 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_latencies $reports/4_1_cts_latency_sized.rpt slow
 
+# Branch padding
+# The trunk and branch wires differ in length: on r19's placement the branch outputs of clk_fetch spread by 0.72 ns
+# at ss after the sizing above, and letting early branches shrink to clkbuf_1 left the skew at 0.845 ns. So a branch
+# whose registers arrive early on their clock gets clkbuf_1 pads ahead of its input, beside it, one for each 0.27 ns
+# at ss that its registers' mean arrival lies before the latest branch mean of that clock, but no more than keep its
+# own latest register within the clock's latest. 0.27 ns is the median delay of such a pad at ss on r21's placement
+# (0.15 to 0.41 ns over 313 pads; a pad that drives the branch takes more than one that drives another pad). The pads delay only the registers below that branch,
+# so the latest registers, and with them the insertion delay, stay as they are. Padded to the latest mean alone, on
+# r21's placement, the skew at ss fell to 0.31 to 0.41 ns on the video clocks, but their latest registers came
+# 0.09 to 0.22 ns later, since a padded branch spreads its registers about its mean as before; with the cap and a
+# step of 0.2 ns they still came up to 0.07 ns later. Two rounds, since a pad loads the trunk net less than the branch
+# input that it stands in front of.
+set pad_step 0.27
+
+proc branch_arrivals {} {
+  set arrivals [dict create]
+  dict for {clock pins} [clock_sinks] {
+    foreach pin $pins {
+      set time [clock_arrival $pin slow]
+      if {$time eq ""} continue
+      set leaf [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+      if {$leaf eq "NULL"} continue
+      set input [$leaf findITerm [expr {[$leaf findITerm A] ne "NULL" ? "A" : "CLK"}]]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+      set branch [net_driver [$input getNet]]
+      if {$branch ne "NULL" && [string match clock_*_branch_* [$branch getName]]} {
+        dict lappend arrivals $branch [list $clock $time]
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc pad_branches {step} {
+  set arrivals [branch_arrivals]
+  set means [dict create]
+  set latest [dict create]
+  set clock_max [dict create]
+  dict for {branch entries} $arrivals {
+    set clock [lindex $entries 0 0]
+    set times [lmap entry $entries { lindex $entry 1 }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set high [tcl::mathfunc::max {*}$times]
+    dict set means $branch [list $clock $mean $high]
+    if {![dict exists $latest $clock] || $mean > [dict get $latest $clock]} {
+      dict set latest $clock $mean
+    }
+    if {![dict exists $clock_max $clock] || $high > [dict get $clock_max $clock]} {
+      dict set clock_max $clock $high
+    }
+  }
+  set pads 0
+  dict for {branch figures} $means {
+    lassign $figures clock mean high
+    set count [expr {min(int(round(([dict get $latest $clock] - $mean) / $step)),
+                         int(floor(([dict get $clock_max $clock] - $high) / $step)))}]
+    set input [$branch findITerm A]
+    lassign [location_um $branch] x y
+    for {set k 0} {$k < $count} {incr k} {
+      set feed [$input getNet]
+      set pad [add_clock_buffer clock_branch_pad_$::branch_pads sky130_fd_sc_hd__clkbuf_1 \
+        [list [expr {$x - 3.0 * ($k + 1)}] $y]]
+      incr ::branch_pads
+      $input disconnect
+      [lindex $pad 2] connect $feed
+      $input connect [[[[lindex $pad 2] getInst] findITerm X] getNet]
+      incr pads
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  return $pads
+}
+
+set branch_pads 0
+foreach round {0 1} {
+  utl::report "padding round $round: [pad_branches $pad_step] pads ahead of early branches"
+}
+report_clock_latencies $reports/4_1_cts_latency_padded.rpt slow
+
 # Balance of the trees below the test muxes
 # In scan shift every mux passes the delayed pin on its test input, so the trees below them must match there. The
 # test input of each mux whose tree is early gets clock buffers ahead of it, which leaves the functional clocks as
@@ -540,7 +622,8 @@ estimate_parasitics -placement
 # Wide trunks
 # The pin trunks and the nets of the muxes, root buffers and trunk buffers are routed at twice the width and spacing
 # on met3 and met4. Branch nets stay on the normal rule: there are about 230 of them, each within 300 um, and with
-# them on the wide rule the global route of run r14 was still in overflow after 150 extra iterations. A clock net is
+# them on the wide rule the global route of run r14 was still in overflow after 150 extra iterations. The nets from
+# the branch pads to their branches, a few um each, stay on it too. A clock net is
 # one reached from the clock ports or the test muxes' outputs through clock cells alone. The cell types by themselves also took in 125 data nets between the clkbuf_2
 # cells that repair_design strings along long wires (128 nets on the rule in run r07, 3 of them clock nets), and
 # their wide spacing beside the SRAM rows gave 82 of the 161 route violations that no reroute removed in run r09.
@@ -588,7 +671,7 @@ foreach net [$block getNets] {
   } elseif {![regexp {clkbuf|clkdlybuf|dlclkp} [[$driver getMaster] getName]]
       && ![string match u_clocks/u_*_mux/u_cell [$driver getName]]} {
     continue
-  } elseif {[string match clock_*_branch_* [$driver getName]]} {
+  } elseif {[string match clock_*_branch_* [$driver getName]] || [string match clock_branch_pad_* [$driver getName]]} {
     continue
   }
   set loads 0

@@ -150,7 +150,7 @@ floorplan-bad: $(CI_DB)
 # corner each (flow/hold.tcl), because a session with both corners loaded gives the divided and forwarded clocks the
 # slow corner's latency at the fast one too.
 SHIFT_SDC := constraints/dcu_shift.sdc
-LATE_COMMON := $(STAGE_COMMON) flow/clock_arrivals.tcl $(SHIFT_SDC)
+LATE_COMMON := $(STAGE_COMMON) flow/clock_arrivals.tcl flow/diodes.tcl $(SHIFT_SDC)
 HOLD_RUNS := func_fast shift_fast func_slow shift_slow
 ECO_RUNS := func_slow func_fast shift_fast shift_slow
 SIGNOFF_OUT := build/signoff/dcu
@@ -177,7 +177,7 @@ endef
 # $(1) stage, $(2) input, $(3) stamp of the input, $(4) script, $(5) runs, $(6) parasitics
 define single_corner_stage
 $(STAMPS)/$(1): $(3) FORCE
-	$$(call stamp,$(4) $(if $(filter flow/eco.tcl,$(4)),flow/electrical.tcl) flow/checks.tcl flow/clock_arrivals.tcl \
+	$$(call stamp,$(4) $(if $(filter flow/eco.tcl,$(4)),flow/electrical.tcl flow/diodes.tcl) flow/checks.tcl flow/clock_arrivals.tcl \
 	  flow/extract.tcl flow/parasitics.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PLATFORM_DIR)/setRC.tcl $(3),\
 	  $(5) $(6) threads $(THREADS))
 

@@ -19,11 +19,17 @@ set route_options [list -output_drc $reports/${stage}_drc.rpt -output_maze $repo
 detailed_route {*}$route_options
 
 # Antennas
-# Every round of diodes needs another detailed route, so the rounds are capped at three.
+# Every round of diodes needs another detailed route, so the rounds are capped at three. The diodes are legalized
+# with every other cell locked (flow/diodes.tcl); a diode that moves gets new guides from an incremental global
+# route, with the global route stage's layer adjustments.
+source $::env(FLOW_DIR)/diodes.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.10
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-  check_legal
+  place_diodes $reports/${stage}_diode_congestion_$round.rpt
   detailed_route {*}$route_options
 }
 check_antennas -report_file $reports/${stage}_antennas.rpt

@@ -14,6 +14,7 @@ set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/clock_arrivals.tcl
 source $::env(FLOW_DIR)/electrical.tcl
+source $::env(FLOW_DIR)/diodes.tcl
 
 set cell_corner [dict get {slow ss_100C_1v60 fast ff_n40C_1v95} $corner]
 define_corners $corner
@@ -78,21 +79,6 @@ if {$corner ne "slow"} {
 # widened windows (up to 7,537 nets) gave the same 161 too, so something fixed at their sites blocks them, which no
 # retry here removes; that placement also no longer routed globally without overflow, along the north edge.
 set ::routed_afresh 0
-
-proc destroy_wires {nets} {
-  set block [ord::get_db_block]
-  set destroyed {}
-  foreach name [lsort -unique $nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      utl::error FLW 42 "no net $name"
-    }
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    lappend destroyed $name
-  }
-  return $destroyed
-}
 
 proc destroy_all_wires {} {
   set ::routed_afresh 1
@@ -217,54 +203,6 @@ proc route_changed {drc_file log_stem} {
     if {![llength $destroyed]} break
   }
   return [drt::detailed_route_num_drvs]
-}
-
-# Antenna diodes
-# repair_antennas places its own diodes, and in run r06 the placement check that followed it failed (DPL-0033); the
-# failing cells were not read, and a diode beside a padded conb_1 cell is the likely cause. The new diodes are therefore legalized with every other cell locked, and the nets of
-# the diodes that moved lose their wires and get new guides, so that the next route connects them where they stand.
-# Where none moved, the router takes the diodes up as repair_antennas left them, as in the route stage.
-proc place_diodes {{ratio_margin 30}} {
-  set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-  }
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $ratio_margin
-  set diodes {}
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      lappend diodes $inst [$inst getLocation]
-      $inst setPlacementStatus PLACED
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_legal
-  set nets {}
-  set moved 0
-  foreach {inst location} $diodes {
-    if {[$inst getLocation] ne $location} {
-      incr moved
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-          lappend nets [[$iterm getNet] getName]
-        }
-      }
-    }
-  }
-  utl::report "[expr {[llength $diodes] / 2}] diodes inserted, $moved moved by legalization"
-  if {$moved} {
-    global_route -start_incremental
-    destroy_wires $nets
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_diode_congestion.rpt
-  }
 }
 
 # Extra diodes on nets that keep an antenna violation
@@ -401,7 +339,7 @@ if {$slack < 0 || $electrical > 0} {
   # up to six; from the third on, the nets still over get extra diodes (add_diodes).
   for {set round 0} {$round < 6 && [check_antennas]} {incr round} {
     if {$round < 2} {
-      place_diodes
+      place_diodes $reports/${stage}_diode_congestion.rpt
     } else {
       add_diodes $reports/${stage}_antennas_left_$round.rpt 3
     }

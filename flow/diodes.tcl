@@ -1,0 +1,68 @@
+# Antenna diodes placed by repair_antennas, legalized with every other cell locked, for the route stage and the ECO
+
+# Signal nets lose their wires; returns the names of those that had any
+proc destroy_wires {nets} {
+  set block [ord::get_db_block]
+  set destroyed {}
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 42 "no net $name"
+    }
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    lappend destroyed $name
+  }
+  return $destroyed
+}
+
+# Diodes from repair_antennas
+# repair_antennas places its own diodes where it finds room, and the placement check after it failed twice: in run
+# r06's ECO (DPL-0033, the cells not read), and in r21's route stage, where one of the 360 diodes of its first round,
+# u_clocks/u_fetch_reset_sync/first_stage$_DFF_PN0__4706, broke a placement padding (DPL-0011). The new diodes are
+# therefore legalized with every other cell locked, and the nets of the diodes that moved lose their wires and get
+# new guides, so that the next route connects them where they stand. Where none moved, the router takes the diodes up
+# as repair_antennas left them. The incremental global route writes its congestion report to the file given.
+proc place_diodes {congestion_report {ratio_margin 30}} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $ratio_margin
+  set diodes {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend diodes $inst [$inst getLocation]
+      $inst setPlacementStatus PLACED
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_legal
+  set nets {}
+  set moved 0
+  foreach {inst location} $diodes {
+    if {[$inst getLocation] ne $location} {
+      incr moved
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend nets [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  utl::report "[expr {[llength $diodes] / 2}] diodes inserted, $moved moved by legalization"
+  if {$moved} {
+    global_route -start_incremental
+    destroy_wires $nets
+    global_route -end_incremental -congestion_report_file $congestion_report
+  }
+}
+

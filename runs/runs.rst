@@ -12,8 +12,8 @@ route parasitics: WNS at the clock tree stage (r14, r16) or the global route sta
 sessions' repair at ff. r17's figures are the flow's timing of its routed database before the ECO, extracted and
 read as sign-off does. r18's WNS is the ECO's own figure on its extraction of the routed block before repair. r19's figures are
 sign-off's (its ECO and later stages were resumed at 6f413d6). r20's WNS is the ECO's own figure before repair; its route
-equals r19's (same inputs, 8 threads); it was lost in its ECO when the machine was replaced. r21 is ``make signoff``
-from a clean checkout of 39467fe.
+equals r19's (same inputs, 8 threads); it was lost in its ECO when the machine was replaced. r21's WNS is the global
+route stage's at ss (``clk_fetch``; ``clk_quad`` +0.009 ns); it stopped in the route stage's first antenna round.
 
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 run  stage reached                   commit   WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC       area (um2)       record
@@ -38,7 +38,8 @@ r17  ECO, cut off by the session     a90679b  +0.787     0         -0.023     0 
 r18  ECO, stopped (RSZ-0074)         60229b3  +0.947     0         not read   0         0 router  not measured     r18_r19_leaf_slew.rst
 r19  sign-off FAIL, resumed         0b14fd3  +1.076     0         +0.041     0         0 router  499,970 (cells)  r18_r19_leaf_slew.rst
 r20  ECO, lost (machine replaced)   36c868c  +1.063     not read  not read   0         0 router  not measured     r20_eco_extracted.rst
-r21  make signoff, running         39467fe  not read   not read  not read   not read  not read  not measured     r20_eco_extracted.rst
+r21  route, stopped (DPL-0033)    39467fe  +0.958     0         not read   0         not run   not measured     r21_r22_branch_pads.rst
+r22  make signoff, running         00b6161  not read   not read  not read   not read  not read  not measured     r21_r22_branch_pads.rst
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dcu.toml --record`` (the ``make signoff`` target); the

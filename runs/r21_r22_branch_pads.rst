@@ -1,0 +1,83 @@
+r21 and r22: the route stage's diodes, and pads ahead of early clock branches
+============================================================================
+
+r21
+---
+
+``make signoff`` from a clean checkout of 39467fe, 8 threads, on a machine that had just been replaced (r20's
+checkout was gone with the old one, ``runs/r20_eco_extracted.rst``). With the machine to itself the stages took far
+less than r19's and r20's: placement 696 s, clock tree 178 s, its hold sessions 73 s, global route 729 s (0
+overflow, 24.1% used, 4.01 M um), its hold sessions 100 s. The detailed route took 14.7 minutes, and the stage then
+stopped in its first antenna round::
+
+    [INFO GRT-0015] Inserted 360 diodes.
+    [WARNING DPL-0011] Padding check failed (1).
+     u_clocks/u_fetch_reset_sync/first_stage$_DFF_PN0__4706
+    [ERROR DPL-0033] detailed placement checks failed.
+
+``repair_antennas`` places its diodes where it finds room, and one of them broke the placement padding that the
+flow keeps round the tie cells. The ECO has legalized its diodes with every other cell locked since run r06, which
+stopped the same way; the route stage called ``check_legal`` on them as they were, and r17 to r19 had passed it.
+00b6161 moves that legalization into ``flow/diodes.tcl``, which both stages use.
+
+The clock tree stage of r21 at ss on placement parasitics (``4_1_cts_latency.rpt``)::
+
+    corner   clock             sinks   min_ns  mean_ns   max_ns  skew_ns
+    slow     clk_fetch           825    3.243    3.757    4.096    0.854
+    slow     clk_pair           1341    3.444    3.710    4.017    0.573
+    slow     clk_quad           3007    3.488    3.719    4.015    0.527
+    slow     clk_ring           1666    2.474    2.642    2.761    0.287
+
+and on the global route's estimate (``5_1_grt_latency.rpt``): skew 0.865 ns on ``clk_fetch``, 0.626 on
+``clk_pair``, 0.644 on ``clk_quad`` (latest 4.242 ns) and 0.284 on ``clk_ring``; setup met, ``clk_quad`` +0.009 ns.
+
+Pads ahead of early branches (scratch trials on r21's placement)
+-----------------------------------------------------------------
+
+r19's record found the spread of ``clk_fetch`` in its branches (their outputs 0.72 ns apart at this stage), from
+trunk and branch wires of different length, and sizing did not remove it. 43c631b puts clkbuf_1 pads ahead of each
+branch whose registers arrive early. Three versions were run as the clock tree stage alone, in a scratch copy of
+r21's build at 8 threads (figures at ss on placement parasitics, after the delay element's choice):
+
+=====================================  ======  =========================================================
+version                                pads    skew, ns (latest register, ns): fetch / pair / quad / ring
+=====================================  ======  =========================================================
+r21, no pads                           0       0.854 (4.096) / 0.573 (4.017) / 0.527 (4.015) / 0.287
+to the latest branch mean, 0.2 ns       514     0.307 (4.210) / 0.405 (4.224) / 0.321 (4.174) / 0.273
+also capped at the clock's latest       313     0.367 (4.086) / 0.411 (4.084) / 0.412 (4.055) / 0.359
+capped, 0.27 ns a pad (committed)       196     0.407 (3.910) / 0.475 (4.000) / 0.426 (3.982) / 0.282
+=====================================  ======  =========================================================
+
+The first version made every latest register later by 0.09 to 0.22 ns, since a padded branch spreads its
+registers about its mean as before; the cap keeps each padded branch's latest register within its clock's latest.
+The second still came up to 0.07 ns late: a scratch session on its database measured the pads at 0.15 to 0.41 ns
+at ss (median 0.265 ns over 313 pads; a pad that drives the branch takes more than one that drives another pad), so
+the step became 0.27 ns. In the committed version the delay element needs less (clkbuf_2 and clkbuf_2, against
+clkdlybuf4s15_1 and clkbuf_2), so ``clk_fetch`` ends 0.19 ns earlier than in r21. Setup at this stage is +1.247 ns
+on ``clk_fetch`` (r21 +1.288). After the hold sessions, the one tree of ``shift`` spreads 0.552 ns at ss
+(``4_2_cts_hold_shift_slow_latency.rpt``; r21 0.886), latest 3.962 ns (r21 4.129).
+
+The same copy's global route and hold sessions (8 threads, 449 s and 97 s) gave 0 overflow, 24.5% used (4.06 M um,
+against r21's 4.01 M) and, on the global route's estimate at ss, skew 0.559 ns on ``clk_fetch`` (r21 0.865), 0.601
+on ``clk_pair`` (0.626), 0.890 on ``clk_quad`` (0.644) and 0.403 on ``clk_ring`` (0.284); setup met, ``clk_quad``
++0.786 ns. The ``clk_quad`` miss is one branch: ``clock_quad_branch_15``, 617 um from its trunk buffer
+``clock_quad_trunk_2``, on a trunk net whose guides total 3,940 um here against 2,491 um in r21's global route for
+the same six branches (0.57 pF, 0.58 ns of slew at ss); its registers arrive at 4.490 ns. At the clock tree stage
+the trunk nets are estimated as placed, so the pads cannot see such a detour. This copy ran before the clock unit's
+name order (below), so its clock unit stood where r21's did not.
+
+Two runs of one commit differ
+-----------------------------
+
+The sizing rounds of the scratch copy resized 63, 47 and 7 buffers where r21, on the same placement and script,
+resized 65, 50 and 9. The clock unit's eight cells were placed in the order of ``lsort`` over their database
+handles, whose text holds memory addresses: in r21 the ``clk_fetch`` mux stood at (1450.84, 889.44) um and in the
+scratch copy at (1410.36, 892.16). They are now placed in name order (43c631b). Every earlier run from r05 on has
+this variation at its clock tree stage.
+
+r22
+---
+
+``make signoff`` from a clean checkout of 00b6161 (the pads, the name order and the route stage's diode
+legalization), 8 threads, started at 20:30 UTC. The route stage's diode legalization was also run by hand on the
+scratch copy's global route at 4 threads; both are for the next record.

@@ -44,6 +44,12 @@ global route or on a routed block:
   incrementally, and adds diodes where `repair_antennas` adds none, for the net that failed r19's antenna check.
   c46b86f draws the repeater chains round the macros, after a repeater legalized out of the translation macro set
   the scratch ECO's worst path (+0.201 ns).
+- Skew: since 43c631b every clock branch whose registers arrive early gets clkbuf_1 pads ahead of it, up to its
+  clock's latest register. On r21's placement at the clock tree stage that took the skew at ss from 0.854 to 0.407
+  ns on `clk_fetch` (0.573 to 0.475 on `clk_pair`, 0.527 to 0.426 on `clk_quad`), with no register later; on the
+  global route's estimate `clk_fetch` went from 0.865 to 0.559 ns, but one `clk_quad` trunk net that the global
+  route drew 1,450 um longer than r21's left `clk_quad` at 0.890 ns (`runs/r21_r22_branch_pads.rst`). The same
+  commit places the clock unit in name order: before it, two runs of one commit placed it differently.
 - The R data and SRAM read data are laid out at placement (`flow/data_paths.tcl`): chained buffers per R data bit and
   a buffer at every read data pin. r18 globally routed it with no overflow.
 - The die is 1.6:1 (2824.40 x 1765.28 um, 4.99 mm2), within the locked die-area goal.
@@ -54,8 +60,9 @@ own checkout at 6f413d6 and reached sign-off: 26 checks pass, among them slack (
 clocks (clock-pin slew at tt 137 ps), routing, DRC, LVS and IR drop. Antenna fails on `r_data_chain282` (side-area
 ratio 834 against 400 on met1), and 567 pins at ss are over the 0.75 ns slew limit and 5 over their capacitance limit
 (open). Run r20 (route from a clean checkout of 56dc836, then `make signoff` at 36c868c) was lost in its ECO when the
-machine was replaced; r21 is `make signoff` from a clean checkout of 39467fe, which also draws the repeater chains
-round the macros.
+machine was replaced. r21 (`make signoff` from a clean checkout of 39467fe) stopped in the route stage's first
+antenna round on DPL-0033, one diode breaking a placement padding; 00b6161 legalizes the route stage's diodes as the
+ECO does. r22 is `make signoff` from a clean checkout of 00b6161 (`runs/r21_r22_branch_pads.rst`).
 
 What the runs measured, each figure with its run and commit:
 
@@ -115,8 +122,8 @@ Open, each in `signoff/pending` with its figure or listed here:
   route left. Run r21 is its first full test (r20 was lost with the machine).
 - Antenna: `r_data_chain282` in r19's sign-off. 36c868c adds three diodes beside a gate that stays over the rule
   after two rounds; whether that suffices is shown by r21.
-- A signed-off run: r21 (`make signoff` from a clean checkout of 39467fe) was running at this commit. A full `make
-  signoff` takes 5 to 6 hours on this machine.
+- A signed-off run: r22 (`make signoff` from a clean checkout of 00b6161) was running at this commit. r21 reached
+  the route stage in 41 minutes on this machine, with no other run beside it.
 - The hand-off views, the crossing report and the macro power figures are those of r12, which is not signed off,
   and the integration notes give r12's figures. Release 1.0 waits for a signed-off run.
 

@@ -119,9 +119,9 @@ Open, each in `signoff/pending` with its figure or listed here:
 - Electrical: 567 slew and 5 capacitance pins at ss in r19's sign-off. 36c868c repairs them on the extraction in the
   ECO; a scratch ECO on r19's route left 121 slew and 21 capacitance pins at ss (the 21 are SRAM read-data pins,
   which a rule added after it leaves to repeaters), and the shift session at ss now repairs again what the first
-  route left. Run r21 is its first full test (r20 was lost with the machine).
+  route left. Run r22 is its first full test (r20 was lost with the machine, r21 stopped before its ECO).
 - Antenna: `r_data_chain282` in r19's sign-off. 36c868c adds three diodes beside a gate that stays over the rule
-  after two rounds; whether that suffices is shown by r21.
+  after two rounds; whether that suffices is shown by r22.
 - A signed-off run: r22 (`make signoff` from a clean checkout of 00b6161) was running at this commit. r21 reached
   the route stage in 41 minutes on this machine, with no other run beside it.
 - The hand-off views, the crossing report and the macro power figures are those of r12, which is not signed off,

@@ -21,13 +21,11 @@ detailed_route {*}$route_options
 # Antennas
 # Every round of diodes needs another detailed route, so the rounds are capped at three. The diodes are legalized
 # with every other cell locked (flow/diodes.tcl); a diode that moves gets new guides from an incremental global
-# route, with the global route stage's layer adjustments.
+# route. The session keeps the global router's own layer adjustments, as r17 to r21 did here: with the global route
+# stage's tighter ones set, repair_antennas stopped in its own reroute on a scratch copy of r21's build (GRT-0183,
+# heap underflow during 3D maze routing, which the OpenROAD tracker lists as a router bug after diode insertion).
 source $::env(FLOW_DIR)/diodes.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.10
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   place_diodes $reports/${stage}_diode_congestion_$round.rpt
   detailed_route {*}$route_options

@@ -38,14 +38,28 @@ proc term_xy {term} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Driver and loads of a database net: {kind name x y} for each, kind cell, macro or port
-proc net_terms {net} {
+# Driver and loads of a net: {kind name x y object} for each, kind cell, macro or port, object the timer's pin or
+# port. The timer's objects are taken from the net itself, not looked up by name: a name with escaped brackets
+# (u_fifo1/captured\[2\]$_DFF_P_) matches no pattern of get_pins, and in r22's ECO 24 loads were lost that way and
+# the repair stopped (STA-2204).
+proc net_terms {sta_net} {
+  set net [sta::sta_to_db_net $sta_net]
+  set objects [dict create]
+  foreach pin [get_pins -quiet -of_objects $sta_net] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && $iterm ne ""} {
+      dict set objects $iterm $pin
+    }
+  }
   set driver {}
   set loads {}
   foreach iterm [$net getITerms] {
+    if {![dict exists $objects $iterm]} {
+      utl::error FLW 64 "pin [$iterm getName] of net [$net getName] not found in the timer"
+    }
     set inst [$iterm getInst]
     set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
-    set entry [list $kind [$iterm getName] {*}[term_xy $iterm]]
+    set entry [list $kind [$iterm getName] {*}[term_xy $iterm] [dict get $objects $iterm]]
     if {[$iterm getIoType] eq "OUTPUT"} {
       set driver $entry
     } elseif {[$iterm getIoType] eq "INPUT"} {
@@ -53,7 +67,11 @@ proc net_terms {net} {
     }
   }
   foreach bterm [$net getBTerms] {
-    set entry [list port [$bterm getName] {*}[term_xy $bterm]]
+    set port [get_ports -quiet [$bterm getName]]
+    if {[llength $port] != 1} {
+      utl::error FLW 65 "port [$bterm getName] not found in the timer"
+    }
+    set entry [list port [$bterm getName] {*}[term_xy $bterm] $port]
     if {[$bterm getIoType] eq "INPUT"} {
       set driver $entry
     } else {
@@ -64,9 +82,7 @@ proc net_terms {net} {
 }
 
 proc term_slew {entry} {
-  lassign $entry kind name
-  set object [expr {$kind eq "port" ? [get_ports $name] : [get_pins $name]}]
-  return [get_property $object slew_max]
+  return [get_property [lindex $entry 4] slew_max]
 }
 
 proc loads_over {loads target} {
@@ -200,21 +216,21 @@ proc new_buffer {cell net loads x y} {
   set scale [expr {double([$block getDbUnitsPerMicron])}]
   incr ::electrical_buffers
   set name eco_slew_buf_$::electrical_buffers
-  set pins {}
-  set ports {}
-  foreach load $loads {
-    lappend pins [lindex $load 1]
-  }
-  insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins [get_pins $pins] \
+  set pins [lmap load $loads { lindex $load 4 }]
+  insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins $pins \
     -location [list [expr {$x / $scale}] [expr {$y / $scale}]] -buffer_name $name -net_name eco_slew_net_$::electrical_buffers
   # insert_buffer may number the names it is given, so the buffer is found from its first load
-  set new_net [get_nets -of_objects [get_pins [lindex $pins 0]]]
+  set new_net [get_nets -of_objects [lindex $pins 0]]
   set driver [get_pins -of_objects $new_net -filter "direction == output"]
   if {[llength $driver] != 1} {
     utl::error FLW 61 "no single driver on [get_full_name $new_net] after a buffer was inserted"
   }
+  set buffer [get_cells -of_objects $driver]
+  if {![string match ${name}* [get_full_name $buffer]]} {
+    utl::error FLW 66 "no buffer $name ahead of [get_full_name [lindex $pins 0]]: [get_full_name $buffer] drives it"
+  }
   lappend ::electrical_nets [get_full_name $net] [get_full_name $new_net]
-  return [get_full_name [get_cells -of_objects $driver]]
+  return $buffer
 }
 
 # One net: returns what was done (resized, buffered or nothing)
@@ -225,7 +241,7 @@ proc repair_electrical_net {name target spacing_um cap_violation} {
     utl::report "electrical: $name left, [expr {$net eq "NULL" ? "not in the database" : "a [$net getSigType] net"}]"
     return nothing
   }
-  lassign [net_terms $net] driver loads
+  lassign [net_terms [get_nets $name]] driver loads
   if {![llength $driver] || ![llength $loads]} {
     return nothing
   }
@@ -241,10 +257,11 @@ proc repair_electrical_net {name target spacing_um cap_violation} {
   set action nothing
   set over [loads_over $loads $target]
   if {$kind eq "cell" && ([llength $over] || $cap_violation)} {
-    set inst [$block findInst [string range $driver_name 0 [expr {[string last / $driver_name] - 1}]]]
+    set driver_cell [get_cells -of_objects [lindex $driver 4]]
+    set inst [sta::sta_to_db_inst $driver_cell]
     set original [[$inst getMaster] getName]
     foreach size [larger_sizes $original] {
-      replace_cell [get_cells [$inst getName]] [get_lib_cells */$size]
+      replace_cell $driver_cell [get_lib_cells */$size]
       set action resized
       set over [loads_over $loads $target]
       if {![llength $over] && !$cap_violation} break
@@ -282,7 +299,7 @@ proc repair_electrical_net {name target spacing_um cap_violation} {
   for {set k $count} {$k >= 1} {incr k -1} {
     lassign [outside_macros {*}[path_point $path [expr {double($k) / $count}]]] x y
     set buffer [new_buffer $cell [get_nets $name] $next_loads $x $y]
-    set next_loads [list [list cell $buffer/A $x $y]]
+    set next_loads [list [list cell [get_full_name $buffer]/A $x $y [get_pins -of_objects $buffer -filter "direction == input"]]]
   }
   return buffered
 }

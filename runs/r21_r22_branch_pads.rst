@@ -79,5 +79,31 @@ r22
 ---
 
 ``make signoff`` from a clean checkout of 00b6161 (the pads, the name order and the route stage's diode
-legalization), 8 threads, started at 20:30 UTC. The route stage's diode legalization was also run by hand on the
-scratch copy's global route at 4 threads; both are for the next record.
+legalization), 8 threads, started at 20:30 UTC.
+
+- Clock tree stage (``4_1_cts_latency.rpt``, ss, placement parasitics): skew 0.407 ns on ``clk_fetch``, 0.475 on
+  ``clk_pair``, 0.426 on ``clk_quad``, 0.282 on ``clk_ring``; latest registers 3.910, 3.992, 4.001 and 2.742 ns. 196
+  pads, as in the scratch trial.
+- Global route (2,758 s, beside CI and a scratch route): 0 overflow, 4.01 M um. The stage's own latency report, made
+  after its antenna repair in the same session, gave 1.027 ns of skew on ``clk_pair`` (latest 4.628 ns); a scratch
+  session that read the saved ``5_1_grt.odb`` (and ``5_2_grt_hold.odb``) and estimated the global route afresh gave
+  0.512 ns on ``clk_fetch``, 0.588 on ``clk_pair``, 0.448 on ``clk_quad`` and 0.289 on ``clk_ring`` (latest 4.084,
+  4.163, 4.093, 2.780 ns). Which of the two the route follows was not worked out; the extraction after the route
+  decides. Setup on the stage's estimate +0.194 ns (``clk_quad``).
+- During the global route the checkout was moved to 8a6f03c, whose route stage keeps the global router's own layer
+  adjustments; the route stage started after that (21:39 UTC) and so ran that version. make had hashed the stage's
+  inputs at 00b6161 when it started, so a later ``make signoff`` found them changed and began the route again; it was
+  stopped within a minute and the route database touched, since it had been made from the inputs that the stamp now
+  names.
+- Route stage (2,197 s): 0 router and 0 antenna violations after three antenna rounds (344, 70 and 14 diodes, one
+  moved by the legalization).
+- ECO: its first session stopped in the repair (STA-2204): 504 slew and capacitance pins at ss before the ECO,
+  setup +1.073 ns; a load list of one pin whose name held escaped brackets reached ``get_pins`` quoted once more,
+  24 loads were not found, and the repair took a flop for the new buffer. 32fe70f carries the timer's objects
+  instead, and the checkout was moved to it and ``make signoff`` run again from the ECO.
+
+The route stage's repair_antennas, run by hand on the scratch trial's global route (4 threads), stopped in its own
+reroute after placing 342 diodes (GRT-0183, heap underflow during 3D maze routing, at ``u_walker/_06836_``), with
+the global route stage's layer adjustments set and, in a second run, without them: the adjustments are not the
+cause. The OpenROAD tracker lists GRT-0183 after diode insertion as a router bug. r21 and r22 passed the same step
+on their own routes.

@@ -219,14 +219,16 @@ proc new_buffer {cell net loads x y} {
   set pins [lmap load $loads { lindex $load 4 }]
   insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins $pins \
     -location [list [expr {$x / $scale}] [expr {$y / $scale}]] -buffer_name $name -net_name eco_slew_net_$::electrical_buffers
-  # insert_buffer may number the names it is given, so the buffer is found from its first load
+  # insert_buffer may number the names it is given, so the buffer is found from its first load.
   set new_net [get_nets -of_objects [lindex $pins 0]]
   set driver [get_pins -of_objects $new_net -filter "direction == output"]
   if {[llength $driver] != 1} {
     utl::error FLW 61 "no single driver on [get_full_name $new_net] after a buffer was inserted"
   }
+  # It may also put the buffer in the net's hierarchy (u_fifo0/eco_slew_buf_365218 for eco_slew_buf_36).
   set buffer [get_cells -of_objects $driver]
-  if {![string match ${name}* [get_full_name $buffer]]} {
+  if {[get_full_name $new_net] eq [get_full_name $net] || ![string match *eco_slew_buf_* [get_full_name $buffer]]
+      || [get_name [get_lib_cells -of_objects $buffer]] ne $cell} {
     utl::error FLW 66 "no buffer $name ahead of [get_full_name [lindex $pins 0]]: [get_full_name $buffer] drives it"
   }
   lappend ::electrical_nets [get_full_name $net] [get_full_name $new_net]

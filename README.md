@@ -62,7 +62,11 @@ ratio 834 against 400 on met1), and 567 pins at ss are over the 0.75 ns slew lim
 (open). Run r20 (route from a clean checkout of 56dc836, then `make signoff` at 36c868c) was lost in its ECO when the
 machine was replaced. r21 (`make signoff` from a clean checkout of 39467fe) stopped in the route stage's first
 antenna round on DPL-0033, one diode breaking a placement padding; 00b6161 legalizes the route stage's diodes as the
-ECO does. r22 is `make signoff` from a clean checkout of 00b6161 (`runs/r21_r22_branch_pads.rst`).
+ECO does. r22 is `make signoff` from a clean checkout of 00b6161 (`runs/r21_r22_branch_pads.rst`): it routed with 0
+router and 0 antenna violations, and its ECO stopped twice in the slew repair on names with escaped brackets, which
+32fe70f and b308e89 fix; it was resumed from the ECO at b308e89. On the global route of a scratch copy,
+`repair_antennas` in the route stage stopped on an OpenROAD router bug (GRT-0183, heap underflow during 3D maze
+routing) with every setting tried; r21 and r22 passed that step on their own routes.
 
 What the runs measured, each figure with its run and commit:
 

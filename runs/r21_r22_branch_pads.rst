@@ -100,10 +100,31 @@ legalization), 8 threads, started at 20:30 UTC.
 - ECO: its first session stopped in the repair (STA-2204): 504 slew and capacitance pins at ss before the ECO,
   setup +1.073 ns; a load list of one pin whose name held escaped brackets reached ``get_pins`` quoted once more,
   24 loads were not found, and the repair took a flop for the new buffer. 32fe70f carries the timer's objects
-  instead, and the checkout was moved to it and ``make signoff`` run again from the ECO.
+  instead, and the checkout was moved to it and ``make signoff`` run again from the ECO. That stopped on its own
+  new check (FLW-66: insert_buffer had put buffer 36 in the net's hierarchy, ``u_fifo0/eco_slew_buf_365218``);
+  b308e89 recognises that, and the ECO was run again from there.
+- ECO at b308e89, ``func`` at ss: the repair found 502 slew and 2 capacitance pins, buffered and resized in two
+  passes (137 buffers, 255 cells added or resized, 349 nets to route) and left none on its estimates. The first
+  incremental route stopped on DRT-1231 (6 nets taken up); the second ended at 1,198 violations after 64
+  iterations, and so did the route of every net afresh (attempt 2) and the route of the 6,961 nets round them
+  (attempt 3), to the same count. 708 are shorts, most on met1 and met3 between signal nets; 388 are met3 spacing
+  violations that name only a wide-rule clock trunk or root net, 60 of them in all (19 of the 22 for which the
+  global route stage had given up the wide rule, GRT-0273), at intervals of about 13.8 um along a trunk, the pitch
+  of the met4 supply straps. r22 was stopped by hand there (23:50 UTC), with no verdict.
+- Two scratch sessions routed r22's ``5_3_route.odb`` afresh, every signal wire taken up and the same detailed
+  route options as the ECO (6 and 8 threads): one as the stage script does, which ended at 0 violations, and one
+  with the ECO's preamble (its Liberty, ``plain_names``, the layer adjustments and an empty incremental global
+  route), which followed the first figure for figure (29,873, 12,332 ...) and also ended at 0. So the route stage's
+  database and guides route clean, and what stops the ECO's route is in what the ECO changes. The r20 scratch ECO on
+  r19's route, without the pads, had routed its changes with 0 violations; which of the changes holds the 1,198 was
+  not found in this session.
 
 The route stage's repair_antennas, run by hand on the scratch trial's global route (4 threads), stopped in its own
 reroute after placing 342 diodes (GRT-0183, heap underflow during 3D maze routing, at ``u_walker/_06836_``), with
 the global route stage's layer adjustments set and, in a second run, without them: the adjustments are not the
-cause. The OpenROAD tracker lists GRT-0183 after diode insertion as a router bug. r21 and r22 passed the same step
-on their own routes.
+cause, nor is -allow_congestion (a third run with it stopped the same way). The OpenROAD tracker lists GRT-0183 after
+diode insertion as a router bug. r21 and r22 passed the same step on their own routes. e48898e catches the stop:
+the diodes that repair_antennas had placed are kept and legalized, and the next route connects them. Run by hand on
+the same copy (4 threads, 00b6161's route stage with that ``flow/diodes.tcl``), the stage then ended with 0 router
+and 0 antenna violations: 342 diodes kept after the stop, the route after them at 0 violations, 3 nets over in the
+next round and 3 diodes for them.

@@ -39,7 +39,7 @@ r18  ECO, stopped (RSZ-0074)         60229b3  +0.947     0         not read   0 
 r19  sign-off FAIL, resumed         0b14fd3  +1.076     0         +0.041     0         0 router  499,970 (cells)  r18_r19_leaf_slew.rst
 r20  ECO, lost (machine replaced)   36c868c  +1.063     not read  not read   0         0 router  not measured     r20_eco_extracted.rst
 r21  route, stopped (DPL-0033)    39467fe  +0.958     0         not read   0         not run   not measured     r21_r22_branch_pads.rst
-r22  make signoff, in its ECO      00b6161  +1.073     not read  not read   0         0 router  not measured     r21_r22_branch_pads.rst
+r22  ECO, stopped (1,198 DRC)     00b6161  +1.073     0         not read   0         1,198     not measured     r21_r22_branch_pads.rst
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dcu.toml --record`` (the ``make signoff`` target); the

@@ -48,8 +48,11 @@ global route or on a routed block:
   clock's latest register. On r21's placement at the clock tree stage that took the skew at ss from 0.854 to 0.407
   ns on `clk_fetch` (0.573 to 0.475 on `clk_pair`, 0.527 to 0.426 on `clk_quad`), with no register later; on the
   global route's estimate `clk_fetch` went from 0.865 to 0.559 ns, but one `clk_quad` trunk net that the global
-  route drew 1,450 um longer than r21's left `clk_quad` at 0.890 ns (`runs/r21_r22_branch_pads.rst`). The same
-  commit places the clock unit in name order: before it, two runs of one commit placed it differently.
+  route drew 1,450 um longer than r21's left `clk_quad` at 0.890 ns (`runs/r21_r22_branch_pads.rst`). In r22, with
+  that commit, the global route read afresh gives 0.512, 0.588, 0.448 and 0.289 ns (`clk_fetch`, `clk_pair`,
+  `clk_quad`, `clk_ring`), latest register 4.163 ns; the stage's own report, made after its antenna repair, gave
+  1.027 ns on `clk_pair`. No routed database has been extracted with the pads yet. The same commit places the clock
+  unit in name order: before it, two runs of one commit placed it differently.
 - The R data and SRAM read data are laid out at placement (`flow/data_paths.tcl`): chained buffers per R data bit and
   a buffer at every read data pin. r18 globally routed it with no overflow.
 - The die is 1.6:1 (2824.40 x 1765.28 um, 4.99 mm2), within the locked die-area goal.
@@ -64,9 +67,14 @@ machine was replaced. r21 (`make signoff` from a clean checkout of 39467fe) stop
 antenna round on DPL-0033, one diode breaking a placement padding; 00b6161 legalizes the route stage's diodes as the
 ECO does. r22 is `make signoff` from a clean checkout of 00b6161 (`runs/r21_r22_branch_pads.rst`): it routed with 0
 router and 0 antenna violations, and its ECO stopped twice in the slew repair on names with escaped brackets, which
-32fe70f and b308e89 fix; it was resumed from the ECO at b308e89. On the global route of a scratch copy,
-`repair_antennas` in the route stage stopped on an OpenROAD router bug (GRT-0183, heap underflow during 3D maze
-routing) with every setting tried; r21 and r22 passed that step on their own routes.
+32fe70f and b308e89 fix. Resumed from the ECO at b308e89, the repair took the 504 slew and capacitance pins at ss
+to none on its estimates (137 buffers), but the detailed route of its changes ended at 1,198 violations three times
+over, and r22 was stopped by hand with no verdict. Routed afresh in scratch sessions, r22's route database reaches 0
+violations both as the stage script and with the ECO's preamble, so the cause lies in the ECO's changes; it was not
+found in this session. On the global route of a scratch copy, `repair_antennas` in the route stage stopped on an
+OpenROAD router bug (GRT-0183, heap underflow during 3D maze routing) with every setting tried; since e48898e the
+stage keeps the diodes placed before the stop, and on that copy it then ended with 0 router and 0 antenna
+violations.
 
 What the runs measured, each figure with its run and commit:
 
@@ -120,14 +128,18 @@ Open, each in `signoff/pending` with its figure or listed here:
   attempts (the plan's clock stage budget gives the limit); skew at ss 0.923 ns on `clk_fetch` and 0.636 on
   `clk_quad` against 0.6, from trunk and branch wires of different length; the `clk_fetch` to `clk_quad` arrival
   difference 0.609 ns in `func` and 0.691 in `shift` at ss against 0.6 (r19).
-- Electrical: 567 slew and 5 capacitance pins at ss in r19's sign-off. 36c868c repairs them on the extraction in the
+- Electrical: 567 slew and 5 capacitance pins at ss in r19's sign-off; r22's ECO read 502 and 2 on its extraction
+  before repair. 36c868c repairs them on the extraction in the
   ECO; a scratch ECO on r19's route left 121 slew and 21 capacitance pins at ss (the 21 are SRAM read-data pins,
   which a rule added after it leaves to repeaters), and the shift session at ss now repairs again what the first
   route left. Run r22 is its first full test (r20 was lost with the machine, r21 stopped before its ECO).
 - Antenna: `r_data_chain282` in r19's sign-off. 36c868c adds three diodes beside a gate that stays over the rule
   after two rounds; whether that suffices is shown by r22.
-- A signed-off run: r22 (`make signoff` from a clean checkout of 00b6161) was running at this commit. r21 reached
-  the route stage in 41 minutes on this machine, with no other run beside it.
+- A signed-off run. The ECO's detailed route is the blocker: in r22 (00b6161, resumed at b308e89) it ended at 1,198
+  violations after every attempt, while the same database without the ECO's changes routes clean (scratch sessions,
+  `runs/r21_r22_branch_pads.rst`). The next step is to route the ECO's changes one kind at a time (resized drivers,
+  repeater chains, buffers at drivers) on r22's route. r21 reached the route stage in 41 minutes on this machine,
+  with no other run beside it, and r22's route stage took 37 minutes.
 - The hand-off views, the crossing report and the macro power figures are those of r12, which is not signed off,
   and the integration notes give r12's figures. Release 1.0 waits for a signed-off run.
 

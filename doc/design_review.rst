@@ -7,7 +7,8 @@ not listed below held when recomputed (macro and core size, channel fit, the por
 48% of the R channel, about 10.6 us of bus latency tolerance, the 5-cycle pixel latency and the static IR drop with
 edge feeds). Rows DR-1 to DR-12 are the faults found then. Rows R2-1 to R2-6 were found when the translation ring,
 the line deadlines and the commit rules were checked again after they changed. Rows R3-1 to R3-7 come from the
-sign-off runs r11 and r12, and R3-8 from signoff's clocks check on r17's route, each traced to its cause. Every fix is in the Tunduru-DCU plan
+sign-off runs r11 and r12, R3-8 from signoff's clocks check on r17's route, and R3-9 from the own clock report on
+r19's final database, each traced to its cause. Every fix is in the Tunduru-DCU plan
 and the Tunduru-DCU interface.
 
 Bench runs are named after their plusargs. Flow runs are recorded under ``runs/`` by stage.
@@ -231,6 +232,17 @@ Bench runs are named after their plusargs. Flow runs are recorded under ``runs/`
        own; the pin nets get a buffer each 600 um (20071b9).
      - r19 (no pin over 150 ps at the clock tree stage on placement parasitics; the routed figure comes from its
        sign-off)
+   * - R3-9
+     - Skew within a clock stayed over 0.6 ns at ss with the trees of R3-1: 0.923 ns on ``clk_fetch`` on r19's final
+       database, 0.854 ns on r21's at the clock tree stage, the branch outputs 0.72 ns apart from trunk and branch
+       wires of different length; sizing the branches down to clkbuf_1 left 0.845 ns.
+     - moderate
+     - Early branches get clkbuf_1 pads ahead of their input, one for each 0.27 ns of their registers' mean before
+       the clock's latest branch mean, never past the clock's latest register (43c631b). This brings back padding,
+       which R3-1 took out of the trees; it is held to the early branches, so the latest registers, and the
+       insertion delay with them, come no later (the delay element then needs less).
+     - r22: 0.407 to 0.475 ns on the video clocks at the clock tree stage, 0.448 to 0.588 ns on its global route read
+       afresh; no routed and extracted figure yet
 
 Results
 -------

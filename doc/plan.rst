@@ -186,8 +186,8 @@ the way to its mux, by the same rule. The generated clocks are created on the mu
 are clocked ahead of the trees, so they stay out of the scan chains and out of the skew figures, and in test mode
 they are held in reset.
 
-We build the trees below the muxes ourselves in the clock tree stage. Every register and macro clock pin sits exactly
-four cells below its mux:
+We build the trees below the muxes ourselves in the clock tree stage. Every register and macro clock pin sits
+four cells below its mux, and those of an early branch up to three pads deeper (below):
 
 * a root buffer (clkbuf_16) beside the mux, one for each group of up to four trunks;
 * a trunk buffer (clkbuf_16), up to 16 for each tree and at least five branches for each, placed half way from the
@@ -209,7 +209,11 @@ the ungated ones. Copying the gate keeps gated and ungated registers at one dept
 takes copied clock gates as enables (the sign-off command's help, logic). After the build, a leaf buffer whose
 registers arrive more than 0.12 ns after their clock's mean is made a clkbuf_16, and an early one of up to 8
 registers a clkbuf_8, the smallest that keeps the clock pins' slew within 150 ps at the typical corner. Early branch buffers may go down to
-clkbuf_4. The delay element then takes the pair of cells that brings the mean ``clk_fetch`` arrival nearest the mean
+clkbuf_4. Each branch whose registers' mean arrival at ss lies before the latest branch mean of its clock then gets
+clkbuf_1 pads ahead of its input, beside it, one for each 0.27 ns (the median pad delay at ss on r21's placement),
+but never so many that its own latest register passes the clock's latest; two rounds. The trunk and branch wires
+differ in length, and sizing alone left 0.85 ns of skew on ``clk_fetch`` (runs r19 and r21); with the pads r22 had
+0.41 to 0.48 ns on the video clocks at this stage. The delay element then takes the pair of cells that brings the mean ``clk_fetch`` arrival nearest the mean
 of the divided clocks at ss. In ``shift`` the trees must match below the test inputs, so an early tree's mux gets
 clkbuf_1 cells ahead of its test input only. The pin trunks and the nets of the muxes, root and trunk buffers are
 routed on a wide rule (twice the width and spacing on met3 and met4). The branch nets stay on the normal rule, since

@@ -26,7 +26,7 @@ on one antenna net, with electrical open and every other sign-off check passing,
 global route or on a routed block:
 
 - The clock trees are built by structure (`flow/cts.tcl`): every register sits four cells below its test mux (root,
-  trunk, branch, leaf), with clock gates copied as leaf cells and no padding. Routed, insertion at ss fell from 5.8
+  trunk, branch, leaf), with clock gates copied as leaf cells (and, since 43c631b, pads ahead of early branches). Routed, insertion at ss fell from 5.8
   to 6.5 ns (r12) to 4.0 to 4.2 ns (r17), against the requirements' 3.5 ns, which three attempts have missed; the
   stage budget that limits it is in the plan (Clock trees).
 - The leaves follow sign-off's clock-pin slew limit at tt (150 ps), which r17's route missed on 2,541 of 6,823 pins

@@ -117,7 +117,9 @@ legalization), 8 threads, started at 20:30 UTC.
   route), which followed the first figure for figure (29,873, 12,332 ...) and also ended at 0. So the route stage's
   database and guides route clean, and what stops the ECO's route is in what the ECO changes. The r20 scratch ECO on
   r19's route, without the pads, had routed its changes with 0 violations; which of the changes holds the 1,198 was
-  not found in this session.
+  not found in this session. A third scratch session ran the ECO's ``func`` session at ss on the same database and
+SPEF up to its incremental global route (the same 137 buffers and 255 changed cells) and wrote the guides of every
+clock net before and after: none changed, so the trunks' spacing violations do not come from new guides for them.
 
 The route stage's repair_antennas, run by hand on the scratch trial's global route (4 threads), stopped in its own
 reroute after placing 342 diodes (GRT-0183, heap underflow during 3D maze routing, at ``u_walker/_06836_``), with

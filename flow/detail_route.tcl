@@ -21,9 +21,10 @@ detailed_route {*}$route_options
 # Antennas
 # Every round of diodes needs another detailed route, so the rounds are capped at three. The diodes are legalized
 # with every other cell locked (flow/diodes.tcl); a diode that moves gets new guides from an incremental global
-# route. The session keeps the global router's own layer adjustments, as r17 to r21 did here: with the global route
-# stage's tighter ones set, repair_antennas stopped in its own reroute on a scratch copy of r21's build (GRT-0183,
-# heap underflow during 3D maze routing, which the OpenROAD tracker lists as a router bug after diode insertion).
+# route. The session keeps the global router's own layer adjustments, as r17 to r21 did here. On the branch pad
+# trial's global route (runs/r21_r22_branch_pads.rst) repair_antennas stopped in its own reroute with the global
+# route stage's adjustments set and without them alike (GRT-0183), so they are not its cause; flow/diodes.tcl keeps
+# the diodes placed before such a stop.
 source $::env(FLOW_DIR)/diodes.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {

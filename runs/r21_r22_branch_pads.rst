@@ -120,6 +120,15 @@ legalization), 8 threads, started at 20:30 UTC.
   not found in this session. A third scratch session ran the ECO's ``func`` session at ss on the same database and
 SPEF up to its incremental global route (the same 137 buffers and 255 changed cells) and wrote the guides of every
 clock net before and after: none changed, so the trunks' spacing violations do not come from new guides for them.
+A fourth went on from there in the same session: every signal wire taken up and one detailed route (8 threads, the
+ECO's options), which ended at 0 violations. So the ECO's changes route clean, and what r22's ECO did differently
+is the order of its routes: its first detailed route in the session stopped on DRT-1231 (a pin without access point
+beside a new cell), and every route after it in that session, incremental, afresh or windowed, stopped at the same
+1,198. The router keeps its state between calls in one session, and after that stop it no longer converges. The next
+step is to keep the ECO's retry after DRT-1231 out of the session that stopped (a new session on the saved
+database), or to keep new cells from taking their neighbours' pin access (padding on the changed cells); neither is
+written yet. The r20 scratch ECO had recovered from the same stop in one session, so this does not happen every
+time.
 
 The route stage's repair_antennas, run by hand on the scratch trial's global route (4 threads), stopped in its own
 reroute after placing 342 diodes (GRT-0183, heap underflow during 3D maze routing, at ``u_walker/_06836_``), with

@@ -70,8 +70,9 @@ router and 0 antenna violations, and its ECO stopped twice in the slew repair on
 32fe70f and b308e89 fix. Resumed from the ECO at b308e89, the repair took the 504 slew and capacitance pins at ss
 to none on its estimates (137 buffers), but the detailed route of its changes ended at 1,198 violations three times
 over, and r22 was stopped by hand with no verdict. Routed afresh in scratch sessions, r22's route database reaches 0
-violations both as the stage script and with the ECO's preamble, so the cause lies in the ECO's changes; it was not
-found in this session. On the global route of a scratch copy, `repair_antennas` in the route stage stopped on an
+violations both as the stage script and with the ECO's preamble, and with the ECO's changes made and routed in one
+call it reaches 0 too. What r22's ECO did differently is the order of its routes: its first route stopped on DRT-1231
+(a pin without access point beside a new cell), and every route after it in that session stopped at 1,198. On the global route of a scratch copy, `repair_antennas` in the route stage stopped on an
 OpenROAD router bug (GRT-0183, heap underflow during 3D maze routing) with every setting tried; since e48898e the
 stage keeps the diodes placed before the stop, and on that copy it then ended with 0 router and 0 antenna
 violations.
@@ -137,8 +138,9 @@ Open, each in `signoff/pending` with its figure or listed here:
   after two rounds; whether that suffices is shown by r22.
 - A signed-off run. The ECO's detailed route is the blocker: in r22 (00b6161, resumed at b308e89) it ended at 1,198
   violations after every attempt, while the same database without the ECO's changes routes clean (scratch sessions,
-  `runs/r21_r22_branch_pads.rst`). The next step is to route the ECO's changes one kind at a time (resized drivers,
-  repeater chains, buffers at drivers) on r22's route. r21 reached the route stage in 41 minutes on this machine,
+  `runs/r21_r22_branch_pads.rst`), and so do the ECO's own changes routed afresh in one call. After a DRT-1231 stop
+  the router did not converge again in that session; the next step is to route the retry in a new session on the
+  saved database, or to keep new cells off their neighbours' pin access. r21 reached the route stage in 41 minutes on this machine,
   with no other run beside it, and r22's route stage took 37 minutes.
 - The hand-off views, the crossing report and the macro power figures are those of r12, which is not signed off,
   and the integration notes give r12's figures. Release 1.0 waits for a signed-off run.
@@ -159,8 +161,8 @@ It runs `signoff run signoff/dcu.toml --only lock,design,bench,coverage,mutants`
 retry, the clock unit's resets, the SRAM wrappers' write ports, the cache's flags in reset) and the four-state reset
 check, each with its bad copy, the flow through global placement and the scan stitch, `signoff run --early` on that
 database, and the floorplan and scan check (`scripts/check_floorplan.py`) with its bad copy (`make floorplan-bad`).
-CI passed in clean clones of ef05534, 30e8a09, 0b14fd3, 11770f6, 36c868c and c46b86f on the build machine, in
-about 11 to 17 minutes.
+CI passed in clean clones of ef05534, 30e8a09, 0b14fd3, 11770f6, 36c868c, c46b86f, 493dd09, ff0dc54 and b246108 on
+the build machine, in about 11 to 17 minutes.
 
 `make signoff` builds every stage from synthesis to GDS and the hand-off views, runs
 `signoff run signoff/dcu.toml --record` and then `make own-checks`, and fails if either failed. In r11 the whole of

@@ -128,7 +128,10 @@ beside a new cell), and every route after it in that session, incremental, afres
 step is to keep the ECO's retry after DRT-1231 out of the session that stopped (a new session on the saved
 database), or to keep new cells from taking their neighbours' pin access (padding on the changed cells); neither is
 written yet. The r20 scratch ECO had recovered from the same stop in one session, so this does not happen every
-time.
+time. A fifth scratch session ran the ECO's ``func`` session at ss with one free site kept on each side of every new
+or resized cell: its first route stopped on DRT-1231 at the same pin as r22's,
+``u_ring/u_video/status_crc[10]$_DFF_PN0_/RESET_B``, so the stop does not come from a neighbour's footprint; the
+padding was not kept, and that session was stopped there.
 
 The route stage's repair_antennas, run by hand on the scratch trial's global route (4 threads), stopped in its own
 reroute after placing 342 diodes (GRT-0183, heap underflow during 3D maze routing, at ``u_walker/_06836_``), with

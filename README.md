@@ -139,8 +139,8 @@ Open, each in `signoff/pending` with its figure or listed here:
 - A signed-off run. The ECO's detailed route is the blocker: in r22 (00b6161, resumed at b308e89) it ended at 1,198
   violations after every attempt, while the same database without the ECO's changes routes clean (scratch sessions,
   `runs/r21_r22_branch_pads.rst`), and so do the ECO's own changes routed afresh in one call. After a DRT-1231 stop
-  the router did not converge again in that session; the next step is to route the retry in a new session on the
-  saved database, or to keep new cells off their neighbours' pin access. r21 reached the route stage in 41 minutes on this machine,
+  the router did not converge again in that session (a free site beside each changed cell did not avoid the stop);
+  the next step is to route the retry in a new session on the saved database. r21 reached the route stage in 41 minutes on this machine,
   with no other run beside it, and r22's route stage took 37 minutes.
 - The hand-off views, the crossing report and the macro power figures are those of r12, which is not signed off,
   and the integration notes give r12's figures. Release 1.0 waits for a signed-off run.

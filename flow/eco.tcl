@@ -1,5 +1,5 @@
-# Timing ECO on the routed database for one mode at one corner: repair on extracted parasitics, then an incremental
-# route of what changed
+# Timing ECO on the routed database for one mode at one corner: repair on extracted parasitics, then a route of the
+# block afresh on the new guides
 #
 # The functional session at the slow corner repairs setup, and the others hold and removal, each in a session with its
 # corner alone, as sign-off times it. Shift needs its slow session too, because routing took 0.24 ns from the removal
@@ -70,7 +70,8 @@ if {$corner ne "slow"} {
 # router. A second detailed_route in the same session then routes the whole block again over the wires that are
 # still there; in run r07 that took a hold session from 27,075 violations to 0 in 12 minutes, and in r05's ECO test
 # it stalled at 1,171 shorts. So the first incremental route in a session that leaves violations takes up every
-# signal wire and routes the block afresh on the guides. DRT-1231 takes up only the wires of the nets on the cell
+# signal wire and routes the block afresh on the guides; since run r22 the first route of an ECO session is that fresh
+# one (see below), and the incremental route serves the antenna rounds. DRT-1231 takes up only the wires of the nets on the cell
 # whose pin has no access point, and routes again, as the sign-off command's closing help advises for ECOs on sky130hd.
 # Violations left after that take up every signal net whose guides cross a window around a violation, with new
 # guides from an incremental global route. In run r08 taking up only the nets that the violations name gave the same
@@ -330,10 +331,15 @@ if {$slack < 0 || $electrical > 0} {
   utl::report "$rerouted nets to route again"
   global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
-  # Incremental detailed route of the nets that lost their wires
-  # The setup session used to route every net afresh, since run r05's few hundred changed cells had left the
-  # incremental route with 1,171 shorts; that took 45 minutes for one changed cell in run r19. Every session now routes
-  # incrementally, and route_changed falls back to the fresh route when the first attempt leaves violations.
+  # Detailed route of every signal net afresh, on the guides of the global route and of its incremental run above
+  # An incremental route of only the nets that lost their wires stopped in run r22's functional session at the slow
+  # corner with DRT-1231 on a pin of a cell that the ECO had not touched (u_ring/u_video/status_crc[10]$_DFF_PN0_
+  # RESET_B). After that stop, no detailed route in the same session converged: incremental, afresh, or with the
+  # windows below, it stayed at about 1,198 violations. The same 255 changed cells, with every signal wire taken up
+  # before the first detailed route of the session, routed with 0 violations in 16 minutes at 8 threads (the scratch
+  # run recorded with r22). So the first route of a session that changed cells is the fresh one; the incremental
+  # route is kept for the antenna rounds below, whose changes are diodes beside their gates.
+  utl::report "every signal net routed afresh: [destroy_all_wires] nets"
   set violations [route_changed $reports/${stage}_drc.rpt $reports/${stage}_route]
   # Run r19's ECO left one net over the antenna rule after its third round, so a round is checked after each route,
   # up to six; from the third on, the nets still over get extra diodes (add_diodes).

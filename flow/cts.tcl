@@ -562,6 +562,11 @@ dict for {clock mux} $muxes {
 # In the functional mode clk_fetch passes the delay element where the divided clocks pass a divider flop. The two
 # cells of the element take the pair of sizes that brings the mean arrival at clk_fetch's registers nearest the mean
 # of the divided clocks' at the slow corner.
+# The first cell is always one of the clkdlybuf4s family. The gate-level simulation has no cell delays except the
+# 100 ps that its models give that family (the simulation models of the kit delay cells), so without one the
+# clk_fetch registers switch ahead of the divided clocks' and the clk_fetch to clk_quad paths race: in run r22,
+# resumed at 535d74d, the pair took clkbuf_2 and clkbuf_2 and sign-off's simulation of the final netlist failed
+# test=wrap at every seed (the walker's kept first-level entries read again), as r05's had with an unmodelled cell.
 detailed_placement
 set delay_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1
   sky130_fd_sc_hd__clkdlybuf4s50_1}
@@ -575,7 +580,7 @@ proc mux_offset {} {
 }
 
 set best ""
-foreach first $delay_cells {
+foreach first [lrange $delay_cells 1 end] {
   replace_cell u_clocks/u_delay_0 $first
   foreach second $delay_cells {
     replace_cell u_clocks/u_delay_1 $second

@@ -59,6 +59,12 @@ report_clock_hold $corner $reports/${stage}_hold_before.rpt
 # one repairs what the route left, and the shift one what the functional session's own route left. Only slew and
 # capacitance decide whether it runs, since counting fanout violations crashed OpenSTA on this database
 # (sta::CheckFanouts, run r05).
+# The slow sessions hold slew to 0.70 ns, not the SDC's 0.75: every session routes the block afresh, and in run r22,
+# resumed at 535d74d, the last session's route left 33 pins at ss between 0.75 and 0.79 ns that its repair had
+# brought under 0.75 on its estimates or had not needed to touch. The repair below aims at 0.65 ns.
+if {$corner eq "slow"} {
+  set_max_transition 0.70 [current_design]
+}
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 utl::report "electrical violations before the ECO: $electrical"
 if {$corner ne "slow"} {
@@ -291,7 +297,7 @@ if {$slack < 0 || $electrical > 0} {
   # the resizer does not see a SPEF's parasitics, and on its own estimates it found none (placement) of the 595 pins
   # that r19's extraction shows at ss, or stopped on the routed block (global route, RSZ-0074, runs r18 and r19).
   if {$electrical > 0} {
-    repair_electrical_extracted $corner
+    repair_electrical_extracted $corner 0.65
   }
   if {$check eq "max"} {
     repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 70 -skip_buffer_removal

@@ -142,3 +142,7 @@ the diodes that repair_antennas had placed are kept and legalized, and the next 
 the same copy (4 threads, 00b6161's route stage with that ``flow/diodes.tcl``), the stage then ended with 0 router
 and 0 antenna violations: 342 diodes kept after the stop, the route after them at 0 violations, 3 nets over in the
 next round and 3 diodes for them.
+
+535d74d made the ECO's first route in a session the fresh one, and r22's route database was resumed from the ECO at
+that commit in a scratch checkout: every session routed with 0 violations and sign-off reached a verdict
+(``r23_r24_fresh_eco_route.rst``).

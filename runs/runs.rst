@@ -13,7 +13,9 @@ sessions' repair at ff. r17's figures are the flow's timing of its routed databa
 read as sign-off does. r18's WNS is the ECO's own figure on its extraction of the routed block before repair. r19's figures are
 sign-off's (its ECO and later stages were resumed at 6f413d6). r20's WNS is the ECO's own figure before repair; its route
 equals r19's (same inputs, 8 threads); it was lost in its ECO when the machine was replaced. r21's WNS is the global
-route stage's at ss (``clk_fetch``; ``clk_quad`` +0.009 ns); it stopped in the route stage's first antenna round.
+route stage's at ss (``clk_fetch``; ``clk_quad`` +0.009 ns); it stopped in the route stage's first antenna round. r22's
+second row is its route database resumed from the ECO at 535d74d in a scratch checkout, with sign-off's figures. r23
+repeated r22's stages to the route, and its WNS is its ECO's own figure before repair.
 
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 run  stage reached                   commit   WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC       area (um2)       record
@@ -36,10 +38,12 @@ r15  global route, 4 threads         ca4cf1b  +0.020     0         not timed  0 
 r16  global route, 6 overflow        65ccb88  +1.247     0         -0.167     6         -         not measured     r16_r17_route.rst
 r17  ECO, cut off by the session     a90679b  +0.787     0         -0.023     0         0 router  500,678 (cells)  r16_r17_route.rst
 r18  ECO, stopped (RSZ-0074)         60229b3  +0.947     0         not read   0         0 router  not measured     r18_r19_leaf_slew.rst
-r19  sign-off FAIL, resumed         0b14fd3  +1.076     0         +0.041     0         0 router  499,970 (cells)  r18_r19_leaf_slew.rst
-r20  ECO, lost (machine replaced)   36c868c  +1.063     not read  not read   0         0 router  not measured     r20_eco_extracted.rst
-r21  route, stopped (DPL-0033)    39467fe  +0.958     0         not read   0         not run   not measured     r21_r22_branch_pads.rst
-r22  ECO, stopped (1,198 DRC)     00b6161  +1.073     0         not read   0         1,198     not measured     r21_r22_branch_pads.rst
+r19  sign-off FAIL, resumed          0b14fd3  +1.076     0         +0.041     0         0 router  499,970 (cells)  r18_r19_leaf_slew.rst
+r20  ECO, lost (machine replaced)    36c868c  +1.063     not read  not read   0         0 router  not measured     r20_eco_extracted.rst
+r21  route, stopped (DPL-0033)       39467fe  +0.958     0         not read   0         not run   not measured     r21_r22_branch_pads.rst
+r22  ECO, stopped (1,198 DRC)        00b6161  +1.073     0         not read   0         1,198     not measured     r21_r22_branch_pads.rst
+r22  sign-off FAIL, resumed          535d74d  +1.048     0         +0.040     0         0 router  503,731 (cells)  r23_r24_fresh_eco_route.rst
+r23  ECO, stopped by hand            535d74d  +1.073     0         not read   0         0 router  not measured     r23_r24_fresh_eco_route.rst
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dcu.toml --record`` (the ``make signoff`` target); the

@@ -1,0 +1,80 @@
+Runs r22 (resumed at 535d74d), r23 and r24: the ECO routes afresh
+===================================================================
+
+What changed
+------------
+
+535d74d: the ECO's first detailed route in a session that changed cells takes up every signal wire and routes the
+block afresh on the guides (``flow/eco.tcl``). r22's incremental route had stopped on DRT-1231 at a pin that the ECO
+had not touched, and no route in that session converged after it (``r21_r22_branch_pads.rst``); the same changes
+routed afresh in one call had given 0 violations in a scratch session.
+
+r22 resumed at 535d74d
+----------------------
+
+A scratch checkout of 535d74d ran the ECO on r22's route database (``5_3_route.odb``, 0 router and 0 antenna
+violations), then fill, final, GDS, the hand-off views, ``signoff run signoff/dcu.toml --record`` and the own checks,
+with make's ``-o`` on every stamp up to the ECO so that the earlier stages were not rebuilt (8 threads, beside
+r23). The ECO ran from 01:24 to 02:26 UTC on 2026-12-24 (62 minutes for its four sessions) and the stages after it
+from 02:40 to 03:13. A first attempt at the later stages named only the ECO's stamp with ``-o``; since the earlier
+stages' databases had not been copied, make began to rebuild them from synthesis, and it was stopped after 13
+minutes, before any stage after placement.
+
+ECO, per session (``5_4_eco_*_summary.rpt``):
+
+=============  ============  ==========  =============  =======================================================
+session        slack before  electrical  changed cells  route
+=============  ============  ==========  =============  =======================================================
+func, ss       +1.073 setup  504         255            afresh 0 violations; antenna rounds of 125 and 23
+                                                        diodes, each routed to 0; no net over after them
+func, ff       +0.045 hold   0           0              none
+shift, ff      +0.040 hold   0           0              none
+shift, ss      +0.264 hold   62          21             afresh 0; 9 diodes, then 3 more on one net
+                                                        (add_diodes, ``u_fifo0/u_capture_gate/u_cell_copy_19/SCE``),
+                                                        0 antenna nets left
+=============  ============  ==========  =============  =======================================================
+
+The fresh route of the ``func`` session at ss took about 16 minutes. So the ECO's changes route clean when the first
+route of the session is the fresh one.
+
+Sign-off: SIGNOFF FAIL, 26 checks passed; gatesim failed; electrical open. Setup +1.048 ns and hold +0.040 ns
+(``slack`` passes 48 of 48), antenna, routing, DRC, LVS, IR drop, clocks, power and the rest pass.
+
+- ``gatesim`` fails ``final/test=wrap`` at every seed: "the walker read L1 entries 216 times after the first frame,
+  with no L1 region change", with 0 pixel mismatches. The synthesized netlist passes every test. The cause is the
+  delay element: the clock tree stage had chosen ``clkbuf_2`` and ``clkbuf_2`` (r22's clock tree log, clk_fetch
+  -0.085 ns from the divided clocks), and the gate-level simulation gives a delay (100 ps) only to the clkdlybuf4s
+  family and ``dlygate4sd3_1``. With no such cell on the clk_fetch pin, the clk_fetch registers switch in the same
+  step as the divider flops, ahead of the divided clocks' registers, and the clk_fetch to clk_quad paths race in
+  the simulation. r05 failed the same test for the same reason with a cell that had no model. The rtl and equiv
+  checks pass, so the netlist's logic is the RTL's. 1893582 makes the element's first cell a clkdlybuf4s.
+- ``electrical``: 33 pins at ss over 0.75 ns in both modes, worst 0.79 ns (``u_ring/u_registers/_5174_/B``,
+  ``u_ring/u_registers/crc_copy[118]$_DFF_P_/SCD``); none over at tt or ff, no capacitance pin over. Each slow
+  session's repair had left none over 0.75 on its estimates, but the last session's fresh route moves every wire.
+  1893582 holds the slow sessions to 0.70 ns and repairs to 0.65. A scratch session with that change on r22's route
+  (``func`` at ss, 4 threads, stopped after its repair) found 886 pins over 0.70 and left none on its estimates, with
+  158 buffers and 367 cells added or resized.
+
+Own checks on its final database with sign-off's parasitics:
+
+- Clock report: insertion at ss 3.99 to 4.22 ns (func) and 3.92 to 4.11 ns (shift), against 3.5 (not met); skew at
+  ss 0.421 (``clk_fetch``), 0.549 (``clk_pair``), 0.436 (``clk_quad``), 0.341 (``clk_ring``), at ff at most 0.170,
+  all within 0.6 ns; arrival differences per clock pair at most 0.555 ns (``clk_pair`` to ``clk_quad``, shift, ss),
+  all within 0.6, with setup and hold slack positive on every pair. This is the first routed database whose skew and
+  arrival differences meet the requirements; insertion is the only clock miss.
+- Scan shift: 8 chains, 6,812 flops, 0 mismatches (PASS). Reset check PASS. Utilization 45.8% (PASS). Divider
+  paths PASS.
+
+r23
+---
+
+``make signoff`` from a clean checkout of 535d74d (8 threads, from 01:30). Its placement, clock tree, global route
+and route repeated r22's: the route stage ended with 0 router and 0 antenna violations, and the ECO's ``func``
+session at ss read the same +1.073 ns and 504 pins. With r22 resumed having shown that its verdict would be the
+same gatesim failure, r23 was stopped by hand at 03:08 UTC in that session's fresh route, to give the machine to
+r24.
+
+r24
+---
+
+``make signoff`` from a clean checkout of 1893582 (8 threads, from 03:08 UTC). Its figures follow when it ends.

@@ -77,6 +77,17 @@ OpenROAD router bug (GRT-0183, heap underflow during 3D maze routing) with every
 stage keeps the diodes placed before the stop, and on that copy it then ended with 0 router and 0 antenna
 violations.
 
+Since 535d74d the ECO's first route in a session is the fresh one. r22's route database, resumed from the ECO at that
+commit in a scratch checkout, routed every session with 0 violations and reached sign-off: SIGNOFF FAIL, 26 checks
+passing (slack with setup +1.048 ns and hold +0.040 ns, antenna, routing, DRC, LVS, IR drop, clocks), gatesim failing
+`test=wrap` on the final netlist and 33 pins at ss over the 0.75 ns slew limit (worst 0.79 ns). On its final
+database the own clock report meets skew (at most 0.549 ns at ss) and every clock pair's arrival difference (at most
+0.555 ns) for the first time; insertion (3.92 to 4.22 ns at ss) is the only clock miss. The gatesim failure comes
+from the delay element sized to two `clkbuf_2`, which the gate-level simulation does not delay, so `clk_fetch` raced
+ahead of the divided clocks; 1893582 keeps a clkdlybuf4s cell in it and holds the ECO's slow sessions to 0.70 ns of
+slew (`runs/r23_r24_fresh_eco_route.rst`). Run r24, `make signoff` from a clean checkout of 1893582, is the test of
+both.
+
 What the runs measured, each figure with its run and commit:
 
 | target | specification | measured | run, commit |

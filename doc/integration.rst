@@ -7,8 +7,8 @@ the configuration ring and raises its fault outputs on the west edge, and takes 
 the south edge. This note gives the SoC team what it needs to place, time, test and feed the block. The behaviour
 at the ports is specified in the Tunduru-DCU interface, and the budgets are derived in the Tunduru-DCU plan.
 
-Measured figures are those of run r12 (commit c1b4627), which is not signed off and was made on the earlier die,
-2,809.68 um wide, with the earlier clock trees. Each one is written as a substitution, defined once at the end of
+Measured figures are those of run r24 (commit 1893582), ``make signoff`` from a clean checkout, whose verdict is
+SIGNOFF OPEN with one net over the slew limit at ss (the README lists what is open). Each one is written as a substitution, defined once at the end of
 this file, so that a later run's figures replace them in one place.
 
 
@@ -86,18 +86,17 @@ divided clock is timed against that clock, which the SoC sees only as the forwar
      - 
 
 The mean arrival is the block's own insertion delay, |fetch_mean_ss| for ``clk_fetch`` at ss and |fetch_mean_ff|
-at ff in run r12. The 7.4 ns of the AXI port therefore hold for an SoC register that sees the ``clk_fetch`` edge
+at ff in run r24. The 7.4 ns of the AXI port therefore hold for an SoC register that sees the ``clk_fetch`` edge
 when the block's registers do, that long after the edge at the ``clk_fetch`` pin. The Liberty model carries the
 insertion delay in its arcs, so against the model the SoC times every port from the clock pins.
 
 In functional mode ``test_mode``, ``scan_en`` and ``scan_in`` must be held at 0. Inputs are assumed to be driven
 by a ``sky130_fd_sc_hd__buf_2`` and outputs to see 20 fF.
 
-The worst slacks at the ports in run r12, with 5% OCV and the hand-off SPEF (``make handoff-check``), were as
-follows. The negative figure is that of ``scan_in[7:6]``, the inputs of the ``clk_ring`` chains, under the
-functional 11.3 ns bound. They carry no data in this mode, and the miss stands on the pending list.
+The worst slacks at the ports in run r24, with 5% OCV and the hand-off SPEF (``make handoff-check``), were as
+follows. Every figure is positive.
 
-.. list-table:: Worst port slack in functional mode, run r12
+.. list-table:: Worst port slack in functional mode, run r24
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -180,7 +179,7 @@ else about. Cells and wires carry 5% OCV on top.
 
 ``clk_pair_out`` rises at every other rising edge of ``clk_fetch`` and is held low while the fetch domain is in
 reset, so it restarts in a fixed phase. Its latency from the ``clk_fetch`` pin to its own pin was |pair_out_ss_early|
-early and |pair_out_ss_late| late at ss, and |pair_out_ff_early| and |pair_out_ff_late| at ff (run r12, 5% OCV).
+early and |pair_out_ss_late| late at ss, and |pair_out_ff_early| and |pair_out_ff_late| at ff (run r24, 5% OCV).
 This latency is not in the pixel outputs' 10.2 ns, which are timed against the forwarded clock at its pin, so it
 comes out of the transmitter's own budget against ``clk_fetch``.
 
@@ -229,7 +228,7 @@ the ``clk_fetch`` pin, so the whole block, the ring and ``clk_pair_out`` include
 pins act on the flops directly. ``scan_en`` is the shift enable and the test enable of every clock gate. Shift runs
 at 25 MHz (40 ns), and in the shift constraints every port has 16 ns (40%) outside.
 
-.. list-table:: Scan chains, run r12
+.. list-table:: Scan chains, run r24
    :header-rows: 1
    :widths: 20 40 40
 
@@ -261,7 +260,7 @@ the east and west edges, and in the LEF these straps are the ``VDD`` and ``VSS``
 3.2 um wide. The pin shapes end 10.12 um inside the die edge, and the LEF's met5 obstruction covers the whole die, so
 the SoC's met5 must overlap the pin shapes themselves.
 
-Sign-off computes the static drop from these feed points. In run r12 the block's own worst drop was |ir_vdd| on
+Sign-off computes the static drop from these feed points. In run r24 the block's own worst drop was |ir_vdd| on
 ``VDD`` and |ir_vss| on ``VSS`` at |ir_power|, which counts the workload's activity with 5 mW added for each FIFO
 macro and 2 mW for the translation macro. The drops of the two levels add, so the SoC grid's drop up to the feed
 points may take the rest of the 3% (54 mV), at most |ir_share| on either rail at these figures. The Tunduru-DCU macro power gives
@@ -297,7 +296,7 @@ from ``flow/handoff.tcl``, one OpenROAD session for each corner in functional mo
        ``at_mean_arrival`` and name pins inside the block, so they apply to the netlist and not to the model.
 
 ``make handoff-check`` compares the Liberty models with flat timing of the final database on the hand-off SPEF, and
-the LEF's pins with the layout's. In run r12 every setup, hold and clock insertion value of the models agreed with
+the LEF's pins with the layout's. In run r24 every setup, hold and clock insertion value of the models agreed with
 flat timing to within 1 ps at all three corners, and the output delays, read from the model's tables at 20 fF, to
 within |output_difference|. The LEF's 305 pins matched the layout's shape for shape.
 
@@ -324,43 +323,43 @@ and ``clk_ring`` ports and nothing on the divided clocks.
   out. The model carries no power.
 
 
-.. Figures of run r12 (commit c1b4627). Port slack and clk_pair_out latency from make handoff-check, mean clock
+.. Figures of run r24 (commit 1893582). Port slack and clk_pair_out latency from make handoff-check, mean clock
    arrivals and IR drop from sign-off's report, chain lengths from scan_chains.tsv.
 
-.. |fetch_mean_ss| replace:: 5.28 ns
-.. |fetch_mean_ff| replace:: 1.91 ns
-.. |pair_out_ss_early| replace:: 5.78 ns
-.. |pair_out_ss_late| replace:: 6.39 ns
-.. |pair_out_ff_early| replace:: 2.07 ns
-.. |pair_out_ff_late| replace:: 2.29 ns
-.. |axi_in_setup_ss| replace:: 0.096 ns
-.. |axi_in_hold_ss| replace:: 0.400 ns
-.. |axi_in_setup_ff| replace:: 2.353 ns
-.. |axi_in_hold_ff| replace:: 0.091 ns
-.. |axi_out_setup_ss| replace:: 0.822 ns
-.. |axi_out_hold_ss| replace:: 1.745 ns
-.. |axi_out_setup_ff| replace:: 2.618 ns
-.. |axi_out_hold_ff| replace:: 0.561 ns
-.. |pix_setup_ss| replace:: 8.682 ns
-.. |pix_hold_ss| replace:: 0.586 ns
-.. |pix_setup_ff| replace:: 10.827 ns
-.. |pix_hold_ff| replace:: 0.143 ns
-.. |fault_setup_ss| replace:: 7.454 ns
-.. |fault_hold_ss| replace:: 1.763 ns
-.. |fault_setup_ff| replace:: 9.546 ns
-.. |fault_hold_ff| replace:: 0.585 ns
-.. |ring_in_setup_ss| replace:: 15.105 ns
-.. |ring_in_hold_ss| replace:: 0.832 ns
-.. |ring_in_setup_ff| replace:: 20.175 ns
-.. |ring_in_hold_ff| replace:: 0.293 ns
-.. |ring_out_setup_ss| replace:: 19.925 ns
-.. |ring_out_hold_ss| replace:: 2.186 ns
-.. |ring_out_setup_ff| replace:: 21.804 ns
-.. |ring_out_hold_ff| replace:: 0.696 ns
-.. |scan_in_setup_ss| replace:: -0.571 ns
-.. |scan_in_hold_ss| replace:: 0.153 ns
-.. |scan_in_setup_ff| replace:: 4.185 ns
-.. |scan_in_hold_ff| replace:: 0.073 ns
+.. |fetch_mean_ss| replace:: 3.82 ns
+.. |fetch_mean_ff| replace:: 1.39 ns
+.. |pair_out_ss_early| replace:: 4.62 ns
+.. |pair_out_ss_late| replace:: 5.11 ns
+.. |pair_out_ff_early| replace:: 1.64 ns
+.. |pair_out_ff_late| replace:: 1.81 ns
+.. |axi_in_setup_ss| replace:: 0.451 ns
+.. |axi_in_hold_ss| replace:: 0.650 ns
+.. |axi_in_setup_ff| replace:: 2.552 ns
+.. |axi_in_hold_ff| replace:: 0.193 ns
+.. |axi_out_setup_ss| replace:: 1.028 ns
+.. |axi_out_hold_ss| replace:: 1.700 ns
+.. |axi_out_setup_ff| replace:: 2.693 ns
+.. |axi_out_hold_ff| replace:: 0.536 ns
+.. |pix_setup_ss| replace:: 8.804 ns
+.. |pix_hold_ss| replace:: 0.497 ns
+.. |pix_setup_ff| replace:: 10.847 ns
+.. |pix_hold_ff| replace:: 0.119 ns
+.. |fault_setup_ss| replace:: 7.168 ns
+.. |fault_hold_ss| replace:: 1.871 ns
+.. |fault_setup_ff| replace:: 9.425 ns
+.. |fault_hold_ff| replace:: 0.610 ns
+.. |ring_in_setup_ss| replace:: 14.199 ns
+.. |ring_in_hold_ss| replace:: 1.406 ns
+.. |ring_in_setup_ff| replace:: 19.867 ns
+.. |ring_in_hold_ff| replace:: 0.434 ns
+.. |ring_out_setup_ss| replace:: 20.009 ns
+.. |ring_out_hold_ss| replace:: 2.142 ns
+.. |ring_out_setup_ff| replace:: 21.775 ns
+.. |ring_out_hold_ff| replace:: 0.720 ns
+.. |scan_in_setup_ss| replace:: 2.868 ns
+.. |scan_in_hold_ss| replace:: 0.362 ns
+.. |scan_in_setup_ff| replace:: 4.513 ns
+.. |scan_in_hold_ff| replace:: 0.098 ns
 .. |chain_0| replace:: 816
 .. |chain_1| replace:: 666
 .. |chain_2| replace:: 666
@@ -370,8 +369,8 @@ and ``clk_ring`` ports and nothing on the divided clocks.
 .. |chain_6| replace:: 831
 .. |chain_7| replace:: 831
 .. |straps| replace:: 64
-.. |ir_vdd| replace:: 3.53 mV (0.196%)
-.. |ir_vss| replace:: 3.81 mV (0.212%)
-.. |ir_power| replace:: 86.75 mW
-.. |ir_share| replace:: 50.2 mV
-.. |output_difference| replace:: 73 ps
+.. |ir_vdd| replace:: 3.57 mV (0.199%)
+.. |ir_vss| replace:: 3.92 mV (0.218%)
+.. |ir_power| replace:: 86.83 mW
+.. |ir_share| replace:: 50.1 mV
+.. |output_difference| replace:: 74 ps

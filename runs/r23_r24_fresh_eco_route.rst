@@ -77,4 +77,39 @@ r24.
 r24
 ---
 
-``make signoff`` from a clean checkout of 1893582 (8 threads, from 03:08 UTC). Its figures follow when it ends.
+``make signoff`` from a clean checkout of 1893582 with an empty build/ (8 threads, 03:08 to 05:58 UTC on
+2026-12-24, alone on the machine but for scratch sessions of 4 threads and CI). Stage times (``run_times.txt``):
+placement 705 s, clock tree 194 s and its hold sessions 86 s, global route 886 s and its hold sessions 124 s,
+detailed route 1,943 s, ECO 3,520 s, fill 37 s, final 26 s; sign-off about 32 minutes.
+
+- Clock tree stage: the delay element took ``clkdlybuf4s15_1`` and ``clkbuf_2``, ``clk_fetch`` +0.090 ns from the
+  divided clocks (r22: -0.085 ns with two ``clkbuf_2``). Skew at ss on placement parasitics 0.407 (``clk_fetch``),
+  0.475, 0.426 and 0.282 ns, as r22's.
+- Route stage: 0 router violations, 1 antenna net left for the ECO.
+- ECO (``5_4_eco_*_summary.rpt``): ``func`` at ss, setup +0.790 ns before, 916 slew and capacitance pins over the
+  session's 0.70 ns (913 slew, 3 capacitance), repaired in two passes with 164 buffers, 394 cells added or resized,
+  routed afresh with 0 violations, antenna rounds of 140 and 10 diodes each routed to 0, no antenna net left. ``func``
+  at ff (hold +0.054 ns) and ``shift`` at ff (+0.041 ns) changed nothing. ``shift`` at ss: 107 slew pins over 0.70
+  after the first session's route, 23 cells changed (22 resized, 1 buffer), routed afresh with 0 violations, an
+  antenna round of 95 diodes routed to 0.
+- Sign-off (``signoff run signoff/dcu.toml --record``): SIGNOFF OPEN, 27 checks passed, electrical open. Slack 48 of
+  48: setup +0.451 ns (``func``, ss; tt +1.948, ff +2.552; ``shift`` ss +3.794), hold +0.042 ns (``shift``, ff;
+  ``func`` ff +0.049). Clocks pass (clock-pin slew at tt 143 ps, port skew 0.312 ns). gatesim passes 22 of 22 on the
+  final netlist, ``test=wrap`` and ``test=test_mode`` included, so the delay element's change removed r22's failure.
+  IR drop 0.22% (3.9 mV); power 86.8 mW; wire 3.08 M um; cell area 505,157 um2. Electrical: 2 pins of one net at ss
+  in both modes over 0.75 ns, ``u_ring/u_registers/_5345_/Y`` and ``_5346_/B`` at 0.7928 ns; nothing over at tt
+  or ff, and no capacitance pin. ``runs/signoff.csv`` is this run's.
+- Own checks with sign-off's parasitics: the clock report misses insertion at ss only (4.133 to 4.246 ns in
+  ``func``, 4.048 to 4.259 in ``shift``, against 3.5; ff 1.03 to 1.55). Skew at ss 0.515 (``clk_fetch``), 0.556
+  (``clk_pair``), 0.428 (``clk_quad``), 0.308 (``clk_ring``), at ff at most 0.176; arrival differences at most
+  0.434 ns in ``func`` and 0.522 in ``shift`` at ss and 0.193 at ff, with positive setup and hold on every pair.
+  Scan shift 6,812 flops with 0 mismatches, reset check, utilization (45.8% after the scan stitch) and divider paths
+  pass. ``make signoff`` exited 2, because the clock report failed.
+- After the run: ``make crossing-report RUN=r24`` and ``make macro-power RUN=r24`` in its checkout wrote
+  ``doc/crossings.rst`` and ``doc/macro_power.rst`` (both PASS); the congestion and layout pictures were drawn from
+  its global route and final DEF with the commands of ``make congestion-picture`` and ``make picture``, run by hand
+  so that make would not evaluate the stage stamps in a finished build.
+
+What limits the electrical item: the last ECO session routes every net again after its repair, and its repair saw
+this net under 0.70 ns, or left it, before that route. The next step is a repair of the routed database that does
+not route the whole block again: upsize or buffer the one driver and route only its nets.

@@ -15,7 +15,8 @@ sign-off's (its ECO and later stages were resumed at 6f413d6). r20's WNS is the 
 equals r19's (same inputs, 8 threads); it was lost in its ECO when the machine was replaced. r21's WNS is the global
 route stage's at ss (``clk_fetch``; ``clk_quad`` +0.009 ns); it stopped in the route stage's first antenna round. r22's
 second row is its route database resumed from the ECO at 535d74d in a scratch checkout, with sign-off's figures. r23
-repeated r22's stages to the route, and its WNS is its ECO's own figure before repair.
+repeated r22's stages to the route, and its WNS is its ECO's own figure before repair. r24's figures are sign-off's,
+from a clean checkout.
 
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 run  stage reached                   commit   WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC       area (um2)       record
@@ -44,7 +45,8 @@ r21  route, stopped (DPL-0033)       39467fe  +0.958     0         not read   0 
 r22  ECO, stopped (1,198 DRC)        00b6161  +1.073     0         not read   0         1,198     not measured     r21_r22_branch_pads.rst
 r22  sign-off FAIL, resumed          535d74d  +1.048     0         +0.040     0         0 router  503,731 (cells)  r23_r24_fresh_eco_route.rst
 r23  ECO, stopped by hand            535d74d  +1.073     0         not read   0         0 router  not measured     r23_r24_fresh_eco_route.rst
+r24  sign-off OPEN, electrical       1893582  +0.451     0         +0.042     0         0 router  505,157 (cells)  r23_r24_fresh_eco_route.rst
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dcu.toml --record`` (the ``make signoff`` target); the
-committed copy is run r19's (its sign-off at 6f413d6, on the route of a clean checkout of 0b14fd3).
+committed copy is run r24's (``make signoff`` from a clean checkout of 1893582).

@@ -7,8 +7,8 @@ not listed below held when recomputed (macro and core size, channel fit, the por
 48% of the R channel, about 10.6 us of bus latency tolerance, the 5-cycle pixel latency and the static IR drop with
 edge feeds). Rows DR-1 to DR-12 are the faults found then. Rows R2-1 to R2-6 were found when the translation ring,
 the line deadlines and the commit rules were checked again after they changed. Rows R3-1 to R3-7 come from the
-sign-off runs r11 and r12, R3-8 from signoff's clocks check on r17's route, and R3-9 from the own clock report on
-r19's final database, each traced to its cause. Every fix is in the Tunduru-DCU plan
+sign-off runs r11 and r12, R3-8 from signoff's clocks check on r17's route, R3-9 from the own clock report on
+r19's final database, and R3-10 and R3-11 from the ECO and sign-off of r22, each traced to its cause. Every fix is in the Tunduru-DCU plan
 and the Tunduru-DCU interface.
 
 Bench runs are named after their plusargs. Flow runs are recorded under ``runs/`` by stage.
@@ -241,8 +241,23 @@ Bench runs are named after their plusargs. Flow runs are recorded under ``runs/`
        the clock's latest branch mean, never past the clock's latest register (43c631b). This brings back padding,
        which R3-1 took out of the trees; it is held to the early branches, so the latest registers, and the
        insertion delay with them, come no later (the delay element then needs less).
-     - r22: 0.407 to 0.475 ns on the video clocks at the clock tree stage, 0.448 to 0.588 ns on its global route read
-       afresh; no routed and extracted figure yet
+     - r24: 0.515 (``clk_fetch``), 0.556 (``clk_pair``), 0.428 (``clk_quad``) and 0.308 ns (``clk_ring``) at ss on
+       the final database with sign-off's extraction (own clock report)
+   * - R3-10
+     - The ECO's incremental detailed route stopped on DRT-1231 at a pin that the ECO had not touched, and no
+       route in that session converged after it (r22: 1,198 violations after every retry).
+     - major
+     - The first route of an ECO session that changed cells takes up every signal wire and routes the block afresh
+       (535d74d); the incremental route serves only the antenna rounds.
+     - r22 resumed at 535d74d and r24: every ECO session routed with 0 violations
+   * - R3-11
+     - The gate-level simulation of the final netlist failed ``test=wrap`` when the clock tree stage sized the delay
+       element to two ``clkbuf_2``, which the simulation does not delay, so ``clk_fetch`` registers switched ahead
+       of the divided clocks' (r22 resumed at 535d74d; r05 had the same failure with a cell without a model).
+     - major
+     - The delay element's first cell is always a clkdlybuf4s (1893582), which the simulation models delay by 100
+       ps.
+     - r24: gatesim passes 22 of 22 on the final netlist
 
 Results
 -------

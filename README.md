@@ -89,7 +89,7 @@ read-during-write retry, the clock unit's resets, the SRAM wrappers' write ports
 reset, each with its bad copy, full-size RTL of every unit, the cell count and the `REGIONS` choice (runs r01 to
 r03), constraints of both modes, synthesis, floorplan with the 1.6:1 die, power grid, scan insertion, placement,
 clock trees with skew and arrival differences met (r24), routing and ECO with no router or antenna violation (r24),
-the review rows R3-1 to R3-9 (`doc/design_review.rst`), and the hand-off documents and their generators
+the review rows R3-1 to R3-11 (`doc/design_review.rst`), and the hand-off documents and their generators
 (`doc/integration.rst`, `doc/crossings.rst`, `doc/macro_power.rst`, the plan's exceptions table, `make
 handoff-check`).
 

@@ -108,7 +108,8 @@ Open, each in `signoff/pending` with its figure or listed here:
   `doc/macro_power.rst` are generated from it (`make crossing-report RUN=r24`, `make macro-power RUN=r24`, both
   PASS), and the integration notes' figures come from its sign-off report and `make handoff-check RUN=r24` (PASS:
   the Liberty models agree with flat timing within 1 ps on setup, hold and insertion and within 74 ps on output
-  delays, and the LEF's 305 pins match the layout). The hand-off views are rebuilt by `make handoff` and never
+  delays, and the LEF's 305 pins match the layout). On r24's data each of the three generators' `-bad` targets
+  saw its check fail on the bad input, as it should. The hand-off views are rebuilt by `make handoff` and never
   committed.
 
 ## Tools

@@ -111,5 +111,15 @@ detailed route 1,943 s, ECO 3,520 s, fill 37 s, final 26 s; sign-off about 32 mi
   so that make would not evaluate the stage stamps in a finished build.
 
 What limits the electrical item: the last ECO session routes every net again after its repair, and its repair saw
-this net under 0.70 ns, or left it, before that route. The next step is a repair of the routed database that does
-not route the whole block again: upsize or buffer the one driver and route only its nets.
+this net under 0.70 ns, or left it, before that route.
+
+A scratch touch-up tried a repair of r24's ECO output that does not route the whole block again (06:01 to 06:20 UTC,
+8 threads): ``flow/eco.tcl``'s ``func`` session at ss with ``repair_timing`` left out and the fresh route replaced by
+the incremental one. On its extraction 17 pins were over 0.70 ns; two passes resized 4 drivers and added 3 buffers (7
+cells), leaving none on its estimates. Its incremental route stopped on DRT-1231 at
+``u_ring/u_video/status_crc\[160\]$_DFF_PN0_/RESET_B``, a cell that the touch-up had not changed. That is the same
+pin of another register of the same bus as r22's stop (``status_crc[10]``). The retry in that session began at 30,950
+violations and was at 13,116 after its second iteration, as r22's had begun, and it was stopped there by hand. So an
+incremental route of this database meets the pin-access stop at one family of registers, and the touch-up needs that
+cause found first: the placement and orientation of the ``status_crc`` registers beside their neighbours, or their
+pins' access points in the router's incremental mode. This was not read further.

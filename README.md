@@ -101,8 +101,11 @@ Open, each in `signoff/pending` with its figure or listed here:
 - Insertion delay of 3.5 ns at ss: 4.05 to 4.26 ns on r24's final database, missed by three attempts; the plan's
   clock stage budget (Clock trees) gives the limit.
 - Electrical: one net at ss, `u_ring/u_registers/_5345_/Y` to `_5346_/B`, 0.793 ns against 0.75 in r24. The ECO's
-  last session routes the block afresh after its repair, and that route left this net over; a repair of the routed
-  database that does not route the block again (an ECO of that one driver) is the next step.
+  last session routes the block afresh after its repair, and that route left this net over. A scratch touch-up of
+  r24's ECO output with an incremental route (7 cells changed) stopped on DRT-1231 at the `RESET_B` pin of an
+  untouched `u_ring/u_video/status_crc` register, as r22's ECO had on another register of that bus, and its retry
+  did not converge (`runs/r23_r24_fresh_eco_route.rst`). Why the router finds no access point on those pins in its
+  incremental mode is the next thing to read.
 - Release 1.0 waits for SIGNOFF PASS, or for a verdict whose open items are only those missed after three attempts;
   electrical is not yet such an item. The hand-off documents give r24's figures: `doc/crossings.rst` and
   `doc/macro_power.rst` are generated from it (`make crossing-report RUN=r24`, `make macro-power RUN=r24`, both
@@ -128,7 +131,7 @@ It runs `signoff run signoff/dcu.toml --only lock,design,bench,coverage,mutants`
 retry, the clock unit's resets, the SRAM wrappers' write ports, the cache's flags in reset) and the four-state reset
 check, each with its bad copy, the flow through global placement and the scan stitch, `signoff run --early` on that
 database, and the floorplan and scan check (`scripts/check_floorplan.py`) with its bad copy (`make floorplan-bad`).
-CI passed in clean clones of ef05534, 30e8a09, 0b14fd3, 11770f6, 36c868c, c46b86f, 493dd09, ff0dc54, b246108, db2baa7 and df2ae92 on
+CI passed in clean clones of ef05534, 30e8a09, 0b14fd3, 11770f6, 36c868c, c46b86f, 493dd09, ff0dc54, b246108, db2baa7, df2ae92 and 21e0648 on
 the build machine, in about 11 to 17 minutes.
 
 `make signoff` builds every stage from synthesis to GDS and the hand-off views, runs

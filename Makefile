@@ -152,7 +152,10 @@ floorplan-bad: $(CI_DB)
 SHIFT_SDC := constraints/dcu_shift.sdc
 LATE_COMMON := $(STAGE_COMMON) flow/clock_arrivals.tcl flow/diodes.tcl $(SHIFT_SDC)
 HOLD_RUNS := func_fast shift_fast func_slow shift_slow
-ECO_RUNS := func_slow func_fast shift_fast shift_slow
+# The ECO's sessions: both slow ones first, so that the fast ones repair hold after every electrical change, and a
+# closing session at ss that changes the block only if the route before it left a pin over the SDC's slew or
+# capacitance limit or a negative setup slack (flow/eco.tcl). A run is mode_corner, with an optional _suffix.
+ECO_RUNS := func_slow shift_slow func_fast shift_fast func_slow_close
 SIGNOFF_OUT := build/signoff/dcu
 HANDOFF := build/handoff
 SINGLE_ENV := REPORTS_DIR=$(REPORTS) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow
@@ -185,14 +188,14 @@ $(RESULTS)/$(1).odb: $(STAMPS)/$(1) | $(2)
 	@date +%s > $(LOGS)/$(1).start
 	input=$(2); \
 	for run in $(5); do \
-	  mode=$$$${run%_*}; corner=$$$${run#*_}; output=$(RESULTS)/$(1)_$$$$run.odb; \
+	  mode=$$$${run%%_*}; corner=$$$${run#*_}; corner=$$$${corner%%_*}; output=$(RESULTS)/$(1)_$$$$run.odb; \
 	  spef=$(RESULTS)/$(1)_$$$$run.spef; \
 	  if [ "$(6)" = extracted ]; then \
 	    CORNER=$$$$corner STAGE_INPUT=$$$$input SPEF_OUTPUT=$$$$spef FLOW_DIR=flow \
 	      openroad -exit -no_init -threads $(THREADS) flow/extract.tcl > $(LOGS)/$(1)_$$$${run}_extract.log 2>&1 \
 	      || { tail -n 20 $(LOGS)/$(1)_$$$${run}_extract.log; exit 1; }; \
 	  fi; \
-	  $(SINGLE_ENV) STAGE_NAME=$(1) MODE=$$$$mode CORNER=$$$$corner PARASITICS=$(6) SPEF=$$$$spef \
+	  $(SINGLE_ENV) STAGE_NAME=$(1) RUN=$$$$run MODE=$$$$mode CORNER=$$$$corner PARASITICS=$(6) SPEF=$$$$spef \
 	    STAGE_INPUT=$$$$input STAGE_OUTPUT=$$$$output \
 	    openroad -exit -no_init -threads $(THREADS) $(4) > $(LOGS)/$(1)_$$$$run.log 2>&1 \
 	    || { tail -n 20 $(LOGS)/$(1)_$$$$run.log; exit 1; }; \

@@ -3,7 +3,8 @@
 #
 # The functional session at the slow corner repairs setup, and the others hold and removal, each in a session with its
 # corner alone, as sign-off times it. Shift needs its slow session too, because routing took 0.24 ns from the removal
-# slack of the scan-mode reset paths at the slow corner in run r05.
+# slack of the scan-mode reset paths at the slow corner in run r05. A closing functional session at the slow corner
+# checks what the last route left against the SDC's limits and repairs only if something is over them.
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -48,7 +49,10 @@ read_constraints
 read_parasitics
 utl::report "parasitics from $::env(SPEF)"
 
-set stage $::env(STAGE_NAME)_${mode}_${corner}
+# A run's name is mode_corner, and _close for the closing session (Makefile, ECO_RUNS)
+set run $::env(RUN)
+set closing [string match *_close $run]
+set stage $::env(STAGE_NAME)_$run
 set check [expr {$mode eq "func" && $corner eq "slow" ? "max" : "min"}]
 set slack [sta::time_sta_ui [sta::worst_slack_cmd $check]]
 utl::report "worst [dict get {max setup min hold} $check] slack before the ECO: [format %.3f $slack] ns"
@@ -59,15 +63,24 @@ report_clock_hold $corner $reports/${stage}_hold_before.rpt
 # one repairs what the route left, and the shift one what the functional session's own route left. Only slew and
 # capacitance decide whether it runs, since counting fanout violations crashed OpenSTA on this database
 # (sta::CheckFanouts, run r05).
-# The slow sessions hold slew to 0.70 ns, not the SDC's 0.75: every session routes the block afresh, and in run r22,
-# resumed at 535d74d, the last session's route left 33 pins at ss between 0.75 and 0.79 ns that its repair had
-# brought under 0.75 on its estimates or had not needed to touch. The repair below aims at 0.65 ns.
+# The slow sessions repair every pin over 0.62 ns, not only those over the SDC's 0.75, and aim at 0.57: a session
+# that changes cells routes the block afresh, and a fresh route moves the slew of pins that no repair touched. In run
+# r22, resumed at 535d74d, with the repair of pins over 0.75, the last route left 33 pins at ss between 0.75 and
+# 0.79 ns. In run r24, with pins over 0.70 repaired to 0.65, it left 17 pins over 0.70 and 2 over 0.75 (0.79 ns at
+# u_ring/u_registers/_5345_/Y, a nand3_1 with one load 108 um away), so a fresh route raised some slews by at least
+# 13%; r24's final extraction at ss has 757 pins over 0.65 and 2,295 over 0.60. A pin at 0.62 needs 21% to pass
+# 0.75.
+# The closing session changes the block only if the route before it left a pin over the SDC's limits or a negative
+# setup slack, and then repairs as the other slow sessions do. Its figures before any change are the ECO's last
+# timing on the extraction that sign-off reads.
+set electrical_at_limit [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::report "electrical violations at the SDC's limits before the ECO: $electrical_at_limit"
 if {$corner eq "slow"} {
-  set_max_transition 0.70 [current_design]
+  set_max_transition 0.62 [current_design]
 }
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 utl::report "electrical violations before the ECO: $electrical"
-if {$corner ne "slow"} {
+if {$corner ne "slow" || ($closing && $electrical_at_limit == 0)} {
   set electrical 0
 }
 
@@ -297,7 +310,7 @@ if {$slack < 0 || $electrical > 0} {
   # the resizer does not see a SPEF's parasitics, and on its own estimates it found none (placement) of the 595 pins
   # that r19's extraction shows at ss, or stopped on the routed block (global route, RSZ-0074, runs r18 and r19).
   if {$electrical > 0} {
-    repair_electrical_extracted $corner 0.65
+    repair_electrical_extracted $corner 0.57
   }
   if {$check eq "max"} {
     repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 70 -skip_buffer_removal
@@ -364,6 +377,7 @@ if {$slack < 0 || $electrical > 0} {
 
 set channel [open $reports/${stage}_summary.rpt w]
 puts $channel "slack_before_ns [format %.3f $slack]"
+puts $channel "electrical_violations_at_limit_before $electrical_at_limit"
 puts $channel "electrical_violations_before $electrical"
 puts $channel "changed_cells [llength $changed]"
 puts $channel "router_violations [expr {[llength $changed] ? $violations : 0}]"

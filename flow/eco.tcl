@@ -3,8 +3,8 @@
 #
 # The functional session at the slow corner repairs setup, and the others hold and removal, each in a session with its
 # corner alone, as sign-off times it. Shift needs its slow session too, because routing took 0.24 ns from the removal
-# slack of the scan-mode reset paths at the slow corner in run r05. A closing functional session at the slow corner
-# checks what the last route left against the SDC's limits and repairs only if something is over them.
+# slack of the scan-mode reset paths at the slow corner in run r05. Two closing functional sessions at the slow corner
+# check what the last route left against the SDC's limits and repair only if something is over them.
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -49,9 +49,9 @@ read_constraints
 read_parasitics
 utl::report "parasitics from $::env(SPEF)"
 
-# A run's name is mode_corner, and _close for the closing session (Makefile, ECO_RUNS)
+# A run's name is mode_corner, with _close1 or _close2 for the closing sessions (Makefile, ECO_RUNS)
 set run $::env(RUN)
-set closing [string match *_close $run]
+set closing [string match *_close* $run]
 set stage $::env(STAGE_NAME)_$run
 set check [expr {$mode eq "func" && $corner eq "slow" ? "max" : "min"}]
 set slack [sta::time_sta_ui [sta::worst_slack_cmd $check]]
@@ -70,9 +70,10 @@ report_clock_hold $corner $reports/${stage}_hold_before.rpt
 # u_ring/u_registers/_5345_/Y, a nand3_1 with one load 108 um away), so a fresh route raised some slews by at least
 # 13%; r24's final extraction at ss has 757 pins over 0.65 and 2,295 over 0.60. A pin at 0.62 needs 21% to pass
 # 0.75.
-# The closing session changes the block only if the route before it left a pin over the SDC's limits or a negative
-# setup slack, and then repairs as the other slow sessions do. Its figures before any change are the ECO's last
-# timing on the extraction that sign-off reads.
+# A closing session changes the block only if the route before it left a pin over the SDC's limits or a negative
+# setup slack, and then repairs as the other slow sessions do. There are two, so that a route made by the first is
+# checked too; the last one's figures before any change are the ECO's last timing on the extraction that sign-off
+# reads.
 set electrical_at_limit [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 utl::report "electrical violations at the SDC's limits before the ECO: $electrical_at_limit"
 if {$corner eq "slow"} {

@@ -8,8 +8,8 @@
 # extracted parasitics, where the figure is sign-off's, and changes only those nets:
 # 1. A cell driver is upsized within its family, to the smallest size that brings its loads under the target. The
 #    net keeps its extracted parasitics, so the effect is timed at once.
-# 2. Loads still over the target get a chain of repeaters from the driver to their centre, one every spacing_um of
-#    a Manhattan path round the macros, the last one beside them. A capacitance violation on a cell, or an input
+# 2. Loads still over the target get a chain of repeaters along a Manhattan path round the macros from the driver
+#    towards their centre: the first beside the driver and one more every spacing_um after it. A capacitance violation on a cell, or an input
 #    port's net over the target, gets one buffer beside the driver that takes every load instead.
 # New nets have no extraction, so they are timed on the placement estimate with the wire resistance and capacitance
 # that r19's extraction gave per um of half-perimeter, and the next pass repairs what that shows. The route that
@@ -284,7 +284,12 @@ proc repair_electrical_net {name target spacing_um cap_violation} {
     utl::report "electrical: $name from $driver_name ([llength $over] of [llength $loads] loads over, worst\
       [format %.3f [term_slew [lindex $over 0]]] ns)"
   }
-  # Chain from the driver to the centre of the loads over the target
+  # Chain from the driver to the centre of the loads over the target, its first repeater beside the driver
+  # Until f52ddef the repeaters stood at the end of each spacing_um, the last one beside the loads, so the driver kept
+  # up to spacing_um of wire. In a scratch ECO on run r24's route at f52ddef, the only pins over 0.75 ns after the
+  # functional session's route at ss were on two such first legs, each from a driver already at its family's
+  # largest size: u_ring/u_registers/_5167_ (nand3_4, 262 um to its repeater, 0.84 ns) and u_walker/_13188_
+  # (o21ai_4, 177 um, 0.79 ns), both under the target on the placement estimate.
   set px 0
   set py 0
   foreach load $over {
@@ -299,7 +304,7 @@ proc repair_electrical_net {name target spacing_um cap_violation} {
   set count [expr {max(1, int(ceil($distance / $spacing_um)))}]
   set next_loads $over
   for {set k $count} {$k >= 1} {incr k -1} {
-    lassign [outside_macros {*}[path_point $path [expr {double($k) / $count}]]] x y
+    lassign [outside_macros {*}[path_point $path [expr {double($k - 1) / $count}]]] x y
     set buffer [new_buffer $cell [get_nets $name] $next_loads $x $y]
     set next_loads [list [list cell [get_full_name $buffer]/A $x $y [get_pins -of_objects $buffer -filter "direction == input"]]]
   }

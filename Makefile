@@ -152,10 +152,11 @@ floorplan-bad: $(CI_DB)
 SHIFT_SDC := constraints/dcu_shift.sdc
 LATE_COMMON := $(STAGE_COMMON) flow/clock_arrivals.tcl flow/diodes.tcl $(SHIFT_SDC)
 HOLD_RUNS := func_fast shift_fast func_slow shift_slow
-# The ECO's sessions: both slow ones first, so that the fast ones repair hold after every electrical change, and two
+# The ECO's sessions: both slow ones first, so that the fast ones repair hold after every electrical change, and three
 # closing sessions at ss, each of which changes the block only if the route before it left a pin over the SDC's slew
-# or capacitance limit or a negative setup slack (flow/eco.tcl). A run is mode_corner, with an optional _suffix.
-ECO_RUNS := func_slow shift_slow func_fast shift_fast func_slow_close1 func_slow_close2
+# or capacitance limit or a negative slack in its check (flow/eco.tcl). A run is mode_corner, with an optional
+# _suffix.
+ECO_RUNS := func_slow shift_slow func_fast shift_fast func_slow_close1 shift_slow_close2 func_slow_close3
 SIGNOFF_OUT := build/signoff/dcu
 HANDOFF := build/handoff
 SINGLE_ENV := REPORTS_DIR=$(REPORTS) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow

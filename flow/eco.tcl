@@ -3,8 +3,8 @@
 #
 # The functional session at the slow corner repairs setup, and the others hold and removal, each in a session with its
 # corner alone, as sign-off times it. Shift needs its slow session too, because routing took 0.24 ns from the removal
-# slack of the scan-mode reset paths at the slow corner in run r05. Two closing functional sessions at the slow corner
-# check what the last route left against the SDC's limits and repair only if something is over them.
+# slack of the scan-mode reset paths at the slow corner in run r05. Three closing sessions at the slow corner check
+# what the last route left against the SDC's limits and repair only what is over them.
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -49,7 +49,7 @@ read_constraints
 read_parasitics
 utl::report "parasitics from $::env(SPEF)"
 
-# A run's name is mode_corner, with _close1 or _close2 for the closing sessions (Makefile, ECO_RUNS)
+# A run's name is mode_corner, with _close1 to _close3 for the closing sessions (Makefile, ECO_RUNS)
 set run $::env(RUN)
 set closing [string match *_close* $run]
 set stage $::env(STAGE_NAME)_$run
@@ -71,12 +71,13 @@ report_clock_hold $corner $reports/${stage}_hold_before.rpt
 # 13%; r24's final extraction at ss has 757 pins over 0.65 and 2,295 over 0.60. A pin at 0.62 needs 21% to pass
 # 0.75.
 # A closing session changes the block only if the route before it left a pin over the SDC's limits or a negative
-# setup slack, and then repairs as the other slow sessions do. There are two, so that a route made by the first is
-# checked too; the last one's figures before any change are the ECO's last timing on the extraction that sign-off
-# reads.
+# slack in its check, and then repairs only the pins over the SDC's limits, to 0.57 ns, so that its fresh route
+# starts from as few changed cells as it can. There are three, alternating the modes, so that a route made by one is
+# checked by the next; the last one's figures before any change are the ECO's last timing on the extraction that
+# sign-off reads.
 set electrical_at_limit [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 utl::report "electrical violations at the SDC's limits before the ECO: $electrical_at_limit"
-if {$corner eq "slow"} {
+if {$corner eq "slow" && !$closing} {
   set_max_transition 0.62 [current_design]
 }
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]

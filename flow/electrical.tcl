@@ -284,12 +284,15 @@ proc repair_electrical_net {name target spacing_um cap_violation} {
     utl::report "electrical: $name from $driver_name ([llength $over] of [llength $loads] loads over, worst\
       [format %.3f [term_slew [lindex $over 0]]] ns)"
   }
-  # Chain from the driver to the centre of the loads over the target, its first repeater beside the driver
-  # Until f52ddef the repeaters stood at the end of each spacing_um, the last one beside the loads, so the driver kept
-  # up to spacing_um of wire. In a scratch ECO on run r24's route at f52ddef, the only pins over 0.75 ns after the
-  # functional session's route at ss were on two such first legs, each from a driver already at its family's
-  # largest size: u_ring/u_registers/_5167_ (nand3_4, 262 um to its repeater, 0.84 ns) and u_walker/_13188_
-  # (o21ai_4, 177 um, 0.79 ns), both under the target on the placement estimate.
+  # Chain from the driver to the centre of the loads over the target: one repeater every spacing_um, the last one
+  # beside the loads, and one more beside the driver when the driver is a logic cell or a buffer under buf_8.
+  # Without that first one the driver kept up to spacing_um of wire: in a scratch ECO on run r24's route at f52ddef,
+  # the only pins over 0.75 ns after the functional session's route at ss were on two such first legs, each from a
+  # driver already at its family's largest size: u_ring/u_registers/_5167_ (nand3_4, 262 um to its repeater,
+  # 0.84 ns) and u_walker/_13188_ (o21ai_4, 177 um, 0.79 ns), both under the target on the placement estimate. A
+  # strong driver keeps its wire: at d6cd226, which put the first repeater beside every driver, the shift session
+  # put a buf_8 beside the buf_16 load_slew4595 and left it all 51 loads of a scan enable net spread over 464 um,
+  # which routed at 0.91 ns.
   set px 0
   set py 0
   foreach load $over {
@@ -302,9 +305,14 @@ proc repair_electrical_net {name target spacing_um cap_violation} {
   set path [chain_path $dx $dy [expr {round($px)}] [expr {round($py)}]]
   set distance [expr {[path_length $path] / $scale}]
   set count [expr {max(1, int(ceil($distance / $spacing_um)))}]
+  set driver_master [expr {$kind eq "cell" ? [get_name [get_lib_cells -of_objects [get_cells -of_objects [lindex $driver 4]]]] : ""}]
+  set first 1
+  if {$kind eq "cell" && !([regexp {__(?:buf|clkbuf)_(\d+)$} $driver_master -> size] && $size >= 8)} {
+    set first 0
+  }
   set next_loads $over
-  for {set k $count} {$k >= 1} {incr k -1} {
-    lassign [outside_macros {*}[path_point $path [expr {double($k - 1) / $count}]]] x y
+  for {set k $count} {$k >= $first} {incr k -1} {
+    lassign [outside_macros {*}[path_point $path [expr {double($k) / $count}]]] x y
     set buffer [new_buffer $cell [get_nets $name] $next_loads $x $y]
     set next_loads [list [list cell [get_full_name $buffer]/A $x $y [get_pins -of_objects $buffer -filter "direction == input"]]]
   }

@@ -7,8 +7,8 @@ the configuration ring and raises its fault outputs on the west edge, and takes 
 the south edge. This note gives the SoC team what it needs to place, time, test and feed the block. The behaviour
 at the ports is specified in the Tunduru-DCU interface, and the budgets are derived in the Tunduru-DCU plan.
 
-Measured figures are those of run r24 (commit 1893582), ``make signoff`` from a clean checkout, whose verdict is
-SIGNOFF OPEN with one net over the slew limit at ss (the README lists what is open). Each one is written as a substitution, defined once at the end of
+Measured figures are those of run r27 (commit 54b98b4), ``make signoff`` from a clean checkout, whose verdict is
+SIGNOFF PASS (the README lists what is open). Each one is written as a substitution, defined once at the end of
 this file, so that a later run's figures replace them in one place.
 
 
@@ -86,17 +86,17 @@ divided clock is timed against that clock, which the SoC sees only as the forwar
      - 
 
 The mean arrival is the block's own insertion delay, |fetch_mean_ss| for ``clk_fetch`` at ss and |fetch_mean_ff|
-at ff in run r24. The 7.4 ns of the AXI port therefore hold for an SoC register that sees the ``clk_fetch`` edge
+at ff in run r27. The 7.4 ns of the AXI port therefore hold for an SoC register that sees the ``clk_fetch`` edge
 when the block's registers do, that long after the edge at the ``clk_fetch`` pin. The Liberty model carries the
 insertion delay in its arcs, so against the model the SoC times every port from the clock pins.
 
 In functional mode ``test_mode``, ``scan_en`` and ``scan_in`` must be held at 0. Inputs are assumed to be driven
 by a ``sky130_fd_sc_hd__buf_2`` and outputs to see 20 fF.
 
-The worst slacks at the ports in run r24, with 5% OCV and the hand-off SPEF (``make handoff-check``), were as
+The worst slacks at the ports in run r27, with 5% OCV and the hand-off SPEF (``make handoff-check``), were as
 follows. Every figure is positive.
 
-.. list-table:: Worst port slack in functional mode, run r24
+.. list-table:: Worst port slack in functional mode, run r27
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -179,7 +179,7 @@ else about. Cells and wires carry 5% OCV on top.
 
 ``clk_pair_out`` rises at every other rising edge of ``clk_fetch`` and is held low while the fetch domain is in
 reset, so it restarts in a fixed phase. Its latency from the ``clk_fetch`` pin to its own pin was |pair_out_ss_early|
-early and |pair_out_ss_late| late at ss, and |pair_out_ff_early| and |pair_out_ff_late| at ff (run r24, 5% OCV).
+early and |pair_out_ss_late| late at ss, and |pair_out_ff_early| and |pair_out_ff_late| at ff (run r27, 5% OCV).
 This latency is not in the pixel outputs' 10.2 ns, which are timed against the forwarded clock at its pin, so it
 comes out of the transmitter's own budget against ``clk_fetch``.
 
@@ -228,7 +228,7 @@ the ``clk_fetch`` pin, so the whole block, the ring and ``clk_pair_out`` include
 pins act on the flops directly. ``scan_en`` is the shift enable and the test enable of every clock gate. Shift runs
 at 25 MHz (40 ns), and in the shift constraints every port has 16 ns (40%) outside.
 
-.. list-table:: Scan chains, run r24
+.. list-table:: Scan chains, run r27
    :header-rows: 1
    :widths: 20 40 40
 
@@ -260,7 +260,7 @@ the east and west edges, and in the LEF these straps are the ``VDD`` and ``VSS``
 3.2 um wide. The pin shapes end 10.12 um inside the die edge, and the LEF's met5 obstruction covers the whole die, so
 the SoC's met5 must overlap the pin shapes themselves.
 
-Sign-off computes the static drop from these feed points. In run r24 the block's own worst drop was |ir_vdd| on
+Sign-off computes the static drop from these feed points. In run r27 the block's own worst drop was |ir_vdd| on
 ``VDD`` and |ir_vss| on ``VSS`` at |ir_power|, which counts the workload's activity with 5 mW added for each FIFO
 macro and 2 mW for the translation macro. The drops of the two levels add, so the SoC grid's drop up to the feed
 points may take the rest of the 3% (54 mV), at most |ir_share| on either rail at these figures. The Tunduru-DCU macro power gives
@@ -296,7 +296,7 @@ from ``flow/handoff.tcl``, one OpenROAD session for each corner in functional mo
        ``at_mean_arrival`` and name pins inside the block, so they apply to the netlist and not to the model.
 
 ``make handoff-check`` compares the Liberty models with flat timing of the final database on the hand-off SPEF, and
-the LEF's pins with the layout's. In run r24 every setup, hold and clock insertion value of the models agreed with
+the LEF's pins with the layout's. In run r27 every setup, hold and clock insertion value of the models agreed with
 flat timing to within 1 ps at all three corners, and the output delays, read from the model's tables at 20 fF, to
 within |output_difference|. The LEF's 305 pins matched the layout's shape for shape.
 
@@ -323,43 +323,43 @@ and ``clk_ring`` ports and nothing on the divided clocks.
   out. The model carries no power.
 
 
-.. Figures of run r24 (commit 1893582). Port slack and clk_pair_out latency from make handoff-check, mean clock
+.. Figures of run r27 (commit 54b98b4). Port slack and clk_pair_out latency from make handoff-check, mean clock
    arrivals and IR drop from sign-off's report, chain lengths from scan_chains.tsv.
 
-.. |fetch_mean_ss| replace:: 3.82 ns
-.. |fetch_mean_ff| replace:: 1.39 ns
-.. |pair_out_ss_early| replace:: 4.62 ns
-.. |pair_out_ss_late| replace:: 5.11 ns
+.. |fetch_mean_ss| replace:: 3.84 ns
+.. |fetch_mean_ff| replace:: 1.40 ns
+.. |pair_out_ss_early| replace:: 4.63 ns
+.. |pair_out_ss_late| replace:: 5.12 ns
 .. |pair_out_ff_early| replace:: 1.64 ns
-.. |pair_out_ff_late| replace:: 1.81 ns
-.. |axi_in_setup_ss| replace:: 0.451 ns
-.. |axi_in_hold_ss| replace:: 0.650 ns
-.. |axi_in_setup_ff| replace:: 2.552 ns
-.. |axi_in_hold_ff| replace:: 0.193 ns
-.. |axi_out_setup_ss| replace:: 1.028 ns
-.. |axi_out_hold_ss| replace:: 1.700 ns
-.. |axi_out_setup_ff| replace:: 2.693 ns
-.. |axi_out_hold_ff| replace:: 0.536 ns
-.. |pix_setup_ss| replace:: 8.804 ns
-.. |pix_hold_ss| replace:: 0.497 ns
-.. |pix_setup_ff| replace:: 10.847 ns
-.. |pix_hold_ff| replace:: 0.119 ns
-.. |fault_setup_ss| replace:: 7.168 ns
-.. |fault_hold_ss| replace:: 1.871 ns
-.. |fault_setup_ff| replace:: 9.425 ns
-.. |fault_hold_ff| replace:: 0.610 ns
-.. |ring_in_setup_ss| replace:: 14.199 ns
-.. |ring_in_hold_ss| replace:: 1.406 ns
-.. |ring_in_setup_ff| replace:: 19.867 ns
-.. |ring_in_hold_ff| replace:: 0.434 ns
-.. |ring_out_setup_ss| replace:: 20.009 ns
-.. |ring_out_hold_ss| replace:: 2.142 ns
-.. |ring_out_setup_ff| replace:: 21.775 ns
-.. |ring_out_hold_ff| replace:: 0.720 ns
-.. |scan_in_setup_ss| replace:: 2.868 ns
-.. |scan_in_hold_ss| replace:: 0.362 ns
-.. |scan_in_setup_ff| replace:: 4.513 ns
-.. |scan_in_hold_ff| replace:: 0.098 ns
+.. |pair_out_ff_late| replace:: 1.82 ns
+.. |axi_in_setup_ss| replace:: 0.411 ns
+.. |axi_in_hold_ss| replace:: 0.614 ns
+.. |axi_in_setup_ff| replace:: 2.541 ns
+.. |axi_in_hold_ff| replace:: 0.180 ns
+.. |axi_out_setup_ss| replace:: 1.035 ns
+.. |axi_out_hold_ss| replace:: 1.686 ns
+.. |axi_out_setup_ff| replace:: 2.695 ns
+.. |axi_out_hold_ff| replace:: 0.533 ns
+.. |pix_setup_ss| replace:: 8.893 ns
+.. |pix_hold_ss| replace:: 0.491 ns
+.. |pix_setup_ff| replace:: 10.851 ns
+.. |pix_hold_ff| replace:: 0.118 ns
+.. |fault_setup_ss| replace:: 7.178 ns
+.. |fault_hold_ss| replace:: 1.888 ns
+.. |fault_setup_ff| replace:: 9.428 ns
+.. |fault_hold_ff| replace:: 0.615 ns
+.. |ring_in_setup_ss| replace:: 14.162 ns
+.. |ring_in_hold_ss| replace:: 1.436 ns
+.. |ring_in_setup_ff| replace:: 19.854 ns
+.. |ring_in_hold_ff| replace:: 0.444 ns
+.. |ring_out_setup_ss| replace:: 20.012 ns
+.. |ring_out_hold_ss| replace:: 2.144 ns
+.. |ring_out_setup_ff| replace:: 21.780 ns
+.. |ring_out_hold_ff| replace:: 0.725 ns
+.. |scan_in_setup_ss| replace:: 2.835 ns
+.. |scan_in_hold_ss| replace:: 0.377 ns
+.. |scan_in_setup_ff| replace:: 4.500 ns
+.. |scan_in_hold_ff| replace:: 0.103 ns
 .. |chain_0| replace:: 816
 .. |chain_1| replace:: 666
 .. |chain_2| replace:: 666
@@ -371,6 +371,6 @@ and ``clk_ring`` ports and nothing on the divided clocks.
 .. |straps| replace:: 64
 .. |ir_vdd| replace:: 3.57 mV (0.199%)
 .. |ir_vss| replace:: 3.92 mV (0.218%)
-.. |ir_power| replace:: 86.83 mW
+.. |ir_power| replace:: 86.88 mW
 .. |ir_share| replace:: 50.1 mV
 .. |output_difference| replace:: 74 ps

@@ -8,9 +8,9 @@ two-level page-table walker and a 512x32 translation cache, blends the overlay o
 16-bit register ring carries the configuration. `clk_fetch` runs at 88.2 MHz; `clk_pair` and `clk_quad` are made on
 the block by dividing it by 2 and 4, and `clk_ring` (25 MHz) is asynchronous.
 
-![Routed layout of dcu, run r24](doc/images/dcu_layout.png)
+![Routed layout of dcu, run r27](doc/images/dcu_layout.png)
 
-The picture is the final layout of run r24 (`make picture` draws it from the final DEF): plane 0's four FIFO macros
+The picture is the final layout of run r27 (`make picture` draws it from the final DEF): plane 0's four FIFO macros
 under the AXI pins on the north edge, plane 1's four along the south edge with the clock unit's gap between them, the
 translation macro on the west side and the logic in the middle band.
 
@@ -20,14 +20,15 @@ one, and `doc/integration.rst` is for the SoC team.
 
 ## Status
 
-The block is not signed off. The last verdict is run r24's, `make signoff` from a clean checkout of 1893582 with an
-empty build/ (`runs/r23_r24_fresh_eco_route.rst`): SIGNOFF OPEN, 27 checks passing and electrical open, on 2 pins of
-one net at ss that are 0.043 ns over the 0.75 ns slew limit. Slack (48 of 48: setup +0.451 ns, hold +0.042 ns),
-clocks (clock-pin slew at tt 143 ps), antenna, routing, DRC, LVS, IR drop (0.22%), gatesim of the final netlist,
-equivalence and the rest pass. Of the own checks, the clock report misses only insertion delay at ss (4.05 to 4.26
-ns against 3.5, in `signoff/pending` after three attempts); skew (at most 0.556 ns) and every clock pair's arrival
-difference (at most 0.522 ns) meet the requirements at ss and ff. Scan shift, the reset check, utilization and
-the divider paths pass.
+The last verdict is run r27's, `make signoff` from a clean checkout of 54b98b4 with an empty build/
+(`runs/r25_r28_eco_closing.rst`): SIGNOFF PASS, 28 checks passing. While its stages ran, its checkout was
+fast-forwarded to a60e8fe, which removes the electrical row from `signoff/pending` and changes no input of any stage,
+so its sign-off step read a60e8fe's pending list. Slack (48 of 48: setup +0.411 ns, hold +0.038 ns), electrical (no
+pin over the slew or capacitance limits at any corner), clocks (clock-pin slew at tt 143 ps), antenna, routing, DRC,
+LVS, IR drop (0.22%), gatesim of the final netlist, equivalence and the rest pass. Of the own checks, the clock
+report misses only insertion delay at ss (4.07 to 4.27 ns against 3.5, in `signoff/pending` after three attempts),
+so `make signoff` exits non-zero; skew (at most 0.552 ns) and every clock pair's arrival difference (at most 0.516
+ns) meet the requirements at ss and ff. Scan shift, the reset check, utilization and the divider paths pass.
 
 How the misses of earlier runs were removed, each judged at the clock tree stage, at global route or on a routed
 block (run records under `runs/`):
@@ -44,38 +45,42 @@ block (run records under `runs/`):
 - The dividers are held in reset by `test_mode`, so they are no `clk_fetch` port registers in scan shift (an RTL
   change, with r12's port skew report as its reason). Each functional `scan_in` is timed against the clock of the
   chain it feeds.
-- Extraction, ECO and hand-off read parasitics as sign-off does. The ECO repairs slew and capacitance on the
-  extraction (`flow/electrical.tcl`), holding 0.70 ns and aiming at 0.65 in its slow sessions (1893582), and since
-  535d74d its first route in a session takes up every signal wire and routes the block afresh: r22's incremental
-  route had stopped on DRT-1231 and never converged in that session. In r24 every ECO session routed with 0
-  violations; the `func` session at ss repaired 916 pins over 0.70 ns with 164 buffers (394 cells added or resized).
-- Antenna: the ECO adds diodes in rounds and three more beside a gate that stays over the rule; r24 passes.
+- Extraction, ECO and hand-off read parasitics as sign-off does. Since 535d74d an ECO session that changed cells
+  takes up every signal wire and routes the block afresh (r22's incremental route had stopped on DRT-1231 and never
+  converged), and such a route moves the slew of nets that no repair touched: r24's last one left 2 pins over 0.75
+  ns. Since 54b98b4 the slow sessions repair every pin over 0.62 ns to 0.57 on the extraction (`flow/electrical.tcl`),
+  a repeater chain gets a buffer beside a driver weaker than buf_8, and three closing sessions at ss judge the last
+  route against the SDC's limits and change the block only if something is over them. In r27 the `func` session at
+  ss repaired 2,513 pins over 0.62 (857 cells added or resized), the `shift` session 345 (79 cells), and the closing
+  sessions found nothing to change; their figures agree with sign-off's within 1 ps.
+- Antenna: the ECO adds diodes in rounds and three more beside a gate that stays over the rule; r27 passes.
 - The R data and SRAM read data are laid out at placement (`flow/data_paths.tcl`). The die is 1.6:1 (2824.40 x
   1765.28 um, 4.99 mm2), within the locked die-area goal.
 
-What the runs measured, each figure with its run and commit (r24 is `make signoff` from a clean checkout of 1893582;
-its clock figures are the own clock report on its final database with sign-off's extraction):
+What the runs measured, each figure with its run and commit (r27 is `make signoff` from a clean checkout of 54b98b4,
+its sign-off step at a60e8fe; its clock figures are the own clock report on its final database with sign-off's
+extraction; its routed database before the ECO is byte-equal to r24's, so r24's congestion picture is r27's):
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| cells | about 38,000 (limit 76,000) | 38,380 after synthesis | r24, 1893582 (sign-off's size check) |
-| macros | nine, 1,810,000 um2 | nine (eight 256x32, one 512x32), 1,810,239 um2 | r24, 1893582 (utilization check) |
-| outline | 1.6:1, long side north, 45% start, die at most 5.05 mm2 | die 2824.40 x 1765.28 um (1.6000:1, 4.99 mm2); 45.8% after the scan stitch | r24, 1893582 (utilization check) |
-| throughput | 1.0 pixel pair per `clk_pair` cycle | 1.0 (bench `test=workload`) | r24, 1893582 (sign-off's bench) |
-| pixel latency | at most 6 `clk_pair` cycles | 5 (bench `test=late`) | r24, 1893582 (sign-off's bench) |
-| insertion delay per domain | 3.5 ns | final, ss: 4.13 to 4.25 ns on the video clocks in `func` (4.05 to 4.26 in `shift`), 2.82 ns on `clk_ring` in `func`, not met; ff: 1.03 to 1.55 ns | r24, 1893582 (own clock report) |
-| skew per domain | 0.6 ns | final, ss: 0.515 (`clk_fetch`), 0.556 (`clk_pair`), 0.428 (`clk_quad`), 0.308 (`clk_ring`); ff: at most 0.176 | r24, 1893582 (own clock report) |
-| clock arrival difference per clock pair | 0.6 ns at both corners | final: at most 0.434 ns in `func` and 0.522 in `shift` at ss, at most 0.193 at ff; setup and hold positive on every pair | r24, 1893582 (own clock report) |
-| clock-pin slew at tt | at most 150 ps (sign-off) | 143 ps | r24, 1893582 (sign-off's clocks check) |
-| port registers' spread about the clock mean | sign-off's: 2% of the period or 300 ps (3% or 500 with macros) | within the limit in both modes at every corner (port skew 0.312 ns) | r24, 1893582 (sign-off's clocks check) |
-| global route | no overflow | 0 gcells over 100%; outside the macros 17.3% of gcells at 90% or more | r24, 1893582 (congestion picture) |
-| setup and hold, both modes, ss, tt and ff, final | no violation | 48 of 48 pass; setup +0.451 ns (`func`, ss), hold +0.042 ns (`shift`, ff) | r24, 1893582 (sign-off's slack check) |
-| slew and capacitance, final | within the limits | 2 pins of one net at ss over 0.75 ns (0.793 ns) in both modes (open); none at tt or ff; no capacitance pin over | r24, 1893582 (sign-off's electrical check) |
-| routing and antenna | clean | route stage and every ECO session: 0 router violations; sign-off's routing and antenna checks pass | r24, 1893582 |
-| DRC, LVS, IR drop | clean, 3% per rail | drc and lvs pass; IR drop 0.22% (3.9 mV) | r24, 1893582 |
-| power | estimate | 86.8 mW at the workload's activity | r24, 1893582 (sign-off's power check) |
-| gate-level simulation | bench passes on the final netlist | 22 of 22, `test=test_mode` included | r24, 1893582 |
-| sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF OPEN: electrical open (2 pins), 27 checks passed | r24, 1893582 |
+| cells | about 38,000 (limit 76,000) | 38,380 after synthesis | r27, 54b98b4 (sign-off's size check) |
+| macros | nine, 1,810,000 um2 | nine (eight 256x32, one 512x32), 1,810,239 um2 | r27, 54b98b4 (utilization check) |
+| outline | 1.6:1, long side north, 45% start, die at most 5.05 mm2 | die 2824.40 x 1765.28 um (1.6000:1, 4.99 mm2); 45.8% after the scan stitch | r27, 54b98b4 (utilization check) |
+| throughput | 1.0 pixel pair per `clk_pair` cycle | 1.0 (bench `test=workload`) | r27, 54b98b4 (sign-off's bench) |
+| pixel latency | at most 6 `clk_pair` cycles | 5 (bench `test=late`) | r27, 54b98b4 (sign-off's bench) |
+| insertion delay per domain | 3.5 ns | final, ss: 4.13 to 4.27 ns on the video clocks in `func` (4.07 to 4.27 in `shift`, `clk_ring` included), 2.83 ns on `clk_ring` in `func`, not met; ff: 1.03 to 1.55 ns | r27, 54b98b4 (own clock report) |
+| skew per domain | 0.6 ns | final, ss: 0.522 (`clk_fetch`), 0.552 (`clk_pair`), 0.426 (`clk_quad`), 0.313 (`clk_ring`); ff: at most 0.176 | r27, 54b98b4 (own clock report) |
+| clock arrival difference per clock pair | 0.6 ns at both corners | final: at most 0.434 ns in `func` and 0.516 in `shift` at ss, at most 0.192 at ff; setup and hold positive on every pair | r27, 54b98b4 (own clock report) |
+| clock-pin slew at tt | at most 150 ps (sign-off) | 143 ps | r27, 54b98b4 (sign-off's clocks check) |
+| port registers' spread about the clock mean | sign-off's: 2% of the period or 300 ps (3% or 500 with macros) | within the limit in both modes at every corner (port skew 0.306 ns) | r27, 54b98b4 (sign-off's clocks check) |
+| global route | no overflow | 0 gcells over 100%; outside the macros 17.3% of gcells at 90% or more | r24, 1893582 (congestion picture; r27's global route is the same) |
+| setup and hold, both modes, ss, tt and ff, final | no violation | 48 of 48 pass; setup +0.411 ns (`func`, ss), hold +0.038 ns (`shift`, ff) | r27, 54b98b4 (sign-off's slack check) |
+| slew and capacitance, final | within the limits | no pin over at ss, tt or ff in either mode | r27, 54b98b4 (sign-off's electrical check) |
+| routing and antenna | clean | route stage and every ECO session: 0 router violations; sign-off's routing and antenna checks pass | r27, 54b98b4 |
+| DRC, LVS, IR drop | clean, 3% per rail | drc and lvs pass; IR drop 0.22% (3.9 mV) | r27, 54b98b4 |
+| power | estimate | 86.9 mW at the workload's activity | r27, 54b98b4 (sign-off's power check) |
+| gate-level simulation | bench passes on the final netlist | 22 of 22, `test=test_mode` included | r27, 54b98b4 |
+| sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF PASS, 28 checks passed | r27, 54b98b4 (sign-off step at a60e8fe) |
 
 ![Global route usage, run r24](doc/images/dcu_congestion.png)
 
@@ -100,7 +105,7 @@ Open, each in `signoff/pending` with its figure or listed here:
 
 - Insertion delay of 3.5 ns at ss: 4.05 to 4.26 ns on r24's final database, missed by three attempts; the plan's
   clock stage budget (Clock trees) gives the limit.
-- Electrical: one net at ss, `u_ring/u_registers/_5345_/Y` to `_5346_/B`, 0.793 ns against 0.75 in r24. The ECO's
+- (closed in r27) Electrical: one net at ss, `u_ring/u_registers/_5345_/Y` to `_5346_/B`, 0.793 ns against 0.75 in r24. The ECO's
   last session routes the block afresh after its repair, and that route left this net over. A scratch touch-up of
   r24's ECO output with an incremental route (7 cells changed) stopped on DRT-1231 at the `RESET_B` pin of an
   untouched `u_ring/u_video/status_crc` register, as r22's ECO had on another register of that bus, and its retry

@@ -8,7 +8,7 @@ not listed below held when recomputed (macro and core size, channel fit, the por
 edge feeds). Rows DR-1 to DR-12 are the faults found then. Rows R2-1 to R2-6 were found when the translation ring,
 the line deadlines and the commit rules were checked again after they changed. Rows R3-1 to R3-7 come from the
 sign-off runs r11 and r12, R3-8 from signoff's clocks check on r17's route, R3-9 from the own clock report on
-r19's final database, and R3-10 and R3-11 from the ECO and sign-off of r22, each traced to its cause. Every fix is in the Tunduru-DCU plan
+r19's final database, R3-10 and R3-11 from the ECO and sign-off of r22, and R3-12 from the ECO of r24, each traced to its cause. Every fix is in the Tunduru-DCU plan
 and the Tunduru-DCU interface.
 
 Bench runs are named after their plusargs. Flow runs are recorded under ``runs/`` by stage.
@@ -258,6 +258,17 @@ Bench runs are named after their plusargs. Flow runs are recorded under ``runs/`
      - The delay element's first cell is always a clkdlybuf4s (1893582), which the simulation models delay by 100
        ps.
      - r24: gatesim passes 22 of 22 on the final netlist
+   * - R3-12
+     - The ECO's fresh route after a repair moved the slew of nets that no repair touched: r24's last session left 2
+       pins of one net at 0.793 ns against 0.75 at ss, and a repeater chain's first buffer, drawn 177 to 262 um from
+       a driver already at its family's largest size, routed at up to 0.84 ns (scratch ECO at f52ddef).
+     - major
+     - The slow sessions repair every pin over 0.62 ns to 0.57, a chain gets a buffer beside a driver weaker than
+       buf_8, and three closing sessions at ss judge the last route against the SDC's limits and repair only the
+       pins over them (54b98b4). An incremental route of one net still stops on DRT-1231 at a ``RESET_B`` pin
+       (scratch probe on r24's ECO output), so the closing sessions route afresh when they act.
+     - r27 (and r28, the same final DEF): no pin over the slew or capacitance limits at any corner; the closing
+       sessions changed nothing
 
 Results
 -------

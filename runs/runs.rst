@@ -15,8 +15,10 @@ sign-off's (its ECO and later stages were resumed at 6f413d6). r20's WNS is the 
 equals r19's (same inputs, 8 threads); it was lost in its ECO when the machine was replaced. r21's WNS is the global
 route stage's at ss (``clk_fetch``; ``clk_quad`` +0.009 ns); it stopped in the route stage's first antenna round. r22's
 second row is its route database resumed from the ECO at 535d74d in a scratch checkout, with sign-off's figures. r23
-repeated r22's stages to the route, and its WNS is its ECO's own figure before repair. r24's figures are sign-off's,
-from a clean checkout.
+repeated r22's stages to the route, and its WNS is its ECO's own figure before repair. r24's and r27's figures are sign-off's,
+from clean checkouts (r27's sign-off step read a60e8fe's pending list, see its record). r25 and r26 were stopped by
+hand when the next change was ready; where they stood was not recorded. r28 is the ECO of 54b98b4 and the stages
+after it on r24's routed database in a scratch checkout; its final DEF is byte-equal to r27's.
 
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 run  stage reached                   commit   WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC       area (um2)       record
@@ -46,7 +48,11 @@ r22  ECO, stopped (1,198 DRC)        00b6161  +1.073     0         not read   0 
 r22  sign-off FAIL, resumed          535d74d  +1.048     0         +0.040     0         0 router  503,731 (cells)  r23_r24_fresh_eco_route.rst
 r23  ECO, stopped by hand            535d74d  +1.073     0         not read   0         0 router  not measured     r23_r24_fresh_eco_route.rst
 r24  sign-off OPEN, electrical       1893582  +0.451     0         +0.042     0         0 router  505,157 (cells)  r23_r24_fresh_eco_route.rst
+r25  make signoff, stopped by hand   f52ddef  not read   -         not read   not read  -         not measured     r25_r28_eco_closing.rst
+r26  make signoff, stopped by hand   d6cd226  not read   -         not read   not read  -         not measured     r25_r28_eco_closing.rst
+r27  make signoff, SIGNOFF PASS      54b98b4  +0.411     0         +0.038     0         0 router  508,267 (cells)  r25_r28_eco_closing.rst
+r28  ECO on r24 route, PASS          54b98b4  +0.411     0         +0.038     0         0 router  508,267 (cells)  r25_r28_eco_closing.rst
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dcu.toml --record`` (the ``make signoff`` target); the
-committed copy is run r24's (``make signoff`` from a clean checkout of 1893582).
+committed copy is run r27's (``make signoff`` from a clean checkout of 54b98b4, sign-off step at a60e8fe).

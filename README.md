@@ -93,8 +93,9 @@ Closed: specification, reference model and bench (eleven runs, all passing), dir
 read-during-write retry, the clock unit's resets, the SRAM wrappers' write ports and the cache's result flags in
 reset, each with its bad copy, full-size RTL of every unit, the cell count and the `REGIONS` choice (runs r01 to
 r03), constraints of both modes, synthesis, floorplan with the 1.6:1 die, power grid, scan insertion, placement,
-clock trees with skew and arrival differences met (r24), routing and ECO with no router or antenna violation (r24),
-the review rows R3-1 to R3-11 (`doc/design_review.rst`), and the hand-off documents and their generators
+clock trees with skew and arrival differences met (r27), routing and ECO with no router or antenna violation (r27),
+slack in both modes at every corner and electrical with no pin over the slew or capacitance limits (r27, closed by
+54b98b4), the review rows R3-1 to R3-12 (`doc/design_review.rst`), and the hand-off documents and their generators
 (`doc/integration.rst`, `doc/crossings.rst`, `doc/macro_power.rst`, the plan's exceptions table, `make
 handoff-check`).
 
@@ -103,22 +104,22 @@ port skew report as its reason, written in its commit. CI runs the coverage chec
 
 Open, each in `signoff/pending` with its figure or listed here:
 
-- Insertion delay of 3.5 ns at ss: 4.05 to 4.26 ns on r24's final database, missed by three attempts; the plan's
-  clock stage budget (Clock trees) gives the limit.
-- (closed in r27) Electrical: one net at ss, `u_ring/u_registers/_5345_/Y` to `_5346_/B`, 0.793 ns against 0.75 in r24. The ECO's
-  last session routes the block afresh after its repair, and that route left this net over. A scratch touch-up of
-  r24's ECO output with an incremental route (7 cells changed) stopped on DRT-1231 at the `RESET_B` pin of an
-  untouched `u_ring/u_video/status_crc` register, as r22's ECO had on another register of that bus, and its retry
-  did not converge (`runs/r23_r24_fresh_eco_route.rst`). Why the router finds no access point on those pins in its
-  incremental mode is the next thing to read.
-- Release 1.0 waits for SIGNOFF PASS, or for a verdict whose open items are only those missed after three attempts;
-  electrical is not yet such an item. The hand-off documents give r24's figures: `doc/crossings.rst` and
-  `doc/macro_power.rst` are generated from it (`make crossing-report RUN=r24`, `make macro-power RUN=r24`, both
-  PASS), and the integration notes' figures come from its sign-off report and `make handoff-check RUN=r24` (PASS:
-  the Liberty models agree with flat timing within 1 ps on setup, hold and insertion and within 74 ps on output
-  delays, and the LEF's 305 pins match the layout). On r24's data each of the three generators' `-bad` targets
-  saw its check fail on the bad input, as it should. The hand-off views are rebuilt by `make handoff` and never
-  committed.
+- Insertion delay of 3.5 ns at ss: 4.07 to 4.27 ns on r27's final database, missed by three attempts; the plan's
+  clock stage budget (Clock trees) gives the limit. It is the only row in `signoff/pending`.
+- Release 1.0: `make signoff` from a clean checkout of 90de27f with an empty build/ (run r29), then `signoff run
+  signoff/dcu.toml --release` and `make handoff` on it, are under way; r27's checkout was fast-forwarded while its
+  stages ran, so it is not taken as the release run. The hand-off documents give r24's figures (`doc/crossings.rst`
+  and `doc/macro_power.rst`, `make crossing-report RUN=r24` and `make macro-power RUN=r24`, both PASS); the
+  integration notes' figures come from r27's sign-off report and `make handoff-check` on r28 (PASS: the Liberty
+  models agree with flat timing within 1 ps on setup, hold and insertion and within 74 ps on output delays, and
+  the LEF's 305 pins match the layout). The hand-off views are rebuilt by `make handoff` and never committed.
+
+Weaknesses known and not removed:
+
+- The router finds no access point on 14 standard cell pins (`#stdCellPinNoAp = 14` in the route log), and an
+  incremental route of a net on such a `RESET_B` pin stops on DRT-1231 after disturbing the block; so every ECO
+  session that acts routes the block afresh. Which 14 pins these are and why was not read.
+- When a closing ECO session acts, its own route is not judged again before sign-off; in r27 none acted.
 
 ## Tools
 

@@ -459,7 +459,8 @@ SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
 HANDOFF_DIR ?= $(HANDOFF)
 HANDOFF_SPEF_DIR ?= $(HANDOFF_DIR)
 
-.PHONY: crossing-report macro-power handoff-check crossing-report-bad macro-power-bad handoff-check-bad run-name
+.PHONY: crossing-report macro-power handoff-check worst-paths crossing-report-bad macro-power-bad handoff-check-bad \
+  worst-paths-bad run-name
 
 run-name:
 	@test -n "$(RUN)" || { echo "name the run whose database is read, for example make $(MAKECMDGOALS) RUN=r12"; exit 1; }
@@ -474,6 +475,10 @@ macro-power: run-name
 handoff-check: run-name
 	python3 scripts/handoff_check.py $(FINAL_DB) --handoff-dir $(HANDOFF_DIR) --spef-dir $(HANDOFF_SPEF_DIR) \
 	  --signoff-dir $(SIGNOFF_DIR) --run $(RUN) --out $(SCRIPTS_OUT)/handoff_check
+
+# Short excerpts of the worst setup and hold paths of sign-off's reports, committed as runs/<run>_worst_paths.txt
+worst-paths: run-name
+	python3 scripts/worst_paths.py $(FINAL_DB) --signoff-dir $(SIGNOFF_DIR) --run $(RUN) --out runs/$(RUN)_worst_paths.txt
 
 crossing-report-bad: run-name
 	mkdir -p $(SCRIPTS_OUT)
@@ -493,6 +498,16 @@ macro-power-bad: run-name
 	  --doc $(SCRIPTS_OUT)/macro_power_bad.rst > $(SCRIPTS_OUT)/macro_power_bad.txt; then \
 	  echo "macro power passed an IR drop run short of a macro's power"; exit 1; fi
 	grep "the VDD IR drop run used .* below the" $(SCRIPTS_OUT)/macro_power_bad.txt
+
+worst-paths-bad: run-name
+	rm -rf $(SCRIPTS_OUT)/worst_paths_bad && mkdir -p $(SCRIPTS_OUT)/worst_paths_bad
+	rsync -a --include='*/' --include=setup.rpt --include=hold.rpt --include=report.json --exclude='*' \
+	  $(SIGNOFF_DIR)/ $(SCRIPTS_OUT)/worst_paths_bad/
+	sed -i '0,/slack (MET)/{/slack (MET)/d}' $(SCRIPTS_OUT)/worst_paths_bad/timing/func/ss_100C_1v60/setup.rpt
+	if python3 scripts/worst_paths.py $(FINAL_DB) --signoff-dir $(SCRIPTS_OUT)/worst_paths_bad --run $(RUN) \
+	  --out $(SCRIPTS_OUT)/worst_paths_bad.txt > $(SCRIPTS_OUT)/worst_paths_bad.log; then \
+	  echo "worst paths passed a path without its slack line"; exit 1; fi
+	grep "func/ss_100C_1v60/setup.rpt: the path from line .* has 0 slack lines" $(SCRIPTS_OUT)/worst_paths_bad.log
 
 handoff-check-bad: run-name
 	mkdir -p $(SCRIPTS_OUT)

@@ -149,6 +149,7 @@ Other targets: `make synth`, `make place` (through detailed placement), `make ct
 `make gds`, `make own-checks` (clock report, scan shift simulation, four-state reset simulation, utilization,
 divider fanout) and `make own-checks-bad` (each of those scripts on a bad input, where it must fail),
 `make congestion-picture` (global route usage with a line for each macro gap), `make picture` (the routed layout),
-and the hand-off documents' generators `make crossing-report`, `make macro-power` and `make handoff-check`, each
+the hand-off documents' generators `make crossing-report`, `make macro-power` and `make handoff-check`, and
+`make worst-paths` (short excerpts of sign-off's worst setup and hold paths, `runs/<run>_worst_paths.txt`), each
 with `RUN=` naming the run it reads and a `-bad` target. `build/` holds every result and can be a link to a cache
 folder; each stage reruns when the content of its inputs changes.

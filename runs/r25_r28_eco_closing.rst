@@ -57,7 +57,14 @@ reported the same 14 standard cell pins without an access point as the full rout
 in r24's route log too); the route's 0th iteration reached 1,118 violations over the block and then stopped with
 DRT-1231 at ``u_crc/crc_value[84]$_DFF_PN0_/RESET_B``. So an incremental route that reroutes one net on those pins
 stops, and it disturbs the whole block before that; the ECO keeps its fresh routes and judges them in the closing
-sessions. Which 14 pins have no access point, and why, was not read.
+sessions. Which 14 pins have no access point, and why, was not read from the router.
+
+A later probe (``scripts/access_points.tcl``, one thread) read r27's databases: every one of the 155,832 signal,
+clock and reset pins of standard cells in ``5_3_route.odb``, and of the 156,406 in ``5_4_eco.odb`` and
+``6_final.odb``, holds a preferred access point, while ``4_1_cts.odb``, which no route has seen, holds none (the probe
+lists such pins). So the router's count of 14 is taken during its own pin access, over its unique instance patterns,
+and leaves no pin of the stored databases without access; why that session's pin access then fails on a ``RESET_B``
+pin was not traced further.
 
 Run r28: the ECO of 54b98b4 on r24's route, and sign-off
 --------------------------------------------------------

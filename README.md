@@ -118,7 +118,9 @@ Weaknesses known and not removed:
 
 - The router finds no access point on 14 standard cell pins (`#stdCellPinNoAp = 14` in the route log), and an
   incremental route of a net on such a `RESET_B` pin stops on DRT-1231 after disturbing the block; so every ECO
-  session that acts routes the block afresh. Which 14 pins these are and why was not read.
+  session that acts routes the block afresh. Every standard cell pin of r27's routed, ECO and final databases holds
+  a preferred access point (`scripts/access_points.tcl`); why the router's own pin access in an incremental session
+  fails on a `RESET_B` pin was not traced.
 - When a closing ECO session acts, its own route is not judged again before sign-off; in r27 none acted.
 
 ## Tools

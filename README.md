@@ -108,8 +108,9 @@ Open, each in `signoff/pending` with its figure or listed here:
   clock stage budget (Clock trees) gives the limit. It is the only row in `signoff/pending`.
 - Release 1.0: `make signoff` from a clean checkout of 90de27f with an empty build/ (run r29), then `signoff run
   signoff/dcu.toml --release` and `make handoff` on it, are under way; r27's checkout was fast-forwarded while its
-  stages ran, so it is not taken as the release run. The hand-off documents give r24's figures (`doc/crossings.rst`
-  and `doc/macro_power.rst`, `make crossing-report RUN=r24` and `make macro-power RUN=r24`, both PASS); the
+  stages ran, so it is not taken as the release run. The hand-off documents give r27's figures (`doc/crossings.rst`
+  and `doc/macro_power.rst`, `make crossing-report RUN=r27` and `make macro-power RUN=r27` in r27's checkout at
+  a60e8fe, both PASS); the
   integration notes' figures come from r27's sign-off report and `make handoff-check` on r28 (PASS: the Liberty
   models agree with flat timing within 1 ps on setup, hold and insertion and within 74 ps on output delays, and
   the LEF's 305 pins match the layout). The hand-off views are rebuilt by `make handoff` and never committed.

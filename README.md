@@ -140,8 +140,8 @@ It runs `signoff run signoff/dcu.toml --only lock,design,bench,coverage,mutants`
 retry, the clock unit's resets, the SRAM wrappers' write ports, the cache's flags in reset) and the four-state reset
 check, each with its bad copy, the flow through global placement and the scan stitch, `signoff run --early` on that
 database, and the floorplan and scan check (`scripts/check_floorplan.py`) with its bad copy (`make floorplan-bad`).
-CI passed in clean clones of ef05534, 30e8a09, 0b14fd3, 11770f6, 36c868c, c46b86f, 493dd09, ff0dc54, b246108, db2baa7, df2ae92 and 21e0648 on
-the build machine, in about 11 to 17 minutes.
+CI passed in clean clones of ef05534, 30e8a09, 0b14fd3, 11770f6, 36c868c, c46b86f, 493dd09, ff0dc54, b246108, db2baa7, df2ae92, 21e0648,
+f52ddef, d6cd226, 54b98b4, 90de27f and e87d2db on the build machine, in about 8 to 17 minutes.
 
 `make signoff` builds every stage from synthesis to GDS and the hand-off views, runs
 `signoff run signoff/dcu.toml --record` and then `make own-checks`, and fails if either failed. In r24 the whole of

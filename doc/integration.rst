@@ -7,8 +7,8 @@ the configuration ring and raises its fault outputs on the west edge, and takes 
 the south edge. This note gives the SoC team what it needs to place, time, test and feed the block. The behaviour
 at the ports is specified in the Tunduru-DCU interface, and the budgets are derived in the Tunduru-DCU plan.
 
-Measured figures are those of run r27 (commit 54b98b4), ``make signoff`` from a clean checkout, whose verdict is
-SIGNOFF PASS (the README lists what is open). Each one is written as a substitution, defined once at the end of
+Measured figures are those of run r29 (commit 90de27f, release 1.0), ``make signoff`` from a clean checkout, whose
+verdict is SIGNOFF PASS (the README lists what is open). Each one is written as a substitution, defined once at the end of
 this file, so that a later run's figures replace them in one place.
 
 
@@ -86,17 +86,17 @@ divided clock is timed against that clock, which the SoC sees only as the forwar
      - 
 
 The mean arrival is the block's own insertion delay, |fetch_mean_ss| for ``clk_fetch`` at ss and |fetch_mean_ff|
-at ff in run r27. The 7.4 ns of the AXI port therefore hold for an SoC register that sees the ``clk_fetch`` edge
+at ff in run r29. The 7.4 ns of the AXI port therefore hold for an SoC register that sees the ``clk_fetch`` edge
 when the block's registers do, that long after the edge at the ``clk_fetch`` pin. The Liberty model carries the
 insertion delay in its arcs, so against the model the SoC times every port from the clock pins.
 
 In functional mode ``test_mode``, ``scan_en`` and ``scan_in`` must be held at 0. Inputs are assumed to be driven
 by a ``sky130_fd_sc_hd__buf_2`` and outputs to see 20 fF.
 
-The worst slacks at the ports in run r27, with 5% OCV and the hand-off SPEF (``make handoff-check``), were as
+The worst slacks at the ports in run r29, with 5% OCV and the hand-off SPEF (``make handoff-check``), were as
 follows. Every figure is positive.
 
-.. list-table:: Worst port slack in functional mode, run r27
+.. list-table:: Worst port slack in functional mode, run r29
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -179,7 +179,7 @@ else about. Cells and wires carry 5% OCV on top.
 
 ``clk_pair_out`` rises at every other rising edge of ``clk_fetch`` and is held low while the fetch domain is in
 reset, so it restarts in a fixed phase. Its latency from the ``clk_fetch`` pin to its own pin was |pair_out_ss_early|
-early and |pair_out_ss_late| late at ss, and |pair_out_ff_early| and |pair_out_ff_late| at ff (run r27, 5% OCV).
+early and |pair_out_ss_late| late at ss, and |pair_out_ff_early| and |pair_out_ff_late| at ff (run r29, 5% OCV).
 This latency is not in the pixel outputs' 10.2 ns, which are timed against the forwarded clock at its pin, so it
 comes out of the transmitter's own budget against ``clk_fetch``.
 
@@ -228,7 +228,7 @@ the ``clk_fetch`` pin, so the whole block, the ring and ``clk_pair_out`` include
 pins act on the flops directly. ``scan_en`` is the shift enable and the test enable of every clock gate. Shift runs
 at 25 MHz (40 ns), and in the shift constraints every port has 16 ns (40%) outside.
 
-.. list-table:: Scan chains, run r27
+.. list-table:: Scan chains, run r29
    :header-rows: 1
    :widths: 20 40 40
 
@@ -260,7 +260,7 @@ the east and west edges, and in the LEF these straps are the ``VDD`` and ``VSS``
 3.2 um wide. The pin shapes end 10.12 um inside the die edge, and the LEF's met5 obstruction covers the whole die, so
 the SoC's met5 must overlap the pin shapes themselves.
 
-Sign-off computes the static drop from these feed points. In run r27 the block's own worst drop was |ir_vdd| on
+Sign-off computes the static drop from these feed points. In run r29 the block's own worst drop was |ir_vdd| on
 ``VDD`` and |ir_vss| on ``VSS`` at |ir_power|, which counts the workload's activity with 5 mW added for each FIFO
 macro and 2 mW for the translation macro. The drops of the two levels add, so the SoC grid's drop up to the feed
 points may take the rest of the 3% (54 mV), at most |ir_share| on either rail at these figures. The Tunduru-DCU macro power gives
@@ -296,7 +296,7 @@ from ``flow/handoff.tcl``, one OpenROAD session for each corner in functional mo
        ``at_mean_arrival`` and name pins inside the block, so they apply to the netlist and not to the model.
 
 ``make handoff-check`` compares the Liberty models with flat timing of the final database on the hand-off SPEF, and
-the LEF's pins with the layout's. In run r27 every setup, hold and clock insertion value of the models agreed with
+the LEF's pins with the layout's. In run r29 every setup, hold and clock insertion value of the models agreed with
 flat timing to within 1 ps at all three corners, and the output delays, read from the model's tables at 20 fF, to
 within |output_difference|. The LEF's 305 pins matched the layout's shape for shape.
 
@@ -323,7 +323,7 @@ and ``clk_ring`` ports and nothing on the divided clocks.
   out. The model carries no power.
 
 
-.. Figures of run r27 (commit 54b98b4). Port slack and clk_pair_out latency from make handoff-check, mean clock
+.. Figures of run r29 (commit 90de27f). Port slack and clk_pair_out latency from make handoff-check, mean clock
    arrivals and IR drop from sign-off's report, chain lengths from scan_chains.tsv.
 
 .. |fetch_mean_ss| replace:: 3.84 ns

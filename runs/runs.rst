@@ -15,7 +15,7 @@ sign-off's (its ECO and later stages were resumed at 6f413d6). r20's WNS is the 
 equals r19's (same inputs, 8 threads); it was lost in its ECO when the machine was replaced. r21's WNS is the global
 route stage's at ss (``clk_fetch``; ``clk_quad`` +0.009 ns); it stopped in the route stage's first antenna round. r22's
 second row is its route database resumed from the ECO at 535d74d in a scratch checkout, with sign-off's figures. r23
-repeated r22's stages to the route, and its WNS is its ECO's own figure before repair. r24's and r27's figures are sign-off's,
+repeated r22's stages to the route, and its WNS is its ECO's own figure before repair. r24's, r27's and r29's figures are sign-off's,
 from clean checkouts (r27's sign-off step read a60e8fe's pending list, see its record). r25 and r26 were stopped by
 hand when the next change was ready; where they stood was not recorded. r28 is the ECO of 54b98b4 and the stages
 after it on r24's routed database in a scratch checkout; its final DEF is byte-equal to r27's.
@@ -52,7 +52,8 @@ r25  make signoff, stopped by hand   f52ddef  not read   -         not read   no
 r26  make signoff, stopped by hand   d6cd226  not read   -         not read   not read  -         not measured     r25_r28_eco_closing.rst
 r27  make signoff, SIGNOFF PASS      54b98b4  +0.411     0         +0.038     0         0 router  508,267 (cells)  r25_r28_eco_closing.rst
 r28  ECO on r24 route, PASS          54b98b4  +0.411     0         +0.038     0         0 router  508,267 (cells)  r25_r28_eco_closing.rst
+r29  release 1.0, SIGNOFF PASS       90de27f  +0.411     0         +0.038     0         0 router  508,267 (cells)  r29_release_1_0.rst
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dcu.toml --record`` (the ``make signoff`` target); the
-committed copy is run r27's (``make signoff`` from a clean checkout of 54b98b4, sign-off step at a60e8fe).
+committed copy is run r29's (``make signoff`` from a clean checkout of 90de27f, release 1.0); it equals r27's.

@@ -8,9 +8,9 @@ two-level page-table walker and a 512x32 translation cache, blends the overlay o
 16-bit register ring carries the configuration. `clk_fetch` runs at 88.2 MHz; `clk_pair` and `clk_quad` are made on
 the block by dividing it by 2 and 4, and `clk_ring` (25 MHz) is asynchronous.
 
-![Routed layout of dcu, run r27](doc/images/dcu_layout.png)
+![Routed layout of dcu, run r29 (release 1.0)](doc/images/dcu_layout.png)
 
-The picture is the final layout of run r27 (`make picture` draws it from the final DEF): plane 0's four FIFO macros
+The picture is the final layout of run r29, release 1.0 (`make picture` draws it from the final DEF): plane 0's four FIFO macros
 under the AXI pins on the north edge, plane 1's four along the south edge with the clock unit's gap between them, the
 translation macro on the west side and the logic in the middle band.
 
@@ -20,15 +20,16 @@ one, and `doc/integration.rst` is for the SoC team.
 
 ## Status
 
-The last verdict is run r27's, `make signoff` from a clean checkout of 54b98b4 with an empty build/
-(`runs/r25_r28_eco_closing.rst`): SIGNOFF PASS, 28 checks passing. While its stages ran, its checkout was
-fast-forwarded to a60e8fe, which removes the electrical row from `signoff/pending` and changes no input of any stage,
-so its sign-off step read a60e8fe's pending list. Slack (48 of 48: setup +0.411 ns, hold +0.038 ns), electrical (no
-pin over the slew or capacitance limits at any corner), clocks (clock-pin slew at tt 143 ps), antenna, routing, DRC,
-LVS, IR drop (0.22%), gatesim of the final netlist, equivalence and the rest pass. Of the own checks, the clock
-report misses only insertion delay at ss (4.07 to 4.27 ns against 3.5, in `signoff/pending` after three attempts),
-so `make signoff` exits non-zero; skew (at most 0.552 ns) and every clock pair's arrival difference (at most 0.516
-ns) meet the requirements at ss and ff. Scan shift, the reset check, utilization and the divider paths pass.
+**Release 1.0 is commit 90de27f** (`runs/r29_release_1_0.rst`). Run r29 is `make signoff` from a clean
+checkout of 90de27f with an empty build/: SIGNOFF PASS, 29 checks passing (the lock check included), and then
+`signoff run signoff/dcu.toml --release` on the same build: SIGNOFF PASS, 30 checks passing. Slack (48 of 48:
+setup +0.411 ns, hold +0.038 ns), electrical (no pin over the slew or capacitance limits at any corner), clocks (clock-pin slew at tt 143 ps),
+antenna, routing, DRC, LVS, IR drop (0.22%), gatesim of the final netlist, equivalence and the rest pass. Of the own
+checks, the clock report misses only insertion delay at ss (4.07 to 4.27 ns against 3.5, in `signoff/pending`
+after three attempts), so `make signoff` exits non-zero; skew (at most 0.552 ns) and every clock pair's arrival
+difference (at most 0.516 ns) meet the requirements at ss and ff. Scan shift, the reset check, utilization and the
+divider paths pass. r29's databases from placement to the final DEF and netlist are byte-equal to those of r27
+(`make signoff` from a clean checkout of 54b98b4, the same design and flow; `runs/r25_r28_eco_closing.rst`).
 
 How the misses of earlier runs were removed, each judged at the clock tree stage, at global route or on a routed
 block (run records under `runs/`):
@@ -50,37 +51,37 @@ block (run records under `runs/`):
   converged), and such a route moves the slew of nets that no repair touched: r24's last one left 2 pins over 0.75
   ns. Since 54b98b4 the slow sessions repair every pin over 0.62 ns to 0.57 on the extraction (`flow/electrical.tcl`),
   a repeater chain gets a buffer beside a driver weaker than buf_8, and three closing sessions at ss judge the last
-  route against the SDC's limits and change the block only if something is over them. In r27 the `func` session at
-  ss repaired 2,513 pins over 0.62 (857 cells added or resized), the `shift` session 345 (79 cells), and the closing
+  route against the SDC's limits and change the block only if something is over them. In r29 (as in r27) the `func`
+  session at ss repaired 2,513 pins over 0.62 (857 cells added or resized), the `shift` session 345 (79 cells), and the closing
   sessions found nothing to change; their figures agree with sign-off's within 1 ps.
-- Antenna: the ECO adds diodes in rounds and three more beside a gate that stays over the rule; r27 passes.
+- Antenna: the ECO adds diodes in rounds and three more beside a gate that stays over the rule; r29 passes.
 - The R data and SRAM read data are laid out at placement (`flow/data_paths.tcl`). The die is 1.6:1 (2824.40 x
   1765.28 um, 4.99 mm2), within the locked die-area goal.
 
-What the runs measured, each figure with its run and commit (r27 is `make signoff` from a clean checkout of 54b98b4,
-its sign-off step at a60e8fe; its clock figures are the own clock report on its final database with sign-off's
-extraction; its routed database before the ECO is byte-equal to r24's, so r24's congestion picture is r27's):
+What the release run measured, each figure with its run and commit (r29 is `make signoff` from a clean checkout of
+90de27f, release 1.0; its clock figures are the own clock report on its final database with sign-off's extraction;
+its global route database is byte-equal to r24's and r27's, so r24's congestion picture is r29's):
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| cells | about 38,000 (limit 76,000) | 38,380 after synthesis | r27, 54b98b4 (sign-off's size check) |
-| macros | nine, 1,810,000 um2 | nine (eight 256x32, one 512x32), 1,810,239 um2 | r27, 54b98b4 (utilization check) |
-| outline | 1.6:1, long side north, 45% start, die at most 5.05 mm2 | die 2824.40 x 1765.28 um (1.6000:1, 4.99 mm2); 45.8% after the scan stitch | r27, 54b98b4 (utilization check) |
-| throughput | 1.0 pixel pair per `clk_pair` cycle | 1.0 (bench `test=workload`) | r27, 54b98b4 (sign-off's bench) |
-| pixel latency | at most 6 `clk_pair` cycles | 5 (bench `test=late`) | r27, 54b98b4 (sign-off's bench) |
-| insertion delay per domain | 3.5 ns | final, ss: 4.13 to 4.27 ns on the video clocks in `func` (4.07 to 4.27 in `shift`, `clk_ring` included), 2.83 ns on `clk_ring` in `func`, not met; ff: 1.03 to 1.55 ns | r27, 54b98b4 (own clock report) |
-| skew per domain | 0.6 ns | final, ss: 0.522 (`clk_fetch`), 0.552 (`clk_pair`), 0.426 (`clk_quad`), 0.313 (`clk_ring`); ff: at most 0.176 | r27, 54b98b4 (own clock report) |
-| clock arrival difference per clock pair | 0.6 ns at both corners | final: at most 0.434 ns in `func` and 0.516 in `shift` at ss, at most 0.192 at ff; setup and hold positive on every pair | r27, 54b98b4 (own clock report) |
-| clock-pin slew at tt | at most 150 ps (sign-off) | 143 ps | r27, 54b98b4 (sign-off's clocks check) |
-| port registers' spread about the clock mean | sign-off's: 2% of the period or 300 ps (3% or 500 with macros) | within the limit in both modes at every corner (port skew 0.306 ns) | r27, 54b98b4 (sign-off's clocks check) |
-| global route | no overflow | 0 gcells over 100%; outside the macros 17.3% of gcells at 90% or more | r24, 1893582 (congestion picture; r27's global route is the same) |
-| setup and hold, both modes, ss, tt and ff, final | no violation | 48 of 48 pass; setup +0.411 ns (`func`, ss), hold +0.038 ns (`shift`, ff) | r27, 54b98b4 (sign-off's slack check) |
-| slew and capacitance, final | within the limits | no pin over at ss, tt or ff in either mode | r27, 54b98b4 (sign-off's electrical check) |
-| routing and antenna | clean | route stage and every ECO session: 0 router violations; sign-off's routing and antenna checks pass | r27, 54b98b4 |
-| DRC, LVS, IR drop | clean, 3% per rail | drc and lvs pass; IR drop 0.22% (3.9 mV) | r27, 54b98b4 |
-| power | estimate | 86.9 mW at the workload's activity | r27, 54b98b4 (sign-off's power check) |
-| gate-level simulation | bench passes on the final netlist | 22 of 22, `test=test_mode` included | r27, 54b98b4 |
-| sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF PASS, 28 checks passed | r27, 54b98b4 (sign-off step at a60e8fe) |
+| cells | about 38,000 (limit 76,000) | 38,380 after synthesis | r29, 90de27f (sign-off's size check) |
+| macros | nine, 1,810,000 um2 | nine (eight 256x32, one 512x32), 1,810,239 um2 | r29, 90de27f (utilization check) |
+| outline | 1.6:1, long side north, 45% start, die at most 5.05 mm2 | die 2824.40 x 1765.28 um (1.6000:1, 4.99 mm2); 45.8% after the scan stitch | r29, 90de27f (utilization check) |
+| throughput | 1.0 pixel pair per `clk_pair` cycle | 1.0 (bench `test=workload`) | r29, 90de27f (sign-off's bench) |
+| pixel latency | at most 6 `clk_pair` cycles | 5 (bench `test=late`) | r29, 90de27f (sign-off's bench) |
+| insertion delay per domain | 3.5 ns | final, ss: 4.13 to 4.27 ns on the video clocks in `func` (4.07 to 4.27 in `shift`, `clk_ring` included), 2.83 ns on `clk_ring` in `func`, not met; ff: 1.03 to 1.55 ns | r29, 90de27f (own clock report) |
+| skew per domain | 0.6 ns | final, ss: 0.522 (`clk_fetch`), 0.552 (`clk_pair`), 0.426 (`clk_quad`), 0.313 (`clk_ring`); ff: at most 0.176 | r29, 90de27f (own clock report) |
+| clock arrival difference per clock pair | 0.6 ns at both corners | final: at most 0.434 ns in `func` and 0.516 in `shift` at ss, at most 0.192 at ff; setup and hold positive on every pair | r29, 90de27f (own clock report) |
+| clock-pin slew at tt | at most 150 ps (sign-off) | 143 ps | r29, 90de27f (sign-off's clocks check) |
+| port registers' spread about the clock mean | sign-off's: 2% of the period or 300 ps (3% or 500 with macros) | within the limit in both modes at every corner (port skew 0.306 ns) | r29, 90de27f (sign-off's clocks check) |
+| global route | no overflow | 0 gcells over 100%; outside the macros 17.3% of gcells at 90% or more | r24, 1893582 (congestion picture; r29's global route database is byte-equal) |
+| setup and hold, both modes, ss, tt and ff, final | no violation | 48 of 48 pass; setup +0.411 ns (`func`, ss), hold +0.038 ns (`shift`, ff) | r29, 90de27f (sign-off's slack check) |
+| slew and capacitance, final | within the limits | no pin over at ss, tt or ff in either mode | r29, 90de27f (sign-off's electrical check) |
+| routing and antenna | clean | route stage and every ECO session: 0 router violations; sign-off's routing and antenna checks pass | r29, 90de27f |
+| DRC, LVS, IR drop | clean, 3% per rail | drc and lvs pass; IR drop 0.22% (3.9 mV) | r29, 90de27f |
+| power | estimate | 86.9 mW at the workload's activity | r29, 90de27f (sign-off's power check) |
+| gate-level simulation | bench passes on the final netlist | 22 of 22, `test=test_mode` included | r29, 90de27f |
+| sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF PASS, 28 checks passed | r29, 90de27f |
 
 ![Global route usage, run r24](doc/images/dcu_congestion.png)
 
@@ -93,9 +94,9 @@ Closed: specification, reference model and bench (eleven runs, all passing), dir
 read-during-write retry, the clock unit's resets, the SRAM wrappers' write ports and the cache's result flags in
 reset, each with its bad copy, full-size RTL of every unit, the cell count and the `REGIONS` choice (runs r01 to
 r03), constraints of both modes, synthesis, floorplan with the 1.6:1 die, power grid, scan insertion, placement,
-clock trees with skew and arrival differences met (r27), routing and ECO with no router or antenna violation (r27),
-slack in both modes at every corner and electrical with no pin over the slew or capacitance limits (r27, closed by
-54b98b4), the review rows R3-1 to R3-12 (`doc/design_review.rst`), and the hand-off documents and their generators
+clock trees with skew and arrival differences met (r29), routing and ECO with no router or antenna violation (r29),
+slack in both modes at every corner and electrical with no pin over the slew or capacitance limits (r27 and r29,
+closed by 54b98b4), release 1.0 (r29, commit 90de27f), the review rows R3-1 to R3-12 (`doc/design_review.rst`), and the hand-off documents and their generators
 (`doc/integration.rst`, `doc/crossings.rst`, `doc/macro_power.rst`, the plan's exceptions table, `make
 handoff-check`).
 
@@ -104,16 +105,15 @@ port skew report as its reason, written in its commit. CI runs the coverage chec
 
 Open, each in `signoff/pending` with its figure or listed here:
 
-- Insertion delay of 3.5 ns at ss: 4.07 to 4.27 ns on r27's final database, missed by three attempts; the plan's
+- Insertion delay of 3.5 ns at ss: 4.07 to 4.27 ns on r29's final database, missed by three attempts; the plan's
   clock stage budget (Clock trees) gives the limit. It is the only row in `signoff/pending`.
-- Release 1.0: `make signoff` from a clean checkout of 90de27f with an empty build/ (run r29), then `signoff run
-  signoff/dcu.toml --release` and `make handoff` on it, are under way; r27's checkout was fast-forwarded while its
-  stages ran, so it is not taken as the release run. The hand-off documents give r27's figures (`doc/crossings.rst`
-  and `doc/macro_power.rst`, `make crossing-report RUN=r27` and `make macro-power RUN=r27` in r27's checkout at
-  a60e8fe, both PASS); the
-  integration notes' figures come from r27's sign-off report and `make handoff-check` on r28 (PASS: the Liberty
-  models agree with flat timing within 1 ps on setup, hold and insertion and within 74 ps on output delays, and
-  the LEF's 305 pins match the layout). The hand-off views are rebuilt by `make handoff` and never committed.
+
+The hand-off documents give r29's figures: `doc/crossings.rst` and `doc/macro_power.rst` (the commands of `make
+crossing-report RUN=r29` and `make macro-power RUN=r29`, both PASS), `runs/r29_worst_paths.txt` (`make worst-paths`)
+and the integration notes, whose port figures come from `make handoff-check` on r29 (PASS: the Liberty models agree
+with flat timing within 1 ps on setup, hold and insertion and within 74 ps on output delays, and the LEF's 305 pins
+match the layout). Each generator's `-bad` target failed on its bad input on r29's data, as it must. The hand-off
+views are rebuilt by `make handoff` (`make signoff` builds them) and never committed.
 
 Weaknesses known and not removed:
 
@@ -122,7 +122,7 @@ Weaknesses known and not removed:
   session that acts routes the block afresh. Every standard cell pin of r27's routed, ECO and final databases holds
   a preferred access point (`scripts/access_points.tcl`); why the router's own pin access in an incremental session
   fails on a `RESET_B` pin was not traced.
-- When a closing ECO session acts, its own route is not judged again before sign-off; in r27 none acted.
+- When a closing ECO session acts, its own route is not judged again before sign-off; in r27 and r29 none acted.
 
 ## Tools
 
@@ -144,9 +144,9 @@ CI passed in clean clones of ef05534, 30e8a09, 0b14fd3, 11770f6, 36c868c, c46b86
 f52ddef, d6cd226, 54b98b4, 90de27f and e87d2db on the build machine, in about 8 to 17 minutes.
 
 `make signoff` builds every stage from synthesis to GDS and the hand-off views, runs
-`signoff run signoff/dcu.toml --record` and then `make own-checks`, and fails if either failed. In r24 the whole of
-`make signoff` took 2 hours 50 minutes on 8 threads on this 15-core machine: placement 12 minutes, global route 15,
-detailed routing 32, the ECO 59 and the sign-off run 32.
+`signoff run signoff/dcu.toml --record` and then `make own-checks`, and fails if either failed. In r29 the whole of
+`make signoff` took 2 hours 51 minutes on 8 threads on this 15-core machine: placement 14 minutes, global route 15,
+detailed routing 36, the ECO 64 and the sign-off run 25; `signoff run signoff/dcu.toml --release` then took 26 minutes.
 
 Other targets: `make synth`, `make place` (through detailed placement), `make cts`, `make route`, `make eco`,
 `make gds`, `make own-checks` (clock report, scan shift simulation, four-state reset simulation, utilization,

@@ -141,7 +141,7 @@ retry, the clock unit's resets, the SRAM wrappers' write ports, the cache's flag
 check, each with its bad copy, the flow through global placement and the scan stitch, `signoff run --early` on that
 database, and the floorplan and scan check (`scripts/check_floorplan.py`) with its bad copy (`make floorplan-bad`).
 CI passed in clean clones of ef05534, 30e8a09, 0b14fd3, 11770f6, 36c868c, c46b86f, 493dd09, ff0dc54, b246108, db2baa7, df2ae92, 21e0648,
-f52ddef, d6cd226, 54b98b4, 90de27f and e87d2db on the build machine, in about 8 to 17 minutes.
+f52ddef, d6cd226, 54b98b4, 90de27f (release 1.0), e87d2db and 0deee59 on the build machine, in about 8 to 17 minutes.
 
 `make signoff` builds every stage from synthesis to GDS and the hand-off views, runs
 `signoff run signoff/dcu.toml --record` and then `make own-checks`, and fails if either failed. In r29 the whole of

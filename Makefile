@@ -316,25 +316,29 @@ signoff: handoff
 	exit $$status
 
 # Own sign-off scripts
-# These cover what signoff does not measure: clock tree figures, scan shift, reset to known outputs, utilization and
-# the divider flops' fanout.
+# These cover what signoff does not measure: clock tree figures with the pixel pins' hold, scan shift, reset to known
+# outputs, utilization and the fanout of the clock gates' enable counter. INSERTION_LIMIT lowers the clock report's
+# insertion limit for an earlier stage, such as CLOCK_DB=$(RESULTS)/4_1_cts.odb, which is read with placement
+# parasitics when CLOCK_SPEF_DIR is empty.
 # Each exits non-zero on a miss. A *-bad target runs its script on a bad input from tests/cases/ and passes only when
 # the script fails there with the expected message.
 SCRIPTS_OUT := build/scripts
 CLOCK_DB ?= $(RESULTS)/6_final.odb
 CLOCK_SPEF_DIR ?=
+CLOCK_OUT ?= $(SCRIPTS_OUT)/clock_report
+INSERTION_LIMIT ?=
 SCAN_DB ?= $(RESULTS)/6_final.odb
 UTILIZATION_DB ?= $(CI_DB)
-DIVIDER_DB ?= $(RESULTS)/6_final.odb
+GATE_ENABLE_DB ?= $(RESULTS)/6_final.odb
 
-.PHONY: own-checks clock-report scan-shift reset-check utilization divider-paths
-.PHONY: own-checks-bad clock-report-bad scan-shift-bad reset-check-bad utilization-bad divider-paths-bad
+.PHONY: own-checks clock-report scan-shift reset-check utilization gate-enable-paths
+.PHONY: own-checks-bad clock-report-bad scan-shift-bad reset-check-bad utilization-bad gate-enable-paths-bad
 
-own-checks: clock-report scan-shift reset-check utilization divider-paths
+own-checks: clock-report scan-shift reset-check utilization gate-enable-paths
 
 clock-report:
 	python3 scripts/clock_report.py $(CLOCK_DB) $(if $(CLOCK_SPEF_DIR),--spef-dir $(CLOCK_SPEF_DIR)) \
-	  --out $(SCRIPTS_OUT)/clock_report
+	  $(if $(INSERTION_LIMIT),--insertion-limit $(INSERTION_LIMIT)) --out $(CLOCK_OUT)
 
 scan-shift:
 	python3 scripts/scan_shift.py $(SCAN_DB) --chains $(dir $(SCAN_DB))scan_chains.tsv --out $(SCRIPTS_OUT)/scan_shift
@@ -345,11 +349,11 @@ reset-check:
 utilization:
 	python3 scripts/utilization.py $(UTILIZATION_DB)
 
-divider-paths:
+gate-enable-paths:
 	mkdir -p $(SCRIPTS_OUT)
-	python3 scripts/divider_paths.py $(DIVIDER_DB) | tee $(SCRIPTS_OUT)/divider_paths.txt
+	python3 scripts/gate_enable_paths.py $(GATE_ENABLE_DB) | tee $(SCRIPTS_OUT)/gate_enable_paths.txt
 
-own-checks-bad: clock-report-bad scan-shift-bad reset-check-bad utilization-bad divider-paths-bad
+own-checks-bad: clock-report-bad scan-shift-bad reset-check-bad utilization-bad gate-enable-paths-bad
 
 clock-report-bad:
 	mkdir -p $(SCRIPTS_OUT)
@@ -358,6 +362,7 @@ clock-report-bad:
 	if python3 scripts/clock_report.py $(SCRIPTS_OUT)/clock_tree_bad.odb --out $(SCRIPTS_OUT)/clock_report_bad \
 	  > $(SCRIPTS_OUT)/clock_report_bad.txt; then echo "clock report passed a bad tree"; exit 1; fi
 	grep "clk_quad: insertion" $(SCRIPTS_OUT)/clock_report_bad.txt
+	grep "func_ff_n40C_1v95: pixel pins: hold slack -" $(SCRIPTS_OUT)/clock_report_bad.txt
 
 scan-shift-bad:
 	mkdir -p $(SCRIPTS_OUT)
@@ -367,6 +372,13 @@ scan-shift-bad:
 	  --out $(SCRIPTS_OUT)/scan_shift_bad > $(SCRIPTS_OUT)/scan_shift_bad.txt; then \
 	  echo "scan shift passed a broken chain"; exit 1; fi
 	grep "SCAN CHAIN 5 .* mismatches [1-9]" $(SCRIPTS_OUT)/scan_shift_bad.txt
+	GOOD_DB=$(SCAN_DB) BAD_DB=$(SCRIPTS_OUT)/forward_mux_bad.odb \
+	  openroad -exit -no_init -threads 1 tests/cases/forward_mux_bad.tcl > $(SCRIPTS_OUT)/forward_mux_bad.log 2>&1
+	if python3 scripts/scan_shift.py $(SCRIPTS_OUT)/forward_mux_bad.odb --chains $(dir $(SCAN_DB))scan_chains.tsv \
+	  --out $(SCRIPTS_OUT)/scan_shift_forward_bad > $(SCRIPTS_OUT)/scan_shift_forward_bad.txt; then \
+	  echo "scan shift passed a clk_pair_out that is not the scan clock"; exit 1; fi
+	grep "SCAN CLOCK OUT shift .* mismatches [1-9]" $(SCRIPTS_OUT)/scan_shift_forward_bad.txt
+	grep "SCAN CLOCK OUT capture .* mismatches [1-9]" $(SCRIPTS_OUT)/scan_shift_forward_bad.txt
 
 reset-check-bad:
 	mkdir -p $(SCRIPTS_OUT)
@@ -382,13 +394,14 @@ utilization-bad:
 	  echo "utilization passed an overfull core"; exit 1; fi
 	grep "lies outside" $(SCRIPTS_OUT)/utilization_bad.txt
 
-divider-paths-bad:
+gate-enable-paths-bad:
 	mkdir -p $(SCRIPTS_OUT)
-	GOOD_DB=$(DIVIDER_DB) BAD_DB=$(SCRIPTS_OUT)/divider_path_bad.odb \
-	  openroad -exit -no_init -threads 1 tests/cases/divider_path_bad.tcl > $(SCRIPTS_OUT)/divider_path_bad.log 2>&1
-	if python3 scripts/divider_paths.py $(SCRIPTS_OUT)/divider_path_bad.odb > $(SCRIPTS_OUT)/divider_paths_bad.txt; then \
-	  echo "divider paths passed a phase register on a divider flop"; exit 1; fi
-	grep "phase_from_divider/D .*DATA PATH" $(SCRIPTS_OUT)/divider_paths_bad.txt
+	GOOD_DB=$(GATE_ENABLE_DB) BAD_DB=$(SCRIPTS_OUT)/gate_enable_bad.odb \
+	  openroad -exit -no_init -threads 1 tests/cases/gate_enable_bad.tcl > $(SCRIPTS_OUT)/gate_enable_bad.log 2>&1
+	if python3 scripts/gate_enable_paths.py $(SCRIPTS_OUT)/gate_enable_bad.odb \
+	  > $(SCRIPTS_OUT)/gate_enable_paths_bad.txt; then \
+	  echo "gate enable paths passed a pixel flop fed from the enable counter"; exit 1; fi
+	grep "gate_count.* pin u_pixel_out/.*/D .*DATA PATH" $(SCRIPTS_OUT)/gate_enable_paths_bad.txt
 
 # Directed tests
 # The bench cannot make a cache read meet a write of the same word at one edge, so the translation cache's retry
@@ -412,7 +425,40 @@ tlb-retry-bad:
 .PHONY: unit-tests unit-tests-bad clock-resets clock-resets-bad sram-ports sram-ports-bad tlb-reset tlb-reset-bad
 
 unit-tests: clock-resets sram-ports tlb-reset
+	python3 scripts/unit_tests.py test_mode_clocks
+
 unit-tests-bad: clock-resets-bad sram-ports-bad tlb-reset-bad
+	mkdir -p build/tests
+	if python3 scripts/unit_tests.py clock_resets --patch tests/cases/gate_enable_in_reset.patch \
+	  --out build/tests/gate_enable_in_reset > build/tests/gate_enable_in_reset.txt; then \
+	  echo "clock resets passed a clk_quad gate enabled in reset"; exit 1; fi
+	grep "clk_quad rose while rst_video_n is low" build/tests/gate_enable_in_reset.txt
+	if python3 scripts/unit_tests.py clock_resets --patch tests/cases/pair_phase_reset.patch \
+	  --out build/tests/pair_phase_reset > build/tests/pair_phase_reset.txt; then \
+	  echo "clock resets passed pair_phase out of its phase"; exit 1; fi
+	grep "pair_phase 0 after clk_fetch edge 5" build/tests/pair_phase_reset.txt
+	if python3 scripts/unit_tests.py clock_resets --patch tests/cases/forward_enable_late.patch \
+	  --out build/tests/forward_enable_late > build/tests/forward_enable_late.txt; then \
+	  echo "clock resets passed a forwarded clock one clk_fetch edge late"; exit 1; fi
+	grep "clk_pair_out rose without a clk_pair edge" build/tests/forward_enable_late.txt
+	grep "[1-9][0-9]* failed assertions" build/tests/forward_enable_late.txt
+	if python3 scripts/unit_tests.py clock_resets --patch tests/cases/forward_toggle.patch \
+	  --out build/tests/forward_toggle > build/tests/forward_toggle.txt; then \
+	  echo "clock resets passed a forwarded clock that stays upset"; exit 1; fi
+	grep "clk_pair_out 1 at a clk_fetch edge where clk_pair did not rise" build/tests/forward_toggle.txt
+	if python3 scripts/unit_tests.py clock_resets --patch tests/cases/forward_mux_select_low.patch \
+	  --out build/tests/forward_mux_select_low > build/tests/forward_mux_select_low.txt; then \
+	  echo "clock resets passed a forwarded clock without its test mux"; exit 1; fi
+	grep "clk_pair_out 0 in the high half in test mode" build/tests/forward_mux_select_low.txt
+	if python3 scripts/unit_tests.py clock_resets --patch tests/cases/ring_mux_select_low.patch \
+	  --out build/tests/ring_mux_select_low > build/tests/ring_mux_select_low.txt; then \
+	  echo "clock resets passed a ring clock without its test mux"; exit 1; fi
+	grep "clk_ring_g 1 with clk_ring 1, clk_fetch 0 and test_mode 1" build/tests/ring_mux_select_low.txt
+	if python3 scripts/unit_tests.py test_mode_clocks --patch tests/cases/forward_mux_select_low.patch \
+	  --out build/tests/test_mode_clocks_bad > build/tests/test_mode_clocks_bad.txt; then \
+	  echo "test mode clocks passed a forwarded clock without its test mux"; exit 1; fi
+	grep "TEST MODE CLOCKS capture: .* mismatches [1-9]" build/tests/test_mode_clocks_bad.txt
+	grep "TEST MODE CLOCKS shift: .* mismatches [1-9]" build/tests/test_mode_clocks_bad.txt
 
 clock-resets:
 	python3 scripts/unit_tests.py clock_resets

@@ -5,7 +5,6 @@
     "rtl/dcu_sync.sv",
     "rtl/dcu_clock_gate.sv",
     "rtl/dcu_clock_mux.sv",
-    "rtl/dcu_clock_divider.sv",
     "rtl/dcu_clocks.sv",
     "rtl/dcu_sram_256x32.sv",
     "rtl/dcu_sram_512x32.sv",

@@ -12,26 +12,27 @@ set_clock_uncertainty -setup 0.341 [get_clocks clk_fetch]
 set_clock_uncertainty -hold 0.050 [get_clocks clk_fetch]
 
 # clk_pair
-# Created on the test mux output rather than on the divider flop, because the tree builder crashes on a clock
-# generated at a register's own output. The mux passes the divider in this mode.
-create_generated_clock -name clk_pair -source [get_ports clk_fetch] -divide_by 2 \
-  [get_pins u_clocks/u_pair_mux/u_cell/X]
+# The clk_pair gate passes every second clk_fetch pulse, so the clock is high for half a clk_fetch period and rises
+# with clk_fetch edges 1, 5, 9 and so on. No register or latch uses its falling edge.
+create_generated_clock -name clk_pair -source [get_ports clk_fetch] -edges {1 2 5} \
+  [get_pins u_clocks/u_pair_gate/u_cell/GCLK]
 set_clock_uncertainty -setup 0.681 [get_clocks clk_pair]
 set_clock_uncertainty -hold 0.050 [get_clocks clk_pair]
 
 # clk_quad
-# On the test mux output for the same reason as clk_pair. The quad flop toggles only where clk_pair rises, so its
-# rising edges line up with clk_fetch edge 0, 4, 8 and so on, as -divide_by 4 assumes.
-create_generated_clock -name clk_quad -source [get_ports clk_fetch] -divide_by 4 \
-  [get_pins u_clocks/u_quad_mux/u_cell/X]
+# Every fourth clk_fetch pulse, on edges where the clk_pair gate is open too.
+create_generated_clock -name clk_quad -source [get_ports clk_fetch] -edges {1 2 9} \
+  [get_pins u_clocks/u_quad_gate/u_cell/GCLK]
 set_clock_uncertainty -setup 1.361 [get_clocks clk_quad]
 set_clock_uncertainty -hold 0.050 [get_clocks clk_quad]
 
 # clk_pair_out
-# The pixel clock forwarded to the LVDS transmitter, clk_pair buffered to its pin. The pixel outputs are timed
-# against it at the pin, and its latency comes out of the transmitter's budget.
-create_generated_clock -name clk_pair_out -source [get_pins u_clocks/u_pair_mux/u_cell/X] \
-  -master_clock clk_pair -divide_by 1 [get_ports clk_pair_out]
+# The pixel clock forwarded to the LVDS transmitter. A flop on the clk_fetch tree, loaded from the clk_pair gate's
+# enable, rises at every clk_pair edge and falls one clk_fetch edge later. The pixel outputs are timed against it at
+# the pin, and its latency comes out of the transmitter's budget.
+set forward_clock_pin [get_pins -filter "direction == input" u_clocks/forward_clock*/CLK]
+create_generated_clock -name clk_pair_out -source $forward_clock_pin -master_clock clk_fetch -divide_by 2 \
+  [get_ports clk_pair_out]
 set_clock_uncertainty -setup 0.681 [get_clocks clk_pair_out]
 set_clock_uncertainty -hold 0.050 [get_clocks clk_pair_out]
 
@@ -41,11 +42,12 @@ set_clock_uncertainty -setup 1.200 [get_clocks clk_ring]
 set_clock_uncertainty -hold 0.050 [get_clocks clk_ring]
 
 # Mode
-# Test muxes pass the dividers and clk_ring, and the reset synchronizers are in the path.
+# The gates follow their enables, the ring mux passes clk_ring and the reset synchronizers are in the path.
 set_case_analysis 0 [get_ports test_mode]
-# The case analysis already blocks the ring mux's test input for timing, but clk_fetch still reached the ring
-# registers in the timer's clock network and check_setup saw two clocks there. Cut that arc by name as well.
-set_disable_timing -from A1 -to X [get_cells u_clocks/u_ring_mux/u_cell]
+# The case analysis already blocks the muxes' test inputs for timing, but clk_fetch still reached the ring
+# registers in the timer's clock network and check_setup saw two clocks there. Cut those arcs by name as well, on the
+# forward mux too, whose test input is a clk_fetch leaf.
+set_disable_timing -from A1 -to X [get_cells {u_clocks/u_ring_mux/u_cell u_clocks/u_forward_mux/u_cell}]
 # Scan shift is off, so scan flops take their functional data and clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 

@@ -10,16 +10,17 @@ set_clock_uncertainty -setup 1.200 [get_clocks clk_fetch]
 set_clock_uncertainty -hold 0.050 [get_clocks clk_fetch]
 
 # clk_pair_out
-# The pixel clock pin forwards the scan clock here, so it is a clock and carries no output delay.
-create_generated_clock -name clk_pair_out -source [get_pins u_clocks/u_pair_mux/u_cell/X] \
-  -master_clock clk_fetch -divide_by 1 [get_ports clk_pair_out]
+# The forward mux passes the forwarded-clock flop's own clk_fetch leaf here, so the pin is a clock and carries no
+# output delay.
+create_generated_clock -name clk_pair_out -source [get_pins u_clocks/u_forward_mux/u_cell/A1] -master_clock clk_fetch \
+  -divide_by 1 [get_ports clk_pair_out]
 set_clock_uncertainty -setup 1.200 [get_clocks clk_pair_out]
 set_clock_uncertainty -hold 0.050 [get_clocks clk_pair_out]
 
 # Mode
-# Every test mux selects the delayed clk_fetch pin and the reset synchronizers are bypassed, so all four trees and
-# both reset pins belong to clk_fetch here. scan_en stays free so that shift and capture paths, the clk_ring
-# crossings among them, are both timed for setup and hold.
+# Every clock gate is open through its test enable, the ring mux and the forward mux pass the clk_fetch pin and the
+# reset synchronizers are bypassed, so all four trees and both reset pins belong to clk_fetch here. scan_en stays
+# free so that shift and capture paths, the clk_ring crossings among them, are both timed for setup and hold.
 set_case_analysis 1 [get_ports test_mode]
 
 # Ports and derates

@@ -8,8 +8,13 @@ not listed below held when recomputed (macro and core size, channel fit, the por
 edge feeds). Rows DR-1 to DR-12 are the faults found then. Rows R2-1 to R2-6 were found when the translation ring,
 the line deadlines and the commit rules were checked again after they changed. Rows R3-1 to R3-7 come from the
 sign-off runs r11 and r12, R3-8 from signoff's clocks check on r17's route, R3-9 from the own clock report on
-r19's final database, R3-10 and R3-11 from the ECO and sign-off of r22, and R3-12 from the ECO of r24, each traced to its cause. Every fix is in the Tunduru-DCU plan
-and the Tunduru-DCU interface.
+r19's final database, R3-10 and R3-11 from the ECO and sign-off of r22, and R3-12 from the ECO of r24, each traced
+to its cause. Rows R4-1 to R4-4 come from the review of release 1.1, whose clock unit starts the video trees at clock
+gates in place of the divider flops, the delay element and the video test muxes. Where an earlier row's fix names
+one of those, it describes release 1.0. That review also recomputed and found sound the ``-edges`` clocks, the
+5.67 ns high phase against the macros' minimum pulse width, the macros' read at the falling edge, the clock gating
+checks, the reset order with the enables held off and the gates' test enable switching modes without a glitch.
+Every fix is in the Tunduru-DCU plan and the Tunduru-DCU interface.
 
 Bench runs are named after their plusargs. Flow runs are recorded under ``runs/`` by stage.
 
@@ -269,6 +274,45 @@ Bench runs are named after their plusargs. Flow runs are recorded under ``runs/`
        (scratch probe on r24's ECO output), so the closing sessions route afresh when they act.
      - r27 (and r28, the same final DEF): no pin over the slew or capacitance limits at any corner; the closing
        sessions changed nothing
+   * - R4-1
+     - With ``clk_pair_out`` from a toggle flop of its own beside the gates' enable counter, an upset or a reset that
+       reaches one of the two and not the other leaves ``clk_pair_out`` in anti-phase with ``clk_pair`` until the
+       next video reset. The pixel outputs then change at its falling edge, with about 0.5 ns of setup left instead
+       of 8.9 ns, and STA cannot see it, since both clocks are defined to rise at the same edge.
+     - serious
+     - The forwarded-clock flop is loaded at every ``clk_fetch`` edge from the ``clk_pair`` gate's enable, so it
+       follows the gate within one cycle, and an RTL assertion in the clock unit compares it with ``fetch_phase``.
+     - A directed test of the clock unit among the unit tests, which must fail on its bad copy whose forwarded-clock
+       flop takes the enable one edge late, and the RTL assertion. Pending: release 1.1 run
+   * - R4-2
+     - In release 1.0 ``clk_pair_out`` hung on the pixel registers' own branch (pixel hold +0.118 ns at ff, r29). With
+       the clock gates the forwarded-clock flop's clock-to-Q replaces a buffer, the common clock path ends at the pin
+       trunk, and the ``clk_fetch`` to ``clk_pair`` arrival difference at the east edge (0.19 ns at ff in release 1.0)
+       enters the check, which gives about -0.3 to +0.1 ns on the 51 pixel pins (estimate).
+     - serious
+     - The flop sits on the ``clk_fetch`` leaf nearest the pixel registers' leaf, hold repair on the pixel outputs
+       is budgeted (they have about 8.9 ns of setup to spare at ss), and the own clock report gives the pixel pins'
+       hold.
+     - Sign-off's output hold in ``func`` at ff on the release 1.1 layout, and the pixel pins' hold in the own clock
+       report. Pending: release 1.1 run
+   * - R4-3
+     - The first release 1.1 budget gave the tree 1.9 ns, but release 1.0's routed tree takes 2.08 to 2.26 ns from
+       root to the latest register (r29) and the clock gate about 0.47 ns, so with the 0.75 ns pin trunk the routed
+       total is 3.3 to 3.5 ns, with the north-corner ``clk_fetch`` sinks at the limit.
+     - serious
+     - The budget is written from measured figures (the plan, Insertion budget). The tree's latest path loses about
+       0.2 ns (no pads on the latest branches, the 0.8 ns branch stage split), or the pin trunk takes one
+       clkbuf_16, and the clock tree stage must show at most 3.2 ns at ss on placement parasitics.
+     - The own clock report at the clock tree stage and on the routed, extracted block at ss and ff. Pending:
+       release 1.1 run
+   * - R4-4
+     - ``clk_pair_out`` must carry the ``clk_fetch`` pin's clock in test mode. A divide-by-2 flop would halve it in
+       capture and, stitched like every ``clk_fetch`` flop, carry chain data in shift.
+     - serious
+     - The forwarded-clock flop stays out of the scan chains, and a clock mux after it passes its ``clk_fetch`` leaf
+       in test mode.
+     - ``test=test_mode``, the scan shift simulation with ``clk_pair_out`` checked in test mode, and a directed
+       test of ``clk_pair_out`` in capture and shift. Pending: release 1.1 run
 
 Results
 -------

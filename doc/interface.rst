@@ -61,13 +61,13 @@ Ports
      - in
      - 1
      - static
-     - 1 in scan: every test mux selects the delayed ``clk_fetch`` pin and the reset synchronizers are bypassed.
-       0 in functional mode.
+     - 1 in scan: the whole block, ``clk_pair_out`` included, runs on the ``clk_fetch`` pin's clock and the reset
+       synchronizers are bypassed. 0 in functional mode.
    * - ``scan_en``
      - in
      - 1
      - ``clk_fetch``
-     - Scan shift enable and the test enable of every clock gate. 0 in functional mode.
+     - Scan shift enable and the test enable of the clock gates inside the units. 0 in functional mode.
    * - ``scan_in``
      - in
      - 8
@@ -177,7 +177,8 @@ Ports
      - out
      - 1
      -
-     - ``clk_pair`` forwarded to the LVDS transmitter, with the phase of the internal ``clk_pair``.
+     - Pixel clock forwarded to the LVDS transmitter, 44.1 MHz with a 50% duty cycle, rising with the internal
+       ``clk_pair`` (see Clocks).
    * - ``ring_in_data``
      - in
      - 16
@@ -225,10 +226,16 @@ In functional mode ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
 Clocks
 ------
 
-``clk_pair`` (44.1 MHz) and ``clk_quad`` (22.05 MHz) are made on the block by dividing ``clk_fetch`` by 2 and by 4.
-Every rising edge of ``clk_quad`` is also a rising edge of ``clk_pair`` and of ``clk_fetch``. ``clk_pair_out``
-rises at every other rising edge of ``clk_fetch``. It is held low while the fetch domain is in reset (see Resets),
-so it restarts in a fixed phase after every video reset. ``clk_ring`` has no relation to the other clocks.
+``clk_pair`` (44.1 MHz) and ``clk_quad`` (22.05 MHz) are made on the block from ``clk_fetch`` by clock gates that
+pass every second and every fourth ``clk_fetch`` pulse. Every rising edge of ``clk_quad`` is also a rising edge of
+``clk_pair`` and of ``clk_fetch``. ``clk_ring`` has no relation to the other clocks.
+
+The forwarded clock ``clk_pair_out`` rises at every other rising edge of ``clk_fetch``, the edges at which
+``clk_pair`` rises, and is high for one ``clk_fetch`` period, so its duty cycle is 50%. Its delay from the
+``clk_fetch`` pin is not part of the block's insertion target and comes out of the LVDS transmitter's budget. It is
+low while the fetch domain is in reset and first goes high at the third ``clk_fetch`` rising edge after
+``rst_video_n`` rises (see Resets), so it restarts in the same phase after every video reset. In test mode it carries
+the ``clk_fetch`` pin's clock instead (see Test mode).
 
 The pixel port and the fault outputs change just after a rising edge of ``clk_pair_out`` and are sampled by the
 receiver at the next rising edge. Every count of cycles on the pixel side below is in ``clk_pair_out`` cycles.
@@ -830,10 +837,12 @@ and ``rst_video_n`` clears both sides of the commit crossing together. The same 
 Test mode
 ---------
 
-``test_mode`` is set to 1 for scan test and changes only while both resets are asserted. Every test mux then
-selects the delayed ``clk_fetch`` pin, so the whole block runs on that one clock (the ring and ``clk_pair_out``
-included), and both reset pins act on the flops directly. With ``scan_en`` at 0 (capture) the ports show the
-following:
+``test_mode`` is set to 1 for scan test and changes only while both resets are asserted. The clock gates at the roots
+of the video clocks are then open and the ring clock is replaced by the ``clk_fetch`` pin, so the whole block runs on
+that one clock, and both reset pins act on the flops directly. ``clk_pair_out`` then carries the ``clk_fetch`` pin's
+clock, one rising edge for each rising edge of the pin, in capture (``scan_en`` at 0) and in shift (``scan_en`` at
+1), and also while a reset is asserted. It is never divided and never carries chain data in test mode. With
+``scan_en`` at 0 (capture) the ports show the following:
 
 * The ring works at the ``clk_fetch`` rate. A word sampled at the first ``clk_fetch`` edge after ``rst_ring_n``
   rises is served.

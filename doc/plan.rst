@@ -25,7 +25,8 @@ Units
      - Cells (run r03)
    * - ``dcu_clocks``
      - ``clk_fetch`` pin
-     - Dividers, delay element, test muxes, reset synchronizers, phase counters
+     - Clock gates of the three video trees, gate-enable counter, forwarded-clock flop and its mux, ring test mux,
+       reset synchronizers, phase counters
      - 200
      - 52
    * - ``dcu_ring``
@@ -75,7 +76,7 @@ Units
      - 11,630 (six)
    * - ``dcu_pixel_out``
      - ``clk_pair``
-     - Output registers, forwarded clock, fault pulses
+     - Output registers, fault pulses
      - 500
      - 58
 
@@ -86,8 +87,7 @@ blender, the walker and the register ring, so ``REGIONS`` was set to 6, the smal
 for area with ORFS's stock adder map. At six regions this gives 38,183 cells and 334,035 um2 of cell area (run r03,
 with 9 cells at the top level besides the units above), and six regions still come nearest 38,000, since eight would
 give about 42,000. Every unit is built at full size from the first synthesis. Kit cells and macros appear only inside
-the wrappers ``dcu_sram_256x32``, ``dcu_sram_512x32``, ``dcu_clock_gate``, ``dcu_clock_mux`` and ``dcu_sync``, and in
-the delay element of ``dcu_clocks``.
+the wrappers ``dcu_sram_256x32``, ``dcu_sram_512x32``, ``dcu_clock_gate``, ``dcu_clock_mux`` and ``dcu_sync``.
 
 
 A frame in normal operation
@@ -135,11 +135,11 @@ Clocks
      - 11.337 ns
      - AR and R ports, FIFO writes
    * - ``clk_pair``
-     - ``clk_fetch`` divided by 2
+     - ``clk_fetch`` through its gate, every second pulse
      - 22.674 ns
      - FIFO reads, blender, CRC, timing generator, pixel and fault outputs
    * - ``clk_quad``
-     - ``clk_fetch`` divided by 4
+     - ``clk_fetch`` through its gate, every fourth pulse
      - 45.348 ns
      - Request generator, walker, translation cache
    * - ``clk_ring``
@@ -147,15 +147,39 @@ Clocks
      - 40 ns
      - Ring node and registers
    * - ``clk_pair_out``
-     - ``clk_pair`` forwarded on its output pin
+     - Forwarded-clock flop on the ``clk_fetch`` tree, at its output pin
      - 22.674 ns
      - Reference of the pixel outputs
 
-We constrain ``clk_fetch`` at 88.2 MHz rounded down to the picosecond. Two toggle flops clocked straight from the pin
-make the divided clocks. The ``clk_pair`` flop toggles on every edge, and the ``clk_quad`` flop toggles only on the
-edges where ``clk_pair`` rises. Every ``clk_quad`` rising edge is then also a ``clk_pair`` and a ``clk_fetch`` rising
-edge, which is what the SDC's ``-divide_by 2`` and ``-divide_by 4`` clocks assume. A binary up-counter would not do,
-because its bit 1 rises where bit 0 falls. An assertion in the clock unit checks the phase.
+We constrain ``clk_fetch`` at 88.2 MHz rounded down to the picosecond. Each video tree starts at an integrated clock
+gate of the kit (sdlclkp behind ``dcu_clock_gate``), and all three are the same cell: ``u_fetch_gate``,
+``u_pair_gate`` and ``u_quad_gate`` in the clock unit. The ``clk_fetch`` gate is always enabled. The ``clk_pair`` gate
+passes every second ``clk_fetch`` pulse and the ``clk_quad`` gate every fourth, so each divided clock is ``clk_fetch``
+with pulses removed, and every ``clk_quad`` rising edge is also a ``clk_pair`` and a ``clk_fetch`` rising edge. The
+divided clocks are high for 5.67 ns, half a ``clk_fetch`` period, and low for the rest of their cycle. No register or
+latch uses their falling edge, but the SRAM macros launch their read data there, which is now 5.67 ns after the
+rising edge (see Memories). The high phase is far above the macros' minimum pulse width of 0.90 to 0.98 ns.
+
+The enables come from ``gate_count``, a 2-bit down counter on the ``clk_fetch`` tree in the clock unit. It is 0 in
+reset and then counts 3, 2, 1, 0. The ``clk_pair`` gate is enabled while bit 0 is 0 and the ``clk_quad`` gate while the
+count is 0, and both enables are held off while the fetch domain is in reset (see Resets). A gate latches its enable
+while ``clk_fetch`` is low, so the count after one edge decides whether the next edge passes. The path from the
+counter to each gate's enable is an ordinary ``clk_fetch`` path, timed by the clock gating check. The gates' test
+enable is ``test_mode``, so in test mode all three are open and the three trees carry the ``clk_fetch`` pin through the
+same cell.
+
+In the SDC, ``clk_pair`` and ``clk_quad`` are generated clocks on the gate outputs with ``-edges {1 2 5}`` and
+``-edges {1 2 9}`` from the ``clk_fetch`` pin. These rise with ``clk_fetch`` and fall after its first half period, as
+the gates do. A ``-divide_by`` clock would put the falling edge, and with it the macros' read launch, in the middle
+of the divided cycle.
+
+The forwarded ``clk_pair_out`` comes from a flop (``forward_clock`` in the clock unit) on the ``clk_fetch`` tree, on
+the leaf nearest the pixel output registers. It is loaded at every ``clk_fetch`` edge from the ``clk_pair`` gate's
+enable, so it rises exactly at the edges that the gate passes and is high for one ``clk_fetch`` period. An upset
+therefore lasts one cycle, and an RTL assertion compares the flop with the phase counter
+(``forward_clock == !fetch_phase[0]``). The flop is kept out of the scan chains, and a clock mux after it
+(``u_forward_mux``) passes its ``clk_fetch`` leaf in test mode. In the SDC the port is a generated clock divided by 2
+from the flop's clock pin. Its latency comes out of the transmitter's budget, not the block's insertion target.
 
 ``clk_fetch``, ``clk_pair`` and ``clk_quad`` are one synchronous family, timed with single-cycle paths and no
 multicycle exceptions. A path with ``clk_fetch`` at either end gets 11.337 ns, a ``clk_pair`` to ``clk_quad`` path gets
@@ -168,8 +192,10 @@ multicycle exceptions. A path with ``clk_fetch`` at either end gets 11.337 ns, a
 
 The fast side knows where slow cycles start from its own phase bits, ``fetch_phase[1:0]`` in ``clk_fetch`` (0 in the
 cycle that starts a ``clk_quad`` cycle, ``clk_pair`` cycles start at 0 and 2) and ``pair_phase`` in ``clk_pair``. They
-are counters clocked from the balanced trees and released by the same reset edge as the dividers, so no data path
-starts at a divider flop. Assertions in the RTL check every crossing source in its own domain.
+are counters clocked from the balanced trees and released by the same reset edge as ``gate_count``. ``fetch_phase``
+counts up from 3 while ``gate_count`` counts down from 0, so the two are bitwise complements in every cycle. RTL
+assertions check ``fetch_phase == ~gate_count`` and ``pair_phase == fetch_phase[1]``, and every crossing source in its
+own domain.
 
 ``clk_ring`` is asynchronous to the others. Every crossing with it is a held bus qualified by a toggle that passes a
 two-flop synchronizer (``dcu_sync``).
@@ -178,20 +204,20 @@ Clock trees
 ~~~~~~~~~~~
 
 The ``clk_fetch`` pin on the south edge gets a clock buffer for each 600 um of its way, two in all, and runs about
-0.9 mm to the clock unit in the middle of the core. There it clocks the two divider flops and passes a delay element that stands in for their clock-to-Q on the
-``clk_fetch`` path. The delayed pin is the test clock of four test muxes, one in front of each tree. The ``clk_fetch``
-mux has both inputs on the delayed pin, so in ``shift`` all four trees have the same root path, and in ``func`` the
-three video trees differ only by the divider against the delay element. The ``clk_ring`` pin gets its own buffers on
-the way to its mux, by the same rule. The generated clocks are created on the mux outputs, never on the divider flops. The divider flops
-are clocked ahead of the trees, so they stay out of the scan chains and out of the skew figures, and in test mode
-they are held in reset.
+0.9 mm to the clock unit in the middle of the core, where this pin trunk ends. The three video clock gates are placed
+together there, so the only cell between the pin trunk and the root buffer of each video tree is its gate. No divider
+flop, delay element or test mux is left in a video clock's path. The ``clk_ring`` pin gets its own buffers on the way
+to its test mux, by the same rule. The mux passes ``clk_ring`` in ``func`` and the ``clk_fetch`` pin trunk in
+``shift``. In ``shift`` the ring tree is balanced against the video gates by clock buffers ahead of the mux's test
+input only, and no kit delay cell is used there.
 
-We build the trees below the muxes ourselves in the clock tree stage. Every register and macro clock pin sits
-four cells below its mux, and those of an early branch up to three pads deeper (below):
+We build the trees below the gates and the ring mux ourselves in the clock tree stage. Every register and macro clock
+pin sits four cells below its root cell (a video gate or the ring mux), and those of an early branch up to three pads
+deeper (below):
 
-* a root buffer (clkbuf_16) beside the mux, one for each group of up to four trunks;
+* a root buffer (clkbuf_16) beside the root cell, one for each group of up to four trunks;
 * a trunk buffer (clkbuf_16), up to 16 for each tree and at least five branches for each, placed half way from the
-  mux to its branches and at most 400 um from the mux;
+  root cell to its branches and at most 400 um from it;
 * a branch buffer (clkbuf_16), one for each group of up to six leaves within 300 um, at their centre;
 * a leaf cell at the centre of up to 20 registers within 200 um. For ungated registers it is a clock buffer, a
   clkbuf_16, or a clkbuf_8 for up to 8 registers. For gated registers it is a copy of their clock gate, with the
@@ -199,8 +225,8 @@ four cells below its mux, and those of an early branch up to three pads deeper (
 
 The leaf loads follow sign-off's clock-pin slew limit at the typical corner (150 ps), as read on run r17's route:
 copies of the kit's clock gate reached 0.135 ns with 6 to 8 registers and 0.213 ns with 12 to 14, and clkbuf_8
-leaves 0.193 ns with 18 to 20. The buffer chain of the forwarded ``clk_pair_out`` hangs on a clkbuf_16 of its own
-beside the pixel registers' leaf, on the same branch, so that its long net loads no register's clock.
+leaves 0.193 ns with 18 to 20. The forwarded-clock flop is a sink of the ``clk_fetch`` leaf nearest the pixel
+registers' leaf, and its mux drives the buffer chain to the east pin, so that long net loads no clock pin.
 
 Groups are found by cutting the sinks at the median of their longer spread until each group is small enough, so the
 tree follows the placement. The kit's clock gate drives like a clkbuf_4, so a gate that drove a buffer tree of its own
@@ -208,64 +234,71 @@ was a level deeper and about 0.9 ns slower at ss than its neighbours, and its re
 the ungated ones. Copying the gate keeps gated and ungated registers at one depth, and sign-off's equivalence check
 takes copied clock gates as enables (the sign-off command's help, logic). After the build, a leaf buffer whose
 registers arrive more than 0.12 ns after their clock's mean is made a clkbuf_16, and an early one of up to 8
-registers a clkbuf_8, the smallest that keeps the clock pins' slew within 150 ps at the typical corner. Early branch buffers may go down to
-clkbuf_4. Each branch whose registers' mean arrival at ss lies before the latest branch mean of its clock then gets
-clkbuf_1 pads ahead of its input, beside it, one for each 0.27 ns (the median pad delay at ss on r21's placement),
-but never so many that its own latest register passes the clock's latest; two rounds. The trunk and branch wires
-differ in length, and sizing alone left 0.85 ns of skew on ``clk_fetch`` (runs r19 and r21); with the pads r22 had
-0.41 to 0.48 ns on the video clocks at this stage. The delay element then takes the pair of cells that brings the mean ``clk_fetch`` arrival nearest the mean
-of the divided clocks at ss. In ``shift`` the trees must match below the test inputs, so an early tree's mux gets
-clkbuf_1 cells ahead of its test input only. The pin trunks and the nets of the muxes, root and trunk buffers are
-routed on a wide rule (twice the width and spacing on met3 and met4). The branch nets stay on the normal rule, since
-with all 283 tree nets on the wide rule the global route of run r14 did not converge.
+registers a clkbuf_8, the smallest that keeps the clock pins' slew within 150 ps at the typical corner. Early branch
+buffers may go down to clkbuf_4. Each branch whose registers' mean arrival at ss lies before the latest branch mean of
+its clock then gets clkbuf_1 pads ahead of its input, beside it, one for each 0.27 ns (the median pad delay at ss on
+r21's placement), but never so many that its own latest register passes the clock's latest; two rounds. A branch that
+holds its clock's latest registers gets no pads. The trunk and branch wires differ in length, and sizing alone left
+0.85 ns of skew on ``clk_fetch`` (runs r19 and r21); with the pads r22 had 0.41 to 0.48 ns on the video clocks at
+this stage. The pin trunks and the nets of the gates, the ring mux and the root and trunk buffers are routed on a wide
+rule (twice the width and spacing on met3 and met4). The branch nets stay on the normal rule, since with all 283 tree
+nets on the wide rule the global route of run r14 did not converge.
 
-The budget below is measured on the earliest and the latest path of ``clk_fetch`` and ``clk_quad`` in run r14's clock
-tree stage, at ss with placement parasitics, each stage with the wire ahead of it. The pin buffer, the divider and the
-mux take 1.9 ns before the tree, and the four levels that 3,000 registers over 4.9 mm2 need at the slow corner's
-fan-out take 1.3 to 2.1 ns more, so the latest registers arrive at 3.89 to 3.94 ns. We missed the requirements' 3.5 ns
-in three different attempts: the stock tree builder with padding (5.8 to 6.3 ns at ss in run r12), this tree's
-three-level form with the trunk buffers beside the mux (3.8 to 4.0 ns, skew up to 0.74 ns) and a third of the way out
-(4.2 ns, skew up to 0.64 ns) in run r13, and the four-level form, whose root buffers keep every clock net within the
-slew limit, in run r14. The limit is the three cells in front of the tree, which the clock unit needs, plus one cell
-for each level. The miss is listed as open. ``clk_ring`` has no divider and arrives by 2.6 ns. Routed and extracted
-(run r17), the latest registers arrive at 4.00 to 4.12 ns at ss in ``func`` and the skew reaches 0.78 ns, against 0.57
-to 0.71 ns on placement parasitics, so the wires below the trunks add 0.1 to 0.2 ns of spread.
+Insertion budget
+~~~~~~~~~~~~~~~~
 
-.. list-table:: Clock insertion at ss from the pin, run r14, clock tree stage, placement parasitics
+The requirements allow 3.5 ns of insertion from each clock pin at ss. Release 1.0 missed it at 4.07 to 4.27 ns
+(run r29, routed and extracted), in three different attempts on the tree below the muxes, because about 2.0 ns went
+ahead of the tree. The budget for release 1.1 below is written from run r29's routed figures at ss, stage by stage,
+with the wire ahead of each stage. Its figures are plan estimates, since no release 1.1 run exists yet.
+
+.. list-table:: Clock insertion at ss from the pin, release 1.0 routed (run r29) and release 1.1 budget (estimate)
    :header-rows: 1
    :widths: 50 25 25
 
    * - Stage
-     - Budget
-     - Measured
-   * - Pin, its clock buffer and 0.9 mm of wire
-     - 0.5 ns
-     - 0.47 ns
-   * - Divider flop (dfrtp_2), or the delay element
-     - 1.0 ns
-     - 0.98 ns, 0.84 ns
+     - Release 1.0, r29
+     - Release 1.1 budget
+   * - Pin, two clkbuf_16 and the pin trunk
+     - 0.75 ns
+     - 0.75 ns
+   * - Delay element, or divider flop
+     - 0.82 ns, or 0.8 to 1.0 ns
+     - none
    * - Test mux (mux2_8)
-     - 0.4 ns
-     - 0.38 to 0.41 ns
-   * - Root buffer
-     - 0.4 ns
-     - 0.35 to 0.40 ns
-   * - Trunk buffer
-     - 0.5 ns
-     - 0.40 to 0.58 ns
-   * - Branch buffer
-     - 0.5 ns
-     - 0.35 to 0.80 ns
-   * - Leaf buffer or clock gate copy
-     - 0.4 ns
-     - 0.21 to 0.50 ns
+     - 0.44 ns
+     - none
+   * - Clock gate (sdlclkp_4)
+     - none
+     - 0.47 ns
+   * - Root buffer to the latest register
+     - 2.08 to 2.26 ns
+     - 1.9 to 2.1 ns
    * - Total, against the requirements' 3.5 ns
-     - 3.7 ns
-     - 3.18 to 3.94 ns
+     - 4.07 to 4.27 ns
+     - 3.1 to 3.3 ns
 
-Skew within each domain is held to 0.6 ns, and the arrival difference on every path between two of the video clocks
-to 0.6 ns at both corners. Our own clock report (``make clock-report``) gives the skew and insertion delay of each
-domain and, for each pair of clocks, the arrival difference with the worst setup and hold slack.
+The gate's 0.47 ns is the kit's sdlclkp_4 on the load that release 1.0's test mux drove. With release 1.0's tree
+unchanged the total is 3.3 to 3.5 ns, with no margin, and the north-corner ``clk_fetch`` sinks set it. The margin
+therefore comes from the tree's latest path, which must lose about 0.2 ns: no pads on the latest branches, and the
+slowest branch stage (0.80 ns at ss in run r14) split between two buffers. A single clkbuf_16 at the pin, driving
+the trunk on the wide rule, would take the pin and trunk to about 0.4 ns and give 0.35 ns more, if the slew at the
+gates allows it.
+
+The clock tree stage must show at most 3.2 ns at ss on placement parasitics, and the routed, extracted block at most
+3.5 ns, the requirements' target. The 0.3 ns between the two is for the route, which made the latest registers of one
+tree 0.12 to 0.24 ns later in release 1.0 (run r16 at the clock tree stage, run r17 routed). Skew within each domain
+must stay within 0.6 ns. The arrival difference on every path between two video clocks must stay within 0.6 ns at ss
+and ff, and it now comes from tree mismatch alone, since all three trees have the same cell in front of them and the
+delay element's trim is gone. Our own clock report (``make clock-report``) gives the skew and insertion delay of each
+domain, for each pair of clocks the arrival difference with the worst setup and hold slack, and the hold slack of the
+pixel pins.
+
+The pixel outputs lose the common clock path that release 1.0 gave them, where ``clk_pair_out`` hung on the pixel
+registers' own branch (hold +0.118 ns at ff, run r29). The common path of ``clk_pair_out`` and the pixel registers now
+ends at the pin trunk, the forwarded-clock flop's clock-to-Q takes the place of a buffer, and the ``clk_fetch`` to
+``clk_pair`` arrival difference at the east edge enters the check. We estimate -0.3 to +0.1 ns of hold at ff on the 51
+pixel outputs, so hold repair on them is budgeted. They have about 8.9 ns of setup at ss to spare.
 
 
 Resets
@@ -273,23 +306,45 @@ Resets
 
 ``rst_video_n`` is the AXI port's ARESETn and resets the ``clk_fetch``, ``clk_pair`` and ``clk_quad`` domains.
 ``rst_ring_n`` resets the ring domain alone. Both are asserted asynchronously. The video reset is released first in
-the fetch domain, whose release also starts the dividers and ``fetch_phase``, and the pair and quad synchronizers
-then release at fixed edges of their own clocks. Every phase relation is therefore the same after every reset.
+the fetch domain, whose release also starts ``gate_count`` and ``fetch_phase``. The gate enables are held off while
+the fetch domain is in reset, so ``clk_pair`` and ``clk_quad`` stop low, and the first edge that their gates pass after
+``rst_video_n`` rises is the third ``clk_fetch`` edge, where the divider flops of release 1.0 rose. The pair and quad
+synchronizers see no edge until then, so they release at fixed edges of their own clocks. Every phase relation is
+therefore the same after every reset.
 
-.. list-table:: Release of ``rst_video_n``, counted in ``clk_fetch`` rising edges after the pin rises
+.. list-table:: Release of ``rst_video_n``, counted in ``clk_fetch`` rising edges after the pin rises, with the
+   counters' values after each edge
    :header-rows: 1
-   :widths: 12 88
+   :widths: 10 14 14 62
 
    * - Edge
+     - ``gate_count``
+     - ``fetch_phase``
      - Event
    * - 2
-     - Fetch domain out of reset (two-flop synchronizer on the ``clk_fetch`` tree).
+     - 0
+     - 3
+     - Fetch domain out of reset (two-flop synchronizer on the ``clk_fetch`` tree). Both gate enables go high.
    * - 3
-     - Divider flops start. ``clk_pair`` and ``clk_quad`` rise together, and ``fetch_phase`` is 0.
+     - 3
+     - 0
+     - First edge through the ``clk_pair`` and ``clk_quad`` gates, so both clocks rise. ``clk_pair_out`` rises.
+   * - 4
+     - 2
+     - 1
+     - ``clk_pair_out`` falls. The ``clk_pair`` enable goes high.
    * - 5
-     - Second ``clk_pair`` rising edge, pair domain out of reset.
+     - 1
+     - 2
+     - Second ``clk_pair`` rising edge, pair domain out of reset. ``clk_pair_out`` rises.
+   * - 6
+     - 0
+     - 3
+     - ``clk_pair_out`` falls. Both enables go high.
    * - 7
-     - Second ``clk_quad`` rising edge, quad domain out of reset, ``pair_phase`` is 0.
+     - 3
+     - 0
+     - Second ``clk_quad`` rising edge, quad domain out of reset. ``pair_phase`` is 0.
 
 A ring reset leaves scanout running on the set it last committed. A video reset stops scanout, blanks the pixel
 outputs and keeps ``m_axi_arvalid`` and ``m_axi_rready`` low until it ends, and it leaves the ring registers as they
@@ -304,11 +359,12 @@ Modes
 -----
 
 There are two modes, ``func`` and ``shift``. Scan shift runs at 25 MHz from the ``clk_fetch`` pin. In ``shift``,
-``test_mode`` is high, every test mux selects the delayed pin and every reset synchronizer is bypassed, so the reset
+``test_mode`` is high. The three video gates are then open, the ring mux selects the ``clk_fetch`` pin trunk,
+``clk_pair_out`` carries its flop's ``clk_fetch`` leaf, and every reset synchronizer is bypassed, so that the reset
 pins drive the flops directly. The shift-mode constraints set ``test_mode`` by case analysis and leave ``scan_en``
-free. Shift paths and capture paths are then both timed, with every clock gate's test enable on ``scan_en``. Because
-all four trees hang off one pin in ``shift``, hold is timed there on every path between domains, the ``clk_ring``
-crossings included, and the flow repairs hold with both modes in view.
+free. Shift paths and capture paths are then both timed, with the test enable of every clock gate inside the units
+on ``scan_en``. Because all four trees hang off one pin in ``shift``, hold is timed there on every path between
+domains, the ``clk_ring`` crossings included, and the flow repairs hold with both modes in view.
 
 
 Memories
@@ -333,8 +389,9 @@ Memories
 
 Macro j of a plane's FIFO holds pixel column j, which is ``rdata[32j+31:32j]`` of every beat, so each macro takes one
 fixed 32-bit slice of the R channel. Macros 0 and 1 feed the even pair of an entry and macros 2 and 3 the odd pair.
-Read data follow the falling edge and are captured at the next rising edge, which leaves half a ``clk_pair`` cycle
-(11.3 ns) for the read. The macro's read time against it is an estimate. A cache entry holds a valid bit in [31], an
+Read data follow the falling edge, 5.67 ns after the rising edge, and are captured at the next rising edge, which
+leaves 17.0 ns of a ``clk_pair`` cycle for the read (11.3 ns in release 1.0, whose ``clk_pair`` had a 50% duty
+cycle). The macro's read time against it is an estimate. A cache entry holds a valid bit in [31], an
 11-bit tag from VPN[10:0] in [30:20] and the 20-bit frame number in [19:0]. The tag repeats every 8 MB of virtual
 address, which is why a hit also needs the sequence number. When the request generator reads the word that the walker
 writes in the same cycle, the cache wrapper suppresses the read and the lookup is repeated in the next cycle, since
@@ -622,11 +679,13 @@ Test
 
 The block has full scan with eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``). Each chain stays in one clock
 domain, and the eight are shared among the four domains in proportion to their flop counts, at least one each. No
-chain ends on a synchronizer's first stage, and the divider flops stay out of the chains. Flops are swapped to their
-sky130 scan twins after synthesis and stitched by location after global placement by our own script. Clock gates are
-sdlclkp cells with the test enable on ``scan_en``. Our own scripts simulate a shift through every chain and run a
-short four-state simulation in which no control output is unknown after reset (the RTL as Yosys elaborates it, run in
-Icarus).
+chain ends on a synchronizer's first stage. The forwarded-clock flop (``forward_clock`` in the clock unit) makes a
+clock, so it stays out of the chains. Flops are swapped to their sky130 scan twins after synthesis and stitched by
+location after global placement by our own script. Clock gates inside the units are sdlclkp cells with the test
+enable on ``scan_en``. The three gates at the roots of the video trees take ``test_mode`` instead, so they stay open
+in shift and capture alike. Our own scripts simulate a shift through every chain, which must also find
+``clk_pair_out`` following the ``clk_fetch`` pin in test mode, and run a short four-state simulation in which no
+control output is unknown after reset (the RTL as Yosys elaborates it, run in Icarus).
 
 
 Constraints and timing budgets
@@ -737,27 +796,32 @@ Neither has a multicycle path.
      - Reason
    * - Case analysis 0
      - ``test_mode``
-     - Functional mode. The test muxes pass the dividers and ``clk_ring``, and the reset synchronizers are in the
-       reset paths.
+     - Functional mode. The video clock gates follow their enables, the ring mux passes ``clk_ring``,
+       ``clk_pair_out`` comes from the forwarded-clock flop, and the reset synchronizers are in the reset paths.
    * - Case analysis 0
      - ``scan_en``
-     - Scan shift is off, so the scan flops take their functional data and the clock gates follow their enables.
+     - Scan shift is off, so the scan flops take their functional data and the clock gates inside the units follow
+       their enables.
    * - Disabled arc A1 to X
-     - ``u_clocks/u_ring_mux/u_cell``
-     - The case analysis already blocks the ring mux's test input, but OpenSTA still carried ``clk_fetch`` through
-       it to the ring registers, and ``check_setup`` found two clocks there.
-   * - Generated clock ``clk_pair``, divide by 2
-     - ``u_clocks/u_pair_mux/u_cell/X``
-     - Defined on the test mux output rather than on the divider flop, because the clock tree builder crashes on a
-       clock generated at a register's own output. In this mode the mux passes the divider.
-   * - Generated clock ``clk_quad``, divide by 4
-     - ``u_clocks/u_quad_mux/u_cell/X``
-     - As for ``clk_pair``. The quad flop toggles only where ``clk_pair`` rises, so its rising edges fall on
-       ``clk_fetch`` edges 0, 4, 8 and so on, as ``-divide_by 4`` assumes.
-   * - Generated clock ``clk_pair_out``, divide by 1
-     - Port ``clk_pair_out``, from ``u_clocks/u_pair_mux/u_cell/X``
-     - The pixel clock forwarded to the LVDS transmitter, ``clk_pair`` buffered to its pin. The pixel outputs are
-       timed against it at the pin, and its latency comes out of the transmitter's budget.
+     - ``u_clocks/u_ring_mux/u_cell`` and ``u_clocks/u_forward_mux/u_cell``
+     - The case analysis already blocks the muxes' test inputs, but OpenSTA still carried ``clk_fetch`` through the
+       ring mux to the ring registers, and ``check_setup`` found two clocks there. The forward mux gets the same cut,
+       since its test input is a ``clk_fetch`` leaf.
+   * - Generated clock ``clk_pair``, ``-edges {1 2 5}``
+     - ``u_clocks/u_pair_gate/u_cell/GCLK``, from port ``clk_fetch``
+     - The gate passes every second ``clk_fetch`` pulse, so ``clk_pair`` rises with every second ``clk_fetch``
+       rising edge and falls half a ``clk_fetch`` period later, where the SRAM macros launch their read data.
+   * - Generated clock ``clk_quad``, ``-edges {1 2 9}``
+     - ``u_clocks/u_quad_gate/u_cell/GCLK``, from port ``clk_fetch``
+     - As for ``clk_pair``, with every fourth pulse, so every rising edge of ``clk_quad`` is also one of
+       ``clk_pair``.
+   * - Generated clock ``clk_pair_out``, divide by 2
+     - Port ``clk_pair_out``, from the clock pin of ``forward_clock`` in ``u_clocks``
+     - The pixel clock forwarded to the LVDS transmitter. The flop on the ``clk_fetch`` tree is high for the
+       ``clk_fetch`` cycle after each edge that the ``clk_pair`` gate passes, so it rises with ``clk_pair``. STA takes
+       that phase from this definition, and the assertion ``forward_clock == !fetch_phase[0]`` in the clock unit
+       checks it. The pixel outputs are timed against it at the pin, and its latency comes out of the transmitter's
+       budget.
    * - ``set_max_delay 11.3 -ignore_clock_latency`` and ``set_false_path -hold``
      - From ``clk_ring`` to ``clk_fetch``, ``clk_pair`` and ``clk_quad``
      - ``clk_ring`` is asynchronous to the video clocks. Every crossing is a held bus qualified by a toggle through
@@ -781,11 +845,12 @@ Neither has a multicycle path.
      - Reason
    * - Case analysis 1
      - ``test_mode``
-     - Every test mux selects the delayed ``clk_fetch`` pin and the reset synchronizers are bypassed, so all four
-       trees and both reset pins belong to ``clk_fetch``. ``scan_en`` stays free, so shift and capture paths are
-       both timed.
+     - The video clock gates are open, the ring mux selects the ``clk_fetch`` pin trunk, ``clk_pair_out`` carries
+       its flop's ``clk_fetch`` leaf and the reset synchronizers are bypassed, so all four trees, the forwarded clock
+       and both reset pins belong to ``clk_fetch``. ``scan_en`` stays free, so shift and capture paths are both
+       timed.
    * - Generated clock ``clk_pair_out``, divide by 1
-     - Port ``clk_pair_out``, from ``u_clocks/u_pair_mux/u_cell/X``
+     - Port ``clk_pair_out``, from input A1 of ``u_clocks/u_forward_mux/u_cell``
      - The pixel clock pin forwards the scan clock in this mode, so it is a clock and carries no output delay.
 
 Paths inside one clock

@@ -19,14 +19,10 @@ proc clock_arrival {pin corner} {
 }
 
 # Clock pins of every register and macro, grouped by the clock that reaches them
-# The divider flops are clocked from the pin ahead of the trees and start no data path, so they are no sinks of
-# any tree and stay out of the figures.
 proc clock_sinks {} {
   sta::worst_slack_cmd max
   set sinks [dict create]
   foreach pin [all_registers -clock_pins] {
-    set name [get_full_name $pin]
-    if {[string match u_clocks/u_*_divider/* $name]} continue
     foreach clock [get_property $pin clocks] {
       dict lappend sinks [get_name $clock] $pin
     }

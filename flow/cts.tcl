@@ -33,106 +33,95 @@ proc net_driver {net} {
 }
 
 # Clock unit
-# The delay element, both dividers and the four test muxes sit together in the middle of the core, where every tree
-# starts, and are fixed there. The rest of the clock unit (divider enables, phase counters, reset synchronizers) is
-# moved beside them, so that no divider output runs far. The placer leaves them wherever their data pins pull.
+# The three video clock gates and the ring mux sit together in the middle of the core, where the pin trunk ends and
+# every tree starts, and are fixed there. The rest of the clock unit (gate enables, phase counters, reset
+# synchronizers) is moved beside them, so that no enable runs far. The forwarded-clock flop and its mux go to the
+# pixel output registers instead.
 set core [$block getCoreArea]
 set unit_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $units}]
 set unit_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $units}]
 set clock_unit {}
-foreach pattern {u_clocks/u_delay_* u_clocks/u_*_divider/divided* u_clocks/u_*_mux/u_cell} {
-  # Sorted by name: the handles' own text holds their addresses, which differ from one run to the next.
-  set names [lmap inst [$block getInsts] { expr {[string match $pattern [$inst getName]] ? [$inst getName] : [continue]} }]
-  foreach name [lsort $names] {
-    lappend clock_unit [$block findInst $name]
+foreach name {u_clocks/u_fetch_gate/u_cell u_clocks/u_pair_gate/u_cell u_clocks/u_quad_gate/u_cell u_clocks/u_ring_mux/u_cell} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 20 "no clock unit cell $name"
   }
+  lappend clock_unit $inst
 }
-if {[llength $clock_unit] != 8} {
-  utl::error FLW 20 "expected 8 clock unit cells, found [llength $clock_unit]"
+set forward_cells [lmap inst [$block getInsts] {
+  expr {[regexp {^u_clocks/(forward_clock|u_forward_mux/)} [$inst getName]] ? $inst : [continue]}
+}]
+if {[llength $forward_cells] != 2} {
+  utl::error FLW 21 "expected the forwarded-clock flop and its mux, found [llength $forward_cells] cells"
 }
 
-# The muxes drive the trunks of their trees, and the divider flops take the kit's reset flop with the shortest
-# clock-to-Q at ss (dfrtp_2, 0.06 ns under dfrtp_1). Both are resized before the cells are placed and fixed.
-foreach inst $clock_unit {
-  if {[string match u_clocks/u_*_mux/u_cell [$inst getName]]} {
-    replace_cell [$inst getName] sky130_fd_sc_hd__mux2_8
-  }
-  if {[string match u_clocks/u_*_divider/divided* [$inst getName]]} {
-    replace_cell [$inst getName] sky130_fd_sc_hd__dfrtp_2
-  }
-}
+# The ring mux drives the trunk of its tree, and the forward mux the clk_pair_out pin.
+replace_cell u_clocks/u_ring_mux/u_cell sky130_fd_sc_hd__mux2_8
+replace_cell u_clocks/u_forward_mux/u_cell sky130_fd_sc_hd__mux2_8
 set index 0
 foreach inst $clock_unit {
-  $inst setLocation [expr {round(($unit_x + 12.0 * ($index % 4)) * $units)}] \
-    [expr {round(($unit_y + 2.72 * 2 * ($index / 4)) * $units)}]
+  $inst setLocation [expr {round(($unit_x + 12.0 * $index) * $units)}] [expr {round($unit_y * $units)}]
   incr index
 }
 foreach inst [$block getInsts] {
-  if {[string match u_clocks/* [$inst getName]] && [lsearch -exact $clock_unit $inst] < 0} {
+  if {[string match u_clocks/* [$inst getName]] && [lsearch -exact $clock_unit $inst] < 0
+      && [lsearch -exact $forward_cells $inst] < 0} {
     $inst setLocation [expr {round(($unit_x + 6.0 * ($index % 8)) * $units)}] \
       [expr {round(($unit_y - 2.72 * (2 + $index / 8)) * $units)}]
     incr index
   }
 }
-detailed_placement
-foreach inst $clock_unit {
-  $inst setPlacementStatus FIRM
+
+# Forwarded clock
+# The flop and its mux go beside the register of pix_data[0], so that the flop's clk_fetch leaf is the one nearest the
+# pixel output registers, and the forwarded clock and the pixel outputs run the same wire buffers to their pins.
+set inst [net_driver [[$block findBTerm {pix_data[0]}] getNet]]
+while {$inst ne "NULL" && [$inst findITerm CLK] eq "NULL"} {
+  set inst [net_driver [[$inst findITerm A] getNet]]
 }
+if {$inst eq "NULL"} {
+  utl::error FLW 23 "no register drives pix_data\[0\]"
+}
+lassign [location_um $inst] pixel_x pixel_y
+foreach cell $forward_cells {
+  $cell setLocation [expr {round(($pixel_x - 8.0 * [lsearch -exact $forward_cells $cell]) * $units)}] \
+    [expr {round(($pixel_y + 5.44) * $units)}]
+}
+detailed_placement
+foreach cell [concat $clock_unit $forward_cells] {
+  $cell setPlacementStatus FIRM
+}
+utl::report "forwarded clock beside [$inst getName] at [format {%.1f %.1f} $pixel_x $pixel_y]"
 
 # Trunks from the pins
-# The clk_fetch and clk_ring pins are on the south edge, so their nets run about 0.9 mm to the clock unit. The wide
-# upper metal is cheap next to a buffer's own delay, so each net gets one clock buffer for each 600 um, from the pin
-# toward the unit. Without one, the clk_ring pin drove 228 fF against its driver's 199 fF limit in run r12. With one
-# for each millimetre, the divider flops' clock pins at the end of r17's 868 um buffer net saw 160 ps of slew at tt,
-# against sign-off's 150 ps. The second buffer puts 0.17 ns on every tree's insertion at ss (r17's placement, at the
-# clock tree stage); one buffer half way instead left the pin's driver with 434 um of wire and put on 0.47 ns.
-foreach {port load} {clk_fetch u_clocks/u_delay_0/A clk_ring u_clocks/u_ring_mux/u_cell/A0} {
+# The clk_fetch and clk_ring pins are on the south edge, so their nets run about 0.9 mm to the clock unit, on the wide
+# rule. Each gets one clkbuf_16 at the pin. Without one, the clk_ring pin drove 228 fF against its driver's 199 fF
+# limit in run r12. Release 1.0 had a second buffer half way on clk_fetch, which kept the far end's slew under 150 ps
+# at tt for the divider flops there. The gates' and the muxes' clock inputs carry no such limit, and one buffer saved
+# 0.21 ns on every video tree at ss on the first 1.1 placement (clk_fetch's latest register 3.37 ns against 3.17 ns),
+# for a slew of 0.23 ns at tt at the gates on placement parasitics.
+foreach {port load} {clk_fetch u_clocks/u_fetch_gate/u_cell/CLK clk_ring u_clocks/u_ring_mux/u_cell/A0} {
   set load_pin [[$block findInst [file dirname $load]] findITerm [file tail $load]]
   set pin_box [[$block findBTerm $port] getBBox]
   set pin_location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}] [expr {[$core yMin] / double($units) + 5}]]
-  set unit_location [location_um [$load_pin getInst]]
-  set trunk_stages [expr {int(ceil([distance_um $pin_location $unit_location] / 600.0))}]
-  for {set stage 0} {$stage < $trunk_stages} {incr stage} {
-    set fraction [expr {double($stage) / $trunk_stages}]
-    set x [expr {[lindex $pin_location 0] + $fraction * ([lindex $unit_location 0] - [lindex $pin_location 0])}]
-    set y [expr {[lindex $pin_location 1] + $fraction * ([lindex $unit_location 1] - [lindex $pin_location 1])}]
-    insert_buffer -net [get_nets [[$load_pin getNet] getName]] -buffer_cell $clock_buffer -location [list $x $y] \
-      -buffer_name ${port}_pin_buffer -net_name ${port}_trunk
-  }
+  insert_buffer -net [get_nets [[$load_pin getNet] getName]] -buffer_cell $clock_buffer -location $pin_location \
+    -buffer_name ${port}_pin_buffer -net_name ${port}_trunk
 }
-
-# Forwarded clock
-# clk_pair_out is clk_pair used as data, and the pixel outputs are timed against it at the pin. Its buffer chain is
-# taken off the root in the same way and hung on the leaf of the pixel output registers, so that the pin and those
-# registers see one edge.
-set forward_pin ""
-set inst [net_driver [[$block findBTerm clk_pair_out] getNet]]
-for {set depth 0} {$depth < 4 && $inst ne "NULL"} {incr depth} {
-  set input [$inst findITerm A]
-  if {[[$input getNet] getName] eq "clk_pair"} {
-    set forward_pin $input
-    break
-  }
-  set inst [net_driver [$input getNet]]
-}
-if {$forward_pin eq ""} {
-  utl::error FLW 22 "no buffer chain from clk_pair to clk_pair_out"
-}
-$forward_pin disconnect
 
 detailed_placement
 
 # Trees
-# Every register and macro clock pin sits four clock cells below its test mux: a root buffer beside the mux, a trunk
-# buffer for its part of the die, a branch buffer, and right above it either a leaf buffer or a clock gate. A clock
-# gate whose registers spread wider than one leaf is cloned, one copy for each leaf, with the same enables. The kit's
-# gate drives like a clkbuf_4, so a gate that drove a buffer tree of its own was a level deeper and 0.9 ns slow, and
-# its registers had to be padded against the ungated ones. Leaves and branches are found by splitting the sinks at
-# the median of their longer spread until each group is small enough. Leaf and branch buffers go to the centre of
-# what they drive. Each trunk buffer goes half way from its mux to its branches, and at most 400 um. Without the
-# root buffers, the mux drove the trunks itself: beside the mux, the long trunk nets spread the branches' arrivals by
-# 0.75 ns at ss, a third of the way out the clk_fetch mux's net reached 0.90 ns of slew, and with the trunks held
-# within 200 um, the trunk nets reached 0.94 ns.
+# Every register and macro clock pin sits four clock cells below its clock gate or mux in the clock unit: a root
+# buffer beside the unit, a trunk buffer for its part of the die, a branch buffer, and right above it either a leaf
+# buffer or a clock gate. A clock gate whose registers spread wider than one leaf is cloned, one copy for each leaf,
+# with the same enables. The kit's gate drives like a clkbuf_4, so a gate that drove a buffer tree of its own was a
+# level deeper and 0.9 ns slow, and its registers had to be padded against the ungated ones. Leaves and branches are
+# found by splitting the sinks at the median of their longer spread until each group is small enough. Leaf and
+# branch buffers go to the centre of what they drive. Each trunk buffer goes half way from the unit to its branches,
+# and at most 400 um. Without the root buffers, the unit drove the trunks itself: the long trunk nets spread the
+# branches' arrivals by 0.75 ns at ss, a third of the way out the clk_fetch net reached 0.90 ns of slew, and with the
+# trunks held within 200 um, the trunk nets reached 0.94 ns. Three branches a trunk instead of five, for shorter
+# trunk nets, made the latest registers 0.1 ns later on the first 1.1 placement, since the roots then drove more.
 # Leaf loads follow sign-off's clock-pin slew limit at tt (150 ps), read on r17's routed and extracted block: a copy
 # of the clock gate (sdlclkp_4) reached 0.120 ns at most with 3 to 5 registers, 0.135 ns with 6 to 8 and 0.213 ns
 # with 12 to 14 (166 of its 213 leaves over), a clkbuf_16 leaf 0.131 ns with 18 to 20, and a clkbuf_8 leaf 0.124 ns
@@ -324,23 +313,6 @@ foreach {name root_net} {fetch clk_fetch_g pair clk_pair quad clk_quad ring clk_
   build_tree $name $root_net
 }
 
-set inst [net_driver [[$block findBTerm {pix_data[0]}] getNet]]
-while {$inst ne "NULL" && [$inst findITerm CLK] eq "NULL"} {
-  set inst [net_driver [[$inst findITerm A] getNet]]
-}
-if {$inst eq "NULL"} {
-  utl::error FLW 23 "no register drives pix_data\[0\]"
-}
-# The chain hangs on a buffer of its own beside that register's leaf, driven by the leaf's branch, so that it sits at
-# the leaf's depth. Hung on the leaf itself in r17, the chain's far input stretched the leaf net to 943 x 250 um and
-# the pixel registers on it saw 296 ps of clock slew at tt, against sign-off's 150 ps.
-set leaf [net_driver [[$inst findITerm CLK] getNet]]
-set leaf_input [$leaf findITerm [expr {[$leaf findITerm A] ne "NULL" ? "A" : "CLK"}]]
-set forward [add_clock_buffer clock_pair_forward sky130_fd_sc_hd__clkbuf_16 [location_um $leaf]]
-[lindex $forward 2] connect [$leaf_input getNet]
-$forward_pin connect [[[[lindex $forward 2] getInst] findITerm X] getNet]
-utl::report "clk_pair_out taken from [[$leaf_input getNet] getName], beside [$leaf getName], the clock of [$inst getName]"
-
 detailed_placement
 set_propagated_clock [all_clocks]
 
@@ -491,6 +463,7 @@ proc pad_branches {step} {
   }
   set pads 0
   dict for {branch figures} $means {
+    if {$branch in $::unpadded_branches} continue
     lassign $figures clock mean high
     set count [expr {min(int(round(([dict get $latest $clock] - $mean) / $step)),
                          int(floor(([dict get $clock_max $clock] - $high) / $step)))}]
@@ -512,88 +485,48 @@ proc pad_branches {step} {
   return $pads
 }
 
+# The branch above the forwarded-clock flop gets no pads: a pad there would delay clk_pair_out against the pixel
+# outputs, whose hold at the pin has no margin to spare.
+set forward_leaf [net_driver [[[$block findInst [[lindex $forward_cells 0] getName]] findITerm CLK] getNet]]
+if {$forward_leaf eq "NULL" || [$forward_leaf findITerm A] eq "NULL"} {
+  utl::error FLW 24 "the forwarded-clock flop hangs on no leaf buffer"
+}
+set unpadded_branches [list [net_driver [[$forward_leaf findITerm A] getNet]]]
 set branch_pads 0
 foreach round {0 1} {
   utl::report "padding round $round: [pad_branches $pad_step] pads ahead of early branches"
 }
 report_clock_latencies $reports/4_1_cts_latency_padded.rpt slow
 
-# Balance of the trees below the test muxes
-# In scan shift every mux passes the delayed pin on its test input, so the trees below them must match there. The
-# test input of each mux whose tree is early gets clock buffers ahead of it, which leaves the functional clocks as
-# they are. A clkbuf_1 with one load adds about 0.2 ns at the slow corner. The kit's delay cells are kept for the
-# delay element alone: the gate-level simulation gives them 100 ps, and one of them as padding made clk_ring late
-# against the other trees in test mode, so that a synchronizer caught its data one edge early on run r05's final
-# netlist.
-set muxes {clk_fetch u_fetch_mux clk_pair u_pair_mux clk_quad u_quad_mux clk_ring u_ring_mux}
-
-proc tree_depths {muxes} {
-  estimate_parasitics -placement
-  set latencies [clock_latencies slow]
-  set depths [dict create]
-  dict for {clock mux} $muxes {
-    set root [clock_arrival [get_pins u_clocks/$mux/u_cell/X] slow]
-    dict set depths $clock [expr {[lindex [dict get $latencies $clock] 2] - $root}]
-  }
-  return $depths
+# Ring tree in scan shift
+# In scan shift every gate is open and the ring mux passes the clk_fetch pin trunk, so the ring tree must match the
+# video trees from the trunk's end. Its depth is taken from the mux input and theirs from the gates' clock pins, and
+# the ring mux's test input gets clkbuf_1 cells ahead of it, about 0.2 ns each at the slow corner, for what it lacks
+# against the video trees' average. Padded to the deepest video tree on the first 1.1 placement, the ring's latest
+# register in shift came 0.03 ns later than every video register.
+# The functional clocks stay as they are. The kit's delay cells are left out here, since the gate-level simulation
+# gives them 100 ps and one of them made clk_ring late against the other trees in test mode on run r05's final netlist.
+estimate_parasitics -placement
+set latencies [clock_latencies slow]
+set depths [dict create]
+foreach {clock start} {clk_fetch u_fetch_gate/u_cell/CLK clk_pair u_pair_gate/u_cell/CLK clk_quad u_quad_gate/u_cell/CLK
+                       clk_ring u_ring_mux/u_cell/A0} {
+  dict set depths $clock [expr {[lindex [dict get $latencies $clock] 2] - [clock_arrival [get_pins u_clocks/$start] slow]}]
 }
-
-set depths [tree_depths $muxes]
-set target [tcl::mathfunc::max {*}[dict values $depths]]
-utl::report "tree depths below the muxes (slow, mean): $depths"
-set padding 0
-dict for {clock mux} $muxes {
-  set input [[$block findInst u_clocks/$mux/u_cell] findITerm A1]
-  set location [location_um [$input getInst]]
-  set count [expr {round(([dict get $depths $clock] - $target) / -0.2)}]
-  for {set stage 0} {$stage < $count} {incr stage} {
-    set feed [$input getNet]
-    set buffer [add_clock_buffer test_clock_padding_$padding sky130_fd_sc_hd__clkbuf_1 \
-      [list [lindex $location 0] [expr {[lindex $location 1] + 3.0 * ($stage + 1)}]]]
-    $input disconnect
-    [lindex $buffer 2] connect $feed
-    $input connect [[[[lindex $buffer 2] getInst] findITerm X] getNet]
-    incr padding
-  }
-  utl::report "$clock: $count padding buffers ahead of the test input"
+set target [expr {([dict get $depths clk_fetch] + [dict get $depths clk_pair] + [dict get $depths clk_quad]) / 3.0}]
+utl::report "tree depths from the trunk's end (slow, mean): $depths"
+set input [[$block findInst u_clocks/u_ring_mux/u_cell] findITerm A1]
+set location [location_um [$input getInst]]
+set count [expr {round(([dict get $depths clk_ring] - $target) / -0.2)}]
+for {set stage 0} {$stage < $count} {incr stage} {
+  set feed [$input getNet]
+  set buffer [add_clock_buffer test_clock_padding_$stage sky130_fd_sc_hd__clkbuf_1 \
+    [list [lindex $location 0] [expr {[lindex $location 1] + 3.0 * ($stage + 1)}]]]
+  $input disconnect
+  [lindex $buffer 2] connect $feed
+  $input connect [[[[lindex $buffer 2] getInst] findITerm X] getNet]
 }
-
-# Delay element
-# In the functional mode clk_fetch passes the delay element where the divided clocks pass a divider flop. The two
-# cells of the element take the pair of sizes that brings the mean arrival at clk_fetch's registers nearest the mean
-# of the divided clocks' at the slow corner.
-# The first cell is always one of the clkdlybuf4s family. The gate-level simulation has no cell delays except the
-# 100 ps that its models give that family (the simulation models of the kit delay cells), so without one the
-# clk_fetch registers switch ahead of the divided clocks' and the clk_fetch to clk_quad paths race: in run r22,
-# resumed at 535d74d, the pair took clkbuf_2 and clkbuf_2 and sign-off's simulation of the final netlist failed
-# test=wrap at every seed (the walker's kept first-level entries read again), as r05's had with an unmodelled cell.
-detailed_placement
-set delay_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1
-  sky130_fd_sc_hd__clkdlybuf4s50_1}
-
-proc mux_offset {} {
-  estimate_parasitics -placement
-  set latencies [clock_latencies slow]
-  set fetch [lindex [dict get $latencies clk_fetch] 2]
-  set divided [expr {([lindex [dict get $latencies clk_pair] 2] + [lindex [dict get $latencies clk_quad] 2]) / 2.0}]
-  return [expr {$fetch - $divided}]
-}
-
-set best ""
-foreach first [lrange $delay_cells 1 end] {
-  replace_cell u_clocks/u_delay_0 $first
-  foreach second $delay_cells {
-    replace_cell u_clocks/u_delay_1 $second
-    set offset [mux_offset]
-    if {$best eq "" || abs($offset) < abs([lindex $best 0])} {
-      set best [list $offset $first $second]
-    }
-  }
-}
-lassign $best offset first second
-replace_cell u_clocks/u_delay_0 $first
-replace_cell u_clocks/u_delay_1 $second
-utl::report "delay element $first and $second, clk_fetch [format %+.3f $offset] ns from the divided clocks"
+utl::report "clk_ring: $count padding buffers ahead of the test input"
 
 detailed_placement
 global_connect
@@ -617,19 +550,19 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-# The clock unit, its padding and root buffers keep their sizes from here on, or the balance above would shift.
-set_dont_touch [get_cells {u_clocks/u_delay_* u_clocks/u_*_divider/divided* u_clocks/u_*_mux/*}]
+# The clock unit and the forwarded-clock cells keep their sizes from here on, or the balance above would shift.
+set_dont_touch [get_cells {u_clocks/u_*_gate/u_cell u_clocks/u_*_mux/u_cell u_clocks/forward_clock*}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
 detailed_placement
 check_legal
 estimate_parasitics -placement
 
 # Wide trunks
-# The pin trunks and the nets of the muxes, root buffers and trunk buffers are routed at twice the width and spacing
+# The pin trunks and the nets of the gates, muxes, root buffers and trunk buffers are routed at twice the width and spacing
 # on met3 and met4. Branch nets stay on the normal rule: there are about 230 of them, each within 300 um, and with
 # them on the wide rule the global route of run r14 was still in overflow after 150 extra iterations. The nets from
 # the branch pads to their branches, a few um each, stay on it too. A clock net is
-# one reached from the clock ports or the test muxes' outputs through clock cells alone. The cell types by themselves also took in 125 data nets between the clkbuf_2
+# one reached from the clock ports or the clock unit's mux outputs through clock cells alone. The cell types by themselves also took in 125 data nets between the clkbuf_2
 # cells that repair_design strings along long wires (128 nets on the rule in run r07, 3 of them clock nets), and
 # their wide spacing beside the SRAM rows gave 82 of the 161 route violations that no reroute removed in run r09.
 set clock_nets [dict create]
@@ -705,6 +638,8 @@ report_clock_latencies $reports/${stage}_latency.rpt slow
 report_clock_slack slow $reports/${stage}_slack_slow.rpt
 report_clock_slack fast $reports/${stage}_slack_fast.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+# The divided clocks are high for half a clk_fetch period, and the SRAM macros launch read data at the falling edge.
+report_check_types -min_pulse_width -violators > $reports/${stage}_pulse_width.rpt
 report_utilization $reports/${stage}_area.rpt
 report_checks -corner slow -path_delay max -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout} \
   > $reports/${stage}_paths.rpt

@@ -14,12 +14,16 @@ foreach inst [$block getInsts] {
 }
 
 # Flops left out of the chains
-# The divider flops are clocked from the pin ahead of every tree and generate clk_pair and clk_quad.
+# The forwarded-clock flop generates clk_pair_out, so it must never carry chain data in shift. Synthesis keeps the
+# register name as the start of the flop's name.
 set excluded [dict create]
 foreach inst $flops {
-  if {[regexp {^u_clocks/u_(pair|quad)_divider} [$inst getName]]} {
-    dict set excluded [$inst getName] divider
+  if {[string match u_clocks/forward_clock* [$inst getName]]} {
+    dict set excluded [$inst getName] "forwarded clock"
   }
+}
+if {[dict size $excluded] != 1} {
+  utl::error FLW 202 "found [dict size $excluded] forwarded-clock flops u_clocks/forward_clock*, expected 1"
 }
 
 # A dcu_sync is a hierarchy level with two flops, the first driving only the second. Its first stage stays a plain

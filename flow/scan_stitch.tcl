@@ -6,22 +6,19 @@ set chain_count 8
 set domains {clk_fetch clk_pair clk_quad clk_ring}
 
 # Clock roots
-# Every tree starts at one of the test muxes in the clock unit, and the mux names its domain.
+# The video trees start at the three clock gates and clk_ring's at its test mux, and the cell names its domain.
 set roots [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^u_clocks/u_(fetch|pair|quad|ring)_mux/} [$inst getName] -> domain]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        dict set roots [[$iterm getNet] getName] [list clk_$domain 0]
-      }
-    }
+foreach {domain root} {clk_fetch u_fetch_gate/u_cell clk_pair u_pair_gate/u_cell clk_quad u_quad_gate/u_cell
+                       clk_ring u_ring_mux/u_cell} {
+  set inst [$block findInst u_clocks/$root]
+  set pin [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [expr {$domain eq "clk_ring" ? "X" : "GCLK"}]]}]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    utl::error FLW 301 "no clock root for $domain: u_clocks/$root is missing or its output is open"
   }
-}
-if {[dict size $roots] != 4} {
-  utl::error FLW 301 "found [dict size $roots] of the 4 clock mux outputs in u_clocks"
+  dict set roots [[$pin getNet] getName] [list $domain 0]
 }
 
-# Walk from a clock net back through buffers, inverters and clock gates to its mux, and return the domain and
+# Walk from a clock net back through buffers, inverters and clock gates to its root, and return the domain and
 # whether the clock arrives inverted.
 proc clock_root {net} {
   global roots
@@ -36,7 +33,7 @@ proc clock_root {net} {
     }
   }
   if {$driver eq ""} {
-    utl::error FLW 302 "clock net $name has no driving cell before a test mux"
+    utl::error FLW 302 "clock net $name has no driving cell before a clock root"
   }
   set master [[$driver getMaster] getName]
   set inputs {}

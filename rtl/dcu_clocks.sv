@@ -1,8 +1,8 @@
-// Clock unit. Two toggle flops on the clk_fetch pin divide it by 2 and by 4, and the clk_quad flop toggles only
-// where clk_pair rises, so every clk_quad rising edge is also a clk_pair and a clk_fetch rising edge. A delay element
-// on the pin stands in for the dividers' clock-to-Q and is the test clock of four identical test muxes, one per tree.
-// Each domain gets its own reset synchronizer and the fast domains get phase counters, so no data path starts at a
-// divider flop.
+// Clock unit. Three identical clock gates on the clk_fetch pin start the video trees: the clk_fetch gate is always
+// open, the clk_pair gate opens for every second clk_fetch edge and the clk_quad gate for every fourth, so each
+// divided clock is clk_fetch with pulses removed and every clk_quad edge is also a clk_pair and a clk_fetch edge. The
+// gate enables come from a counter on the clk_fetch tree and stay off while the fetch domain is in reset. The
+// forwarded clk_pair_out is a flop on the clk_fetch tree loaded from the clk_pair gate's enable.
 module dcu_clocks (
   input  logic clk_fetch,
   input  logic clk_ring,
@@ -13,6 +13,7 @@ module dcu_clocks (
   output logic clk_pair,
   output logic clk_quad,
   output logic clk_ring_g,
+  output logic clk_pair_out,
   output logic rst_fetch_n,
   output logic rst_pair_n,
   output logic rst_quad_n,
@@ -22,79 +23,82 @@ module dcu_clocks (
   output logic pair_phase
 );
 
-  logic fetch_delay_middle;
-  logic fetch_delayed;
-  logic pair_divided;
-  logic quad_divided;
+  logic [1:0] gate_count;
+  logic pair_enable;
+  logic quad_enable;
+  logic forward_clock;
   logic fetch_reset_sync_n;
   logic pair_reset_sync_n;
   logic quad_reset_sync_n;
   logic ring_reset_sync_n;
   logic video_reset_sync_n;
-  logic divider_reset_n;
 
-  // Delay element, resized by the flow to the tree difference
-  sky130_fd_sc_hd__clkdlybuf4s50_1 u_delay_0 (
-    .A(clk_fetch),
-    .X(fetch_delay_middle)
-  );
-
-  sky130_fd_sc_hd__clkdlybuf4s50_1 u_delay_1 (
-    .A(fetch_delay_middle),
-    .X(fetch_delayed)
-  );
-
-  // Dividers on the pin
-  // In test mode the dividers are held in reset. Reset by rst_fetch_n, which bypasses its synchronizer there, they
-  // were clk_fetch port registers in scan shift, right at the pin and 4.86 ns ahead of the tree at ss.
-  assign divider_reset_n = fetch_reset_sync_n & ~test_mode;
-
-  dcu_clock_divider u_pair_divider (
+  // Video clock gates
+  // The test enable opens every gate in test mode, so all three trees then carry the clk_fetch pin.
+  dcu_clock_gate u_fetch_gate (
     .clk(clk_fetch),
-    .rst_n(divider_reset_n),
     .enable(1'b1),
-    .divided(pair_divided)
+    .test_enable(test_mode),
+    .gated_clk(clk_fetch_g)
   );
 
-  dcu_clock_divider u_quad_divider (
+  dcu_clock_gate u_pair_gate (
     .clk(clk_fetch),
-    .rst_n(divider_reset_n),
-    .enable(~pair_divided),
-    .divided(quad_divided)
+    .enable(pair_enable),
+    .test_enable(test_mode),
+    .gated_clk(clk_pair)
   );
 
-  // Test muxes
-  // The clk_fetch mux has both inputs on the delayed pin, so all four trees see the same root cell.
-  dcu_clock_mux u_fetch_mux (
-    .clk0(fetch_delayed),
-    .clk1(fetch_delayed),
-    .select(test_mode),
-    .clk(clk_fetch_g)
+  dcu_clock_gate u_quad_gate (
+    .clk(clk_fetch),
+    .enable(quad_enable),
+    .test_enable(test_mode),
+    .gated_clk(clk_quad)
   );
 
-  dcu_clock_mux u_pair_mux (
-    .clk0(pair_divided),
-    .clk1(fetch_delayed),
-    .select(test_mode),
-    .clk(clk_pair)
-  );
-
-  dcu_clock_mux u_quad_mux (
-    .clk0(quad_divided),
-    .clk1(fetch_delayed),
-    .select(test_mode),
-    .clk(clk_quad)
-  );
-
+  // Ring test mux
   dcu_clock_mux u_ring_mux (
     .clk0(clk_ring),
-    .clk1(fetch_delayed),
+    .clk1(clk_fetch),
     .select(test_mode),
     .clk(clk_ring_g)
   );
 
+  // Gate enables
+  // The count is 0 ahead of the first clk_fetch edge after the fetch reset ends, so that edge is the first clk_pair and
+  // clk_quad edge, where the divider flops rose before. The enables take the synchronizer's output itself, not the
+  // scan bypass, so they open exactly one edge after it releases.
+  always_ff @(posedge clk_fetch_g or negedge rst_fetch_n) begin
+    if (!rst_fetch_n) begin
+      gate_count <= 2'd0;
+    end else begin
+      gate_count <= gate_count - 2'd1;
+    end
+  end
+
+  assign pair_enable = fetch_reset_sync_n && !gate_count[0];
+  assign quad_enable = fetch_reset_sync_n && gate_count == 2'd0;
+
+  // Forwarded clock
+  // The flop is high for the clk_fetch cycle after each edge that the clk_pair gate passes, so an upset lasts one
+  // cycle. In test mode the port carries the flop's own clk_fetch leaf instead.
+  always_ff @(posedge clk_fetch_g or negedge rst_fetch_n) begin
+    if (!rst_fetch_n) begin
+      forward_clock <= 1'b0;
+    end else begin
+      forward_clock <= pair_enable;
+    end
+  end
+
+  dcu_clock_mux u_forward_mux (
+    .clk0(forward_clock),
+    .clk1(clk_fetch_g),
+    .select(test_mode),
+    .clk(clk_pair_out)
+  );
+
   // Reset synchronizers
-  // The pair and quad synchronizers only see edges once the dividers run, so they release at fixed divider edges.
+  // The pair and quad synchronizers see no edge until the gates open, so they release at fixed clk_fetch edges.
   dcu_sync u_fetch_reset_sync (
     .clk(clk_fetch_g),
     .rst_n(rst_video_n),
@@ -152,21 +156,25 @@ module dcu_clocks (
       pair_phase <= 1'b1;
     end else begin
       pair_phase <= ~pair_phase;
-      assert (test_mode || pair_phase == quad_divided);
     end
   end
 
   // Phase checks
-  // The fetch check runs at the falling edge of the pin, when the dividers and the counter have both settled.
-  always_ff @(negedge clk_fetch or negedge rst_fetch_n) begin
-    if (!rst_fetch_n) begin
-    end else begin
-      assert (test_mode || fetch_phase == {~quad_divided, ~pair_divided});
+  // They run at the falling edge of the pin, when the counters and the forwarded clock have settled. The phase
+  // counters count the other way from the gate count, and the forwarded clock is high exactly after a clk_pair edge.
+  always_ff @(negedge clk_fetch) begin
+    if (rst_fetch_n && !test_mode) begin
+      assert (fetch_phase == ~gate_count);
+      assert (forward_clock == !fetch_phase[0]);
+    end
+    if (rst_pair_n && !test_mode) begin
+      assert (pair_phase == fetch_phase[1]);
     end
   end
 
+  // The gate enables are still those of the cycle before the edge here.
   always_ff @(posedge clk_quad) begin
-    assert (clk_pair);
+    assert (test_mode || pair_enable);
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// Pixel and fault output registers, and the forwarded pair clock
+// Pixel and fault output registers
 module dcu_pixel_out (
   input  logic        clk_pair,
   input  logic        rst_pair_n,
@@ -15,14 +15,11 @@ module dcu_pixel_out (
   output logic        pix_de,
   output logic        pix_hsync,
   output logic        pix_vsync,
-  output logic        clk_pair_out,
   output logic        fault_translation,
   output logic        fault_underrun,
   output logic        fault_crc,
   output logic        fault_bus
 );
-
-  assign clk_pair_out = clk_pair;
 
   // Pixel pins
   always_ff @(posedge clk_pair or negedge rst_pair_n) begin

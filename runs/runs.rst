@@ -18,7 +18,9 @@ second row is its route database resumed from the ECO at 535d74d in a scratch ch
 repeated r22's stages to the route, and its WNS is its ECO's own figure before repair. r24's, r27's and r29's figures are sign-off's,
 from clean checkouts (r27's sign-off step read a60e8fe's pending list, see its record). r25 and r26 were stopped by
 hand when the next change was ready; where they stood was not recorded. r28 is the ECO of 54b98b4 and the stages
-after it on r24's routed database in a scratch checkout; its final DEF is byte-equal to r27's.
+after it on r24's routed database in a scratch checkout; its final DEF is byte-equal to r27's. r30 is release 1.1's first
+placement and its clock tree stage run seven times on it from the uncommitted working tree whose scripts landed with
+its record; WNS is v7's at the clock tree stage and hold is the pixel pins' before the hold sessions, at ss.
 
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 run  stage reached                   commit   WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC       area (um2)       record
@@ -53,6 +55,7 @@ r26  make signoff, stopped by hand   d6cd226  not read   -         not read   no
 r27  make signoff, SIGNOFF PASS      54b98b4  +0.411     0         +0.038     0         0 router  508,267 (cells)  r25_r28_eco_closing.rst
 r28  ECO on r24 route, PASS          54b98b4  +0.411     0         +0.038     0         0 router  508,267 (cells)  r25_r28_eco_closing.rst
 r29  release 1.0, SIGNOFF PASS       90de27f  +0.411     0         +0.038     0         0 router  508,267 (cells)  r29_release_1_0.rst
+r30  clock tree stage, 7 variants    (work)   +1.283     0         -0.934     not run   not run   490,520 (cells)  r30_clock_gates_tree_stage.rst
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dcu.toml --record`` (the ``make signoff`` target); the

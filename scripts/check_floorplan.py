@@ -33,7 +33,13 @@ PIN_RULES = [
 FLOP = re.compile(r"^sky130_fd_sc_hd__s?e?df")
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__se?df")
 CLOCK_GATE = re.compile(r"__s?dlclkp")
-MUX_ROOT = re.compile(r"^u_clocks/u_(fetch|pair|quad|ring)_mux/")
+CLOCK_ROOTS = {
+    "u_clocks/u_fetch_gate/u_cell": "clk_fetch",
+    "u_clocks/u_pair_gate/u_cell": "clk_pair",
+    "u_clocks/u_quad_gate/u_cell": "clk_quad",
+    "u_clocks/u_ring_mux/u_cell": "clk_ring",
+}
+FORWARD_FLOP = "u_clocks/forward_clock"
 
 
 class Check:
@@ -268,8 +274,8 @@ def clock_domain(net, cache, depth=0):
     driver = driver_of(net)
     if driver is None or depth > 40:
         domain = None
-    elif MUX_ROOT.match(driver.getInst().getName()):
-        domain = "clk_" + MUX_ROOT.match(driver.getInst().getName()).group(1)
+    elif driver.getInst().getName() in CLOCK_ROOTS:
+        domain = CLOCK_ROOTS[driver.getInst().getName()]
     else:
         inst = driver.getInst()
         inputs = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms()
@@ -329,8 +335,9 @@ def check_scan(block, chain_path, check):
     flops = {inst.getName(): inst for inst in block.getInsts() if FLOP.match(inst.getMaster().getName())}
     scan = {name for name, inst in flops.items() if SCAN_FLOP.match(inst.getMaster().getName())}
 
-    # Flops kept out of the chains: dividers and the first stage of each two-flop synchronizer
-    kept = {name for name in flops if re.match(r"u_clocks/u_(pair|quad)_divider", name)}
+    # Flops kept out of the chains: the forwarded-clock flop and the first stage of each two-flop synchronizer
+    forward = {name for name in flops if name.startswith(FORWARD_FLOP)}
+    kept = set(forward)
     by_parent = {}
     for name, inst in flops.items():
         by_parent.setdefault(name.rsplit("/", 1)[0], []).append(inst)
@@ -349,10 +356,12 @@ def check_scan(block, chain_path, check):
     kept |= first_stages
 
     problems = []
+    if len(forward) != 1:
+        problems.append(f"found {len(forward)} forwarded-clock flops {FORWARD_FLOP}*, expected 1")
     for name in sorted(set(flops) - scan - kept):
         problems.append(f"{name} ({flops[name].getMaster().getName()}) is neither a scan flop nor kept out")
     for name in sorted(kept & scan):
-        problems.append(f"{name} is a divider or synchronizer first stage but was made a scan flop")
+        problems.append(f"{name} is the forwarded-clock flop or a synchronizer first stage but was made a scan flop")
     check.rule("scan flops", problems)
 
     # Chain list

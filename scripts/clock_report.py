@@ -12,13 +12,14 @@ CORNERS = ["ss_100C_1v60", "ff_n40C_1v95"]
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_report.tcl")
 
 
-def run_session(database, mode, corner, spef_dir, out_dir, timeout):
+def run_session(database, mode, corner, spef_dir, insertion_limit, out_dir, timeout):
     name = f"{mode}_{corner}"
     rows = os.path.join(out_dir, f"{name}.tsv")
     log = os.path.join(out_dir, f"{name}.log")
     if os.path.exists(rows):
         os.remove(rows)
-    environment = dict(os.environ, CLOCK_DB=database, CLOCK_MODE=mode, CLOCK_CORNER=corner, CLOCK_ROWS=rows)
+    environment = dict(os.environ, CLOCK_DB=database, CLOCK_MODE=mode, CLOCK_CORNER=corner, CLOCK_ROWS=rows,
+                       CLOCK_INSERTION_LIMIT=str(insertion_limit))
     if spef_dir:
         environment["CLOCK_SPEF"] = os.path.join(spef_dir, f"{corner}.spef")
     with open(log, "w") as output:
@@ -37,6 +38,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("database", help="database with a built clock tree")
     parser.add_argument("--spef-dir", help="folder with CORNER.spef for each corner; else placement estimates")
+    parser.add_argument("--insertion-limit", type=float, default=3.5,
+                        help="insertion delay limit in ns (3.5 for the routed block; lower for an earlier stage)")
     parser.add_argument("--out", default="build/scripts/clock_report", help="folder for the logs")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each session")
     args = parser.parse_args()
@@ -53,25 +56,33 @@ def main():
 
     # One corner per openroad session, four sessions of one thread each.
     with ThreadPoolExecutor(max_workers=4) as pool:
-        jobs = [pool.submit(run_session, args.database, mode, corner, args.spef_dir, args.out, args.timeout)
+        jobs = [pool.submit(run_session, args.database, mode, corner, args.spef_dir, args.insertion_limit, args.out,
+                            args.timeout)
                 for mode in MODES for corner in CORNERS]
         sessions = [job.result() for job in jobs]
 
+    # Each session gives four domain rows and six pair rows, and a func session a row for the pixel pins.
     failed = []
     domains = []
     pairs = []
+    pixels = []
     for name, code, rows, log in sessions:
         if rows is None:
             failed.append(f"{name}: no figures ({code}), see {log}")
             continue
-        if code == 0 and len(rows) != 10:
-            failed.append(f"{name}: {len(rows)} rows of figures instead of 10, see {log}")
+        expected = 11 if name.startswith("func_") else 10
+        if code == 0 and len(rows) != expected:
+            failed.append(f"{name}: {len(rows)} rows of figures instead of {expected}, see {log}")
         if code != 0:
             with open(log) as output:
                 misses = [line[5:].strip() for line in output if line.startswith("MISS ")]
             failed.extend(f"{name}: {miss}" for miss in misses or [f"exit {code}, see {log}"])
+        tables = {"domain": domains, "pair": pairs, "pins": pixels}
         for row in rows:
-            (domains if row[0] == "domain" else pairs).append(row[1:])
+            if row[0] not in tables:
+                failed.append(f"{name}: cannot read the row {row}, see {log}")
+                continue
+            tables[row[0]].append(row[1:])
 
     print(f"Clock report of {args.database}")
     if args.spef_dir:
@@ -90,7 +101,14 @@ def main():
         print(f"{mode:6} {corner:13} {launch:10} {capture:10} {endpoints:>9} {figures[0]:>16} {figures[1]:>15} "
               f"{figures[2]:>14}  {result}")
     print()
-    print("Targets: skew 0.6 ns, insertion 3.5 ns, arrival difference 0.6 ns, slack not negative.")
+    print(f"{'mode':6} {'corner':13} {'outputs':8} {'ports':>6} {'timed':>6} {'hold_slack_ns':>14} {'worst_port':14} "
+          f"{'negative':>9}  result")
+    for mode, corner, ports, timed, worst, port, negative, result in pixels:
+        figure = f"{float(worst):.3f}" if worst != "-" else "-"
+        print(f"{mode:6} {corner:13} {'pix_*':8} {ports:>6} {timed:>6} {figure:>14} {port:14} {negative:>9}  {result}")
+    print()
+    print(f"Targets: skew 0.6 ns, insertion {args.insertion_limit:g} ns, arrival difference 0.6 ns, slack not negative "
+          f"(pixel pins: hold in func).")
     for line in failed:
         print(f"FAIL {line}")
     if failed:

@@ -5,7 +5,14 @@ set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 set skew_target 0.6
 set insertion_target 3.5
+if {[info exists ::env(CLOCK_INSERTION_LIMIT)] && $::env(CLOCK_INSERTION_LIMIT) ne ""} {
+  set insertion_target $::env(CLOCK_INSERTION_LIMIT)
+  if {![string is double -strict $insertion_target]} {
+    error "insertion limit $insertion_target is not a number"
+  }
+}
 set arrival_target 0.6
+set pixel_pin_count 51
 set failures {}
 
 # Corner
@@ -37,8 +44,9 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 
 # Constraints
 # The SDC is read as before the tree, so its port delays count from the clock edge rather than from a register's
-# clock pin. Only paths between registers are judged here, and in shift mode an input delay referred to a clock pin
-# on scan_en, which also opens the clock gates, makes OpenSTA's search from the registers run without end.
+# clock pin. In shift mode an input delay referred to a clock pin on scan_en, which also opens the clock gates, makes
+# OpenSTA's search from the registers run without end. Paths between registers are judged here, and the pixel
+# outputs, whose delays refer to clk_pair_out itself and not to a register.
 read_sdc constraints/dcu_$mode.sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
@@ -46,16 +54,22 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 }
 
 # Tree of each clock net
-# A sink belongs to the tree of the test mux that it traces back to through buffers, inverters and clock gates. The
-# depth counts the buffers and inverters on the way, so a sink of depth 0 hangs on the mux without a tree.
+# A sink belongs to the tree of the root that it traces back to through buffers, inverters and clock gates. The video
+# trees start at their clock gates and clk_ring's at its test mux. The depth counts the buffers and inverters on the
+# way, so a sink of depth 0 hangs on its root without a tree.
 set block [ord::get_db_block]
 set trees [dict create]
-foreach tree {fetch pair quad ring} {
-  set net [[[$block findInst u_clocks/u_${tree}_mux/u_cell] findITerm X] getNet]
-  dict set trees [$net getName] [list clk_$tree 0]
+foreach {domain root output} {clk_fetch u_fetch_gate GCLK clk_pair u_pair_gate GCLK clk_quad u_quad_gate GCLK
+                              clk_ring u_ring_mux X} {
+  set inst [$block findInst u_clocks/$root/u_cell]
+  if {$inst eq "NULL" || [$inst findITerm $output] eq "NULL" || [[$inst findITerm $output] getNet] eq "NULL"} {
+    error "no clock root u_clocks/$root/u_cell/$output for $domain"
+  }
+  dict set trees [[[$inst findITerm $output] getNet] getName] [list $domain 0]
 }
-set pin_net [[$block findBTerm clk_fetch] getNet]
-dict set trees [$pin_net getName] [list pin 0]
+foreach port {clk_fetch clk_ring} {
+  dict set trees [[[$block findBTerm $port] getNet] getName] [list pin 0]
+}
 
 proc tree_of {net} {
   global trees
@@ -93,9 +107,8 @@ proc tree_of {net} {
 }
 
 # Sinks
-# The divider flops are clock generators, clocked from the pin ahead of every tree, so they are kept out of the skew
-# and insertion figures. The clk_pair and clk_quad arrivals still count their clock-to-output through the source
-# latency of the generated clocks.
+# Every register and macro clock pin counts, the forwarded-clock flop among the clk_fetch sinks. The arrivals of the
+# generated clocks include their source latency, so every insertion is measured from the clock pin.
 set domains {clk_fetch clk_pair clk_quad clk_ring}
 foreach domain $domains {
   set sinks($domain) {}
@@ -106,12 +119,9 @@ set arrival_early [dict create]
 set unbuffered 0
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
-  if {[regexp {^u_clocks/u_(pair|quad)_divider/} $name]} {
-    continue
-  }
   lassign [tree_of [[sta::sta_to_db_pin $pin] getNet]] domain depth
   if {$domain eq "pin"} {
-    lappend failures "$name is clocked from the clk_fetch pin ahead of the trees"
+    lappend failures "$name is clocked from a clock pin ahead of the trees"
     continue
   }
   set late [get_property $pin arrival_max_rise]
@@ -131,14 +141,18 @@ foreach pin [all_registers -clock_pins] {
   dict set capture_cells($domain) [get_full_name $cell] $cell
 }
 if {$unbuffered} {
-  lappend failures "$unbuffered sinks hang on a test mux output without a clock tree"
+  lappend failures "$unbuffered sinks hang on a clock root without a clock tree"
 }
 
 # Skew and insertion per domain
 # Skew is the spread of arrivals within one analysis, late against late and early against early, because the 5%
-# derate between them is already paid in every slack.
+# derate between them is already paid in every slack. The forwarded-clock flop counts for insertion but not for skew:
+# it generates clk_pair_out, takes data only from the gate enables, and its branch is left early on purpose, because
+# the pixel pins' hold is checked against the clock that it launches.
 puts "\nclock report, mode $mode, corner $corner, parasitics $parasitics"
-puts "database $database\n"
+puts "database $database"
+puts [format "limits: insertion %.2f ns, skew %.2f ns, arrival difference %.2f ns\n" $insertion_target $skew_target \
+        $arrival_target]
 puts [format "%-10s %6s %13s %8s  %s" domain sinks insertion_ns skew_ns result]
 set rows {}
 foreach domain $domains {
@@ -147,8 +161,12 @@ foreach domain $domains {
     continue
   }
   set lates [lmap pin $sinks($domain) {dict get $arrival_late [get_full_name $pin]}]
-  set earlies [lmap pin $sinks($domain) {dict get $arrival_early [get_full_name $pin]}]
   set insertion [tcl::mathfunc::max {*}$lates]
+  set registers [lmap pin $sinks($domain) {
+    expr {[string match u_clocks/forward_clock* [get_full_name $pin]] ? [continue] : $pin}
+  }]
+  set lates [lmap pin $registers {dict get $arrival_late [get_full_name $pin]}]
+  set earlies [lmap pin $registers {dict get $arrival_early [get_full_name $pin]}]
   set skew [expr {max([tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$lates],
                       [tcl::mathfunc::max {*}$earlies] - [tcl::mathfunc::min {*}$earlies])}]
   set result ok
@@ -240,6 +258,54 @@ foreach {launch capture} {clk_fetch clk_pair clk_pair clk_fetch clk_fetch clk_qu
           $setup_slack $hold_slack $result]
   lappend rows [list pair $mode $corner $launch $capture [llength $setup_ends] $signed $setup_slack $hold_slack \
                   $result]
+}
+
+# Pixel pins
+# In func the pixel outputs are timed against clk_pair_out at its pin. That clock runs through the forwarded-clock
+# flop, so the common clock path ends at the pin trunk and their hold depends on the clk_fetch and clk_pair trees at
+# the east edge. Every one of the 51 pins must have a hold check, and none may be negative.
+if {$mode eq "func"} {
+  set pixel_ports [get_ports -quiet pix_*]
+  set pixel_slacks [dict create]
+  if {[llength $pixel_ports]} {
+    foreach path_end [find_timing_paths -to $pixel_ports -path_delay min -group_path_count 1000 \
+                        -endpoint_path_count 1] {
+      dict set pixel_slacks [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]
+    }
+  }
+  set result ok
+  set worst -
+  set worst_port -
+  set negative 0
+  if {[llength $pixel_ports] != $pixel_pin_count} {
+    lappend failures "found [llength $pixel_ports] pixel ports pix_*, expected $pixel_pin_count"
+    set result MISS
+  }
+  if {[dict size $pixel_slacks] != [llength $pixel_ports]} {
+    lappend failures "[expr {[llength $pixel_ports] - [dict size $pixel_slacks]}] of [llength $pixel_ports] pixel\
+                      pins have no hold check"
+    set result MISS
+  }
+  dict for {port slack} $pixel_slacks {
+    if {$worst eq "-" || $slack < $worst} {
+      set worst $slack
+      set worst_port $port
+    }
+    if {$slack < 0} {
+      incr negative
+    }
+  }
+  if {$negative} {
+    set result MISS
+    lappend failures [format "pixel pins: hold slack %.3f ns at %s, %d of %d pins negative" $worst $worst_port \
+                        $negative [dict size $pixel_slacks]]
+  }
+  puts ""
+  puts [format "%-12s %6s %6s %14s %-14s %9s  %s" outputs ports timed hold_slack_ns worst_port negative result]
+  puts [format "%-12s %6d %6d %14s %-14s %9d  %s" pix_* [llength $pixel_ports] [dict size $pixel_slacks] \
+          [expr {$worst eq "-" ? "-" : [format %.3f $worst]}] $worst_port $negative $result]
+  lappend rows [list pins $mode $corner [llength $pixel_ports] [dict size $pixel_slacks] $worst $worst_port \
+                  $negative $result]
 }
 
 # Rows for the summary

@@ -30,7 +30,7 @@ read_flat_spef $::env(CROSSING_SPEF)
 set video_names {clk_fetch clk_pair clk_quad}
 
 # Registers by clock
-# clock_sinks leaves the divider flops out, so each instance maps to the one tree that clocks it.
+# In func every register has one clock, so each instance maps to the one tree that clocks it.
 set clock_of [dict create]
 set clock_pin_of [dict create]
 set sinks [clock_sinks]
@@ -189,6 +189,10 @@ proc clock_gate_of {pin} {
       return ""
     }
     if {[regexp {__s?dlclkp} [[$driver getMaster] getName]]} {
+      # The gates at the roots of the video trees divide the clock and qualify no register's data.
+      if {[string match u_clocks/u_*_gate/u_cell [$driver getName]]} {
+        return ""
+      }
       return $driver
     }
     set inputs [lmap iterm [$driver getITerms] {

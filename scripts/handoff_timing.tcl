@@ -122,7 +122,7 @@ foreach derated {1 0} {
     }
   }
 
-  # Clock insertion of the port clocks over their registers, the divider flops included as the model has them
+  # Clock insertion of the port clocks over every register that they clock, as the model has it
   foreach clock $port_clocks {
     set pins [lmap pin [all_registers -clock_pins] {
       expr {$clock in [lmap found [get_property $pin clocks] {get_name $found}] ? $pin : [continue]}

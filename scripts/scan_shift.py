@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Shift a pattern through every scan chain of a dcu netlist in Icarus and check what comes out."""
+"""Shift a pattern through every scan chain of a dcu netlist in Icarus and check what comes out, and that clk_pair_out
+carries the scan clock in shift and in capture."""
 
 import argparse
 import os
@@ -121,7 +122,9 @@ def main():
     print(f"Scan shift of {args.netlist} with {args.chains}")
     for line in lines:
         print(line)
-    if "SCAN PASS" not in lines or len([line for line in lines if line.startswith("SCAN CHAIN")]) != len(chains):
+    chain_lines = [line for line in lines if line.startswith("SCAN CHAIN")]
+    clock_lines = [line for line in lines if re.match(r"SCAN CLOCK OUT (shift|capture) ", line)]
+    if "SCAN PASS" not in lines or len(chain_lines) != len(chains) or len(clock_lines) != 2:
         print("scan shift: FAIL")
         return 1
     print("scan shift: PASS")

@@ -10,8 +10,10 @@ module scan_shift_tb;
   localparam real PERIOD = 40.0;
 
   logic clk_fetch = 1'b0;
+  logic scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
+  wire clk_pair_out;
   logic pattern [CHAINS][CYCLES];
   int length [CHAINS];
   int errors [CHAINS];
@@ -19,16 +21,17 @@ module scan_shift_tb;
   int chain_errors = 0;
   int flop_errors = 0;
   int flops_checked = 0;
+  int clock_errors = 0;
   int seed = 32'h5ca4;
 
-  // Shift mode: every test mux on the clk_fetch pin, resets released, clock gates open
+  // Test mode with the resets released: every clock on the clk_fetch pin, clock gates open while scan_en is high
   dcu dut (
     .clk_fetch(clk_fetch),
     .clk_ring(1'b0),
     .rst_video_n(1'b1),
     .rst_ring_n(1'b1),
     .test_mode(1'b1),
-    .scan_en(1'b1),
+    .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out),
     .m_axi_arready(1'b0),
@@ -38,7 +41,8 @@ module scan_shift_tb;
     .m_axi_rlast(1'b0),
     .m_axi_rvalid(1'b0),
     .ring_in_data(16'b0),
-    .ring_in_valid(1'b0)
+    .ring_in_valid(1'b0),
+    .clk_pair_out(clk_pair_out)
   );
 
   always #(PERIOD / 2) clk_fetch = ~clk_fetch;
@@ -58,6 +62,42 @@ module scan_shift_tb;
 
   `include "scan_chains.svh"
 
+  // Forwarded clock check
+  // In test mode clk_pair_out is the scan clock, in shift and in capture alike: one rising edge for each of
+  // clk_fetch, high in the middle of the high half and low in the middle of the low half.
+  int forward_rises = 0;
+
+  always @(posedge clk_pair_out) forward_rises++;
+
+  task automatic check_forwarded(input int cycles, input string mode);
+    int first;
+    int mismatches;
+    first = forward_rises;
+    mismatches = 0;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(posedge clk_fetch);
+      #(PERIOD / 4);
+      if (clk_pair_out !== 1'b1 || forward_rises != first + cycle + 1) begin
+        if (mismatches < 3) begin
+          $display("SCAN CLOCK OUT clk_pair_out %b in the high half of cycle %0d of %s, %0d rising edges", clk_pair_out,
+                   cycle, mode, forward_rises - first);
+        end
+        mismatches++;
+      end
+      @(negedge clk_fetch);
+      #(PERIOD / 4);
+      if (clk_pair_out !== 1'b0) begin
+        if (mismatches < 3) begin
+          $display("SCAN CLOCK OUT clk_pair_out %b in the low half of cycle %0d of %s", clk_pair_out, cycle, mode);
+        end
+        mismatches++;
+      end
+    end
+    $display("SCAN CLOCK OUT %s clk_fetch edges %0d clk_pair_out edges %0d mismatches %0d", mode, cycles,
+             forward_rises - first, mismatches);
+    clock_errors += mismatches;
+  endtask
+
   initial begin
     load_lengths();
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -74,6 +114,9 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       scan_in[chain] = pattern[chain][0];
     end
+    fork
+      check_forwarded(CYCLES - 2, "shift");
+    join_none
     for (int cycle = 1; cycle < CYCLES; cycle++) begin
       @(negedge clk_fetch);
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -90,6 +133,13 @@ module scan_shift_tb;
       end
     end
 
+    // Capture
+    // A few cycles with scan_en low, after the chains have been read, for the forwarded clock alone.
+    wait fork;
+    @(negedge clk_fetch);
+    scan_en = 1'b0;
+    check_forwarded(16, "capture");
+
     // Result
     for (int chain = 0; chain < CHAINS; chain++) begin
       chain_errors += errors[chain];
@@ -102,7 +152,7 @@ module scan_shift_tb;
       end
     end
     $display("SCAN FLOPS checked %0d mismatches %0d", flops_checked, flop_errors);
-    if (flop_errors == 0 && chain_errors == 0) begin
+    if (flop_errors == 0 && chain_errors == 0 && clock_errors == 0) begin
       $display("SCAN PASS");
     end else begin
       $display("SCAN FAIL");

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Directed Icarus simulations of single units with the kit's models, for what the top-level bench cannot see at the
-ports: the clock unit's resets, the SRAM wrappers' write ports and the translation cache's results in reset."""
+"""Directed Icarus simulations with the kit's models, for what the top-level bench cannot see: the clock unit's resets,
+gated clocks, phases and forwarded clock, clk_pair_out at the port in scan capture and shift, the SRAM wrappers' write
+ports and the translation cache's results in reset."""
 
 import argparse
+import json
 import os
 import shutil
 import subprocess
@@ -11,11 +13,11 @@ import sys
 import kit_models
 from reset_check import guard_macros
 
-# name: testbench, its top, the RTL it needs, and the project's models that replace kit cells
+# name: testbench, its top, its RTL (None for the whole design), and the project's models that replace kit cells
 TESTS = {
     "clock_resets": ("tests/clock_resets_tb.sv", "clock_resets_tb",
-                     ["rtl/dcu_sync.sv", "rtl/dcu_clock_mux.sv", "rtl/dcu_clock_divider.sv", "rtl/dcu_clocks.sv"],
-                     ["tb/kit_delay_cells.v"]),
+                     ["rtl/dcu_sync.sv", "rtl/dcu_clock_gate.sv", "rtl/dcu_clock_mux.sv", "rtl/dcu_clocks.sv"], []),
+    "test_mode_clocks": ("tests/test_mode_clocks_tb.sv", "test_mode_clocks_tb", None, []),
     "sram_ports": ("tests/sram_ports_tb.sv", "sram_ports_tb",
                    ["rtl/dcu_sram_256x32.sv", "rtl/dcu_sram_512x32.sv"], []),
     "tlb_reset": ("tests/tlb_reset_tb.sv", "tlb_reset_tb",
@@ -31,6 +33,10 @@ def main():
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
     bench, top, sources, models = TESTS[args.test]
+    whole_design = sources is None
+    if whole_design:
+        with open("design.json") as design:
+            sources = json.load(design)["files"]
     out = args.out or os.path.join("build", "tests", args.test)
     os.makedirs(out, exist_ok=True)
     label = args.test.replace("_", " ").upper()
@@ -48,16 +54,30 @@ def main():
             return 1
         sources = [os.path.join(copy, source) for source in sources]
 
+    # Icarus 13.0 stops on an internal assertion in rtl/dcu_walker.sv, so a test of the whole design runs it as Yosys
+    # elaborates it, with the kit's cells and macros kept as instances, the same way as scripts/reset_check.py.
+    commands = []
+    if whole_design:
+        elaborated = os.path.join(out, "dcu_elaborated.v")
+        kit = os.path.join(kit_models.PDK_ROOT, "sky130A", "libs.ref")
+        libraries = [os.path.join(kit, "sky130_fd_sc_hd", "lib", "sky130_fd_sc_hd__tt_025C_1v80.lib")] + [
+            os.path.join(kit, "sky130_sram_macros", "lib", f"{name}_TT_1p8V_25C.lib") for name in kit_models.SRAMS]
+        script = "".join(f"read_liberty -lib {path}; " for path in libraries) + (
+            f"read_slang {' '.join(sources)} --top dcu; hierarchy -top dcu; proc; bwmuxmap; opt_clean; "
+            f"write_verilog -noattr {elaborated}")
+        commands.append(["yosys", "-q", "-p", script])
+        sources = [elaborated]
+
     simulation = os.path.join(out, f"{args.test}.vvp")
     log_path = os.path.join(out, f"{args.test}.log")
-    compile_command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=", *guard_macros(models), "-s", top,
-                       "-o", simulation, bench, *sources, *models, *kit_models.cell_models(),
-                       *kit_models.sram_models(out)]
+    commands.append(["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=", *guard_macros(models), "-s", top,
+                     "-o", simulation, bench, *sources, *models, *kit_models.cell_models(),
+                     *kit_models.sram_models(out)])
+    commands.append(["vvp", "-n", simulation])
     try:
         with open(log_path, "w") as log:
-            subprocess.run(compile_command, check=True, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
-            subprocess.run(["vvp", "-n", simulation], check=True, stdout=log, stderr=subprocess.STDOUT,
-                           timeout=args.timeout)
+            for command in commands:
+                subprocess.run(command, check=True, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
     except subprocess.CalledProcessError as error:
         print(f"{args.test}: {error.cmd[0]} exited with {error.returncode}, see {log_path}")
         print(kit_models.log_errors(log_path))

@@ -1,4 +1,4 @@
-// Reset assertion and release in the clock unit
+// Clock unit resets, gated clocks, phase counters and forwarded clock
 `timescale 1ns/1ps
 module clock_resets_tb;
 
@@ -14,6 +14,7 @@ module clock_resets_tb;
   logic clk_pair;
   logic clk_quad;
   logic clk_ring_g;
+  logic clk_pair_out;
   logic rst_fetch_n;
   logic rst_pair_n;
   logic rst_quad_n;
@@ -23,12 +24,32 @@ module clock_resets_tb;
   logic pair_phase;
   int errors = 0;
 
-  always #(FETCH_PERIOD / 2.0) clk_fetch = ~clk_fetch;
+  // Pin clocks
+  // Each clk_fetch edge is counted and timed just before it happens, so the monitors can tell whether an output
+  // edge came with it.
+  int fetch_edges = 0;
+  int ring_edges = 0;
+  realtime fetch_rise = -1.0;
+  realtime previous_fetch_rise = -1.0;
+  realtime fetch_fall = 0.0;
+
+  always begin
+    #(FETCH_PERIOD / 2.0);
+    previous_fetch_rise = fetch_rise;
+    fetch_rise = $realtime;
+    fetch_edges++;
+    clk_fetch = 1'b1;
+    #(FETCH_PERIOD / 2.0);
+    fetch_fall = $realtime;
+    clk_fetch = 1'b0;
+  end
 
   initial begin
     #7.3;
     forever #(RING_PERIOD / 2.0) clk_ring = ~clk_ring;
   end
+
+  always @(posedge clk_ring) ring_edges++;
 
   dcu_clocks u_clocks (
     .clk_fetch(clk_fetch),
@@ -40,6 +61,7 @@ module clock_resets_tb;
     .clk_pair(clk_pair),
     .clk_quad(clk_quad),
     .clk_ring_g(clk_ring_g),
+    .clk_pair_out(clk_pair_out),
     .rst_fetch_n(rst_fetch_n),
     .rst_pair_n(rst_pair_n),
     .rst_quad_n(rst_quad_n),
@@ -54,14 +76,109 @@ module clock_resets_tb;
     errors++;
   endtask
 
-  // Rising edges of each pin since the last release of its reset
-  int fetch_edges = 0;
-  int ring_edges = 0;
+  function automatic string rose_text(input bit rose);
+    return rose ? "rose" : "did not rise";
+  endfunction
 
-  always @(posedge clk_fetch) fetch_edges++;
-  always @(posedge clk_ring) ring_edges++;
+  // Gated clock edges
+  // clk_fetch_g, clk_pair and clk_quad are the clk_fetch pin with pulses removed, so each of their edges comes with
+  // the same edge of the pin. In functional mode no divided clock pulses while rst_video_n is low.
+  bit video_held = 1'b0;
+  realtime fetch_gated_rise = -1.0;
+  realtime pair_rise = -1.0;
+  realtime quad_rise = -1.0;
 
-  // Every internal reset of a pin is low a moment after the pin falls, with no clock edge between
+  always @(posedge clk_fetch_g) begin
+    if ($realtime != fetch_rise) error("clk_fetch_g rose away from a clk_fetch rising edge");
+    fetch_gated_rise = $realtime;
+  end
+
+  always @(negedge clk_fetch_g) begin
+    if ($realtime != fetch_fall) error("clk_fetch_g fell away from a clk_fetch falling edge");
+  end
+
+  always @(posedge clk_pair) begin
+    if ($realtime != fetch_rise) error("clk_pair rose away from a clk_fetch rising edge");
+    if (video_held && !test_mode) error("clk_pair rose while rst_video_n is low");
+    pair_rise = $realtime;
+  end
+
+  always @(negedge clk_pair) begin
+    if ($realtime != fetch_fall) error("clk_pair fell away from a clk_fetch falling edge");
+  end
+
+  always @(posedge clk_quad) begin
+    if ($realtime != fetch_rise) error("clk_quad rose away from a clk_fetch rising edge");
+    if (video_held && !test_mode) error("clk_quad rose while rst_video_n is low");
+    quad_rise = $realtime;
+  end
+
+  always @(negedge clk_quad) begin
+    if ($realtime != fetch_fall) error("clk_quad fell away from a clk_fetch falling edge");
+  end
+
+  // Forwarded clock edges
+  // In functional mode clk_pair_out rises with every clk_pair edge and falls at the next clk_fetch edge. In test mode
+  // it is the clk_fetch pin. The checks pause while the flop is upset on purpose.
+  bit forward_upset = 1'b0;
+  realtime forward_rise = -1.0;
+
+  always @(posedge clk_pair_out) begin
+    if (!forward_upset) begin
+      if (test_mode && $realtime != fetch_rise)
+        error("clk_pair_out rose away from a clk_fetch rising edge in test mode");
+      if (!test_mode && $realtime != pair_rise) error("clk_pair_out rose without a clk_pair edge");
+      if (!test_mode && video_held) error("clk_pair_out rose while rst_video_n is low");
+    end
+    forward_rise = $realtime;
+  end
+
+  always @(negedge clk_pair_out) begin
+    if (!forward_upset && test_mode && $realtime != fetch_fall)
+      error("clk_pair_out fell away from a clk_fetch falling edge in test mode");
+    if (!forward_upset && !test_mode && rst_video_n && ($realtime != fetch_rise || forward_rise != previous_fetch_rise))
+      error("clk_pair_out was not high for exactly one clk_fetch period");
+  end
+
+  // Ring clock
+  // clk_ring_g follows clk_ring in functional mode and the clk_fetch pin in test mode.
+  always @(clk_ring or clk_fetch or test_mode) begin
+    #0.001;
+    if (clk_ring_g !== (test_mode ? clk_fetch : clk_ring))
+      error($sformatf("clk_ring_g %b with clk_ring %b, clk_fetch %b and test_mode %b", clk_ring_g, clk_ring,
+                      clk_fetch, test_mode));
+  end
+
+  // Phases while running
+  // At the falling edge after each clk_fetch edge: fetch_phase is 0 after a clk_quad edge and even after a clk_pair
+  // edge, pair_phase is its upper bit, and clk_pair_out is high exactly after a clk_pair edge.
+  bit pair_rose;
+  bit quad_rose;
+  logic [1:0] previous_phase;
+
+  always @(negedge clk_fetch) begin
+    pair_rose = pair_rise == fetch_rise;
+    quad_rose = quad_rise == fetch_rise;
+    if (!test_mode && rst_video_n && rst_quad_n === 1'b1) begin
+      if (fetch_phase !== 2'(previous_phase + 2'd1))
+        error($sformatf("fetch_phase %0d after %0d", fetch_phase, previous_phase));
+      if ((fetch_phase === 2'd0) != quad_rose)
+        error($sformatf("fetch_phase %0d at a clk_fetch edge where clk_quad %s", fetch_phase,
+                        rose_text(quad_rose)));
+      if ((fetch_phase[0] === 1'b0) != pair_rose)
+        error($sformatf("fetch_phase %0d at a clk_fetch edge where clk_pair %s", fetch_phase,
+                        rose_text(pair_rose)));
+      if (pair_phase !== fetch_phase[1])
+        error($sformatf("pair_phase %b with fetch_phase %0d", pair_phase, fetch_phase));
+      if (clk_pair_out !== pair_rose)
+        error($sformatf("clk_pair_out %b at a clk_fetch edge where clk_pair %s", clk_pair_out,
+                        rose_text(pair_rose)));
+    end
+    previous_phase = fetch_phase;
+  end
+
+  // Resets
+  // Every internal reset of a pin is low a moment after the pin falls, with no clock edge between.
   task automatic expect_resets(input bit video, input bit ring, input string when);
     if (video) begin
       if (rst_fetch_n !== 1'b0) error($sformatf("rst_fetch_n %b %s", rst_fetch_n, when));
@@ -86,35 +203,47 @@ module clock_resets_tb;
     #0.5;
     expect_resets(1, 0, "0.5 ns after rst_video_n fell");
     if (rst_ring_sync_n !== 1'b1) error("rst_ring_sync_n fell with rst_video_n");
+    if (clk_pair_out !== 1'b0) error("clk_pair_out high 0.5 ns after rst_video_n fell");
+    video_held = 1'b1;
     repeat (6) begin
       @(negedge clk_fetch);
       expect_resets(1, 0, "while rst_video_n is low");
-      if (clk_pair !== 1'b0 || clk_quad !== 1'b0)
-        error($sformatf("clk_pair %b clk_quad %b while rst_video_n is low", clk_pair, clk_quad));
+      if (clk_pair_out !== 1'b0) error("clk_pair_out high while rst_video_n is low");
     end
   endtask
 
+  // Edge table after a release at a clk_fetch falling edge: fetch domain after edge 2, first clk_pair, clk_quad and
+  // clk_pair_out edge at edge 3, pair domain after edge 5, quad domain after edge 7
   task automatic check_fetch_edge(input int n);
+    bit pair_expected;
+    bit quad_expected;
+    pair_expected = n >= 3 && (n - 3) % 2 == 0;
+    quad_expected = n >= 3 && (n - 3) % 4 == 0;
     if (rst_fetch_n !== (n >= 2)) error($sformatf("rst_fetch_n %b after clk_fetch edge %0d", rst_fetch_n, n));
     if (rst_pair_n !== (n >= 5)) error($sformatf("rst_pair_n %b after clk_fetch edge %0d", rst_pair_n, n));
     if (rst_quad_n !== (n >= 7)) error($sformatf("rst_quad_n %b after clk_fetch edge %0d", rst_quad_n, n));
-    if (clk_pair !== (n >= 3 && (n - 3) % 2 == 0)) error($sformatf("clk_pair %b after clk_fetch edge %0d", clk_pair, n));
-    if (clk_quad !== (n >= 3 && ((n - 3) / 2) % 2 == 0))
-      error($sformatf("clk_quad %b after clk_fetch edge %0d", clk_quad, n));
-    if (n >= 3 && fetch_phase !== 2'((n - 3) % 4)) error($sformatf("fetch_phase %0d after clk_fetch edge %0d", fetch_phase, n));
-    if (n == 7 && pair_phase !== 1'b0) error("pair_phase is not 0 where the quad domain leaves reset");
+    if (pair_rose != pair_expected)
+      error($sformatf("clk_pair %s at clk_fetch edge %0d", rose_text(pair_rose), n));
+    if (quad_rose != quad_expected)
+      error($sformatf("clk_quad %s at clk_fetch edge %0d", rose_text(quad_rose), n));
+    if ((forward_rise == fetch_rise) != pair_expected || clk_pair_out !== pair_expected)
+      error($sformatf("clk_pair_out %b after clk_fetch edge %0d", clk_pair_out, n));
+    if (fetch_phase !== (n < 3 ? 2'd3 : 2'((n - 3) % 4)))
+      error($sformatf("fetch_phase %0d after clk_fetch edge %0d", fetch_phase, n));
+    if (pair_phase !== (n < 7 ? 1'b1 : 1'(((n - 3) / 2) % 2)))
+      error($sformatf("pair_phase %b after clk_fetch edge %0d", pair_phase, n));
   endtask
 
-  // Release at a clk_fetch falling edge, then the edge table: fetch domain at 2, dividers at 3, pair domain at 5,
-  // quad domain at 7, and the ring side's copy after the second clk_ring edge
   task automatic release_video();
     @(negedge clk_fetch);
     rst_video_n = 1'b1;
+    video_held = 1'b0;
     fetch_edges = 0;
     ring_edges = 0;
     fork
       while (fetch_edges < 12) begin
         @(negedge clk_fetch);
+        #0.1;
         check_fetch_edge(fetch_edges);
       end
       while (ring_edges < 4) begin
@@ -145,9 +274,52 @@ module clock_resets_tb;
     end
   endtask
 
+  // Upset of the forwarded clock flop
+  // The flop is inverted in the low half of a clk_fetch cycle, after or before a clk_pair edge. It must be back in
+  // phase with clk_pair from the next clk_fetch edge, which the phase monitor checks.
+  logic inverted_forward;
+
+  task automatic upset_forward_clock(input bit after_pair_edge);
+    @(negedge clk_fetch);
+    #0.1;
+    if (pair_rose != after_pair_edge) @(negedge clk_fetch);
+    #1.0;
+    forward_upset = 1'b1;
+    inverted_forward = !u_clocks.forward_clock;
+    force u_clocks.forward_clock = inverted_forward;
+    #0.1;
+    release u_clocks.forward_clock;
+    repeat (2) @(posedge clk_fetch);
+    #1.0;
+    forward_upset = 1'b0;
+    repeat (8) @(posedge clk_fetch);
+  endtask
+
+  // Test mode
+  // Every clock output, clk_pair_out included, is the clk_fetch pin: high in the middle of its high half, low in the
+  // middle of its low half, and one rising edge for each of the pin's.
+  task automatic expect_test_clocks(input int cycles, input string when);
+    for (int k = 0; k < cycles; k++) begin
+      @(posedge clk_fetch);
+      #(FETCH_PERIOD / 4.0);
+      if ({clk_fetch_g, clk_pair, clk_quad, clk_ring_g, clk_pair_out} !== 5'b11111)
+        error($sformatf("clk_fetch_g %b clk_pair %b clk_quad %b clk_ring_g %b clk_pair_out %b in the high half %s",
+                        clk_fetch_g, clk_pair, clk_quad, clk_ring_g, clk_pair_out, when));
+      if (fetch_gated_rise != fetch_rise || pair_rise != fetch_rise || quad_rise != fetch_rise
+          || forward_rise != fetch_rise)
+        error($sformatf("a clock output missed a clk_fetch rising edge %s", when));
+      @(negedge clk_fetch);
+      #(FETCH_PERIOD / 4.0);
+      if ({clk_fetch_g, clk_pair, clk_quad, clk_ring_g, clk_pair_out} !== 5'b00000)
+        error($sformatf("clk_fetch_g %b clk_pair %b clk_quad %b clk_ring_g %b clk_pair_out %b in the low half %s",
+                        clk_fetch_g, clk_pair, clk_quad, clk_ring_g, clk_pair_out, when));
+    end
+  endtask
+
   initial begin
     #1 rst_video_n = 1'b0;
     rst_ring_n = 1'b0;
+    video_held = 1'b1;
     #200;
     rst_ring_n = 1'b1;
 
@@ -163,22 +335,27 @@ module clock_resets_tb;
     repeat (20) @(posedge clk_fetch);
     for (int k = 0; k < 2; k++) ring_reset(5.0 + 20.0 * k);
     expect_running("after the ring resets");
+    upset_forward_clock(1'b1);
+    upset_forward_clock(1'b0);
+    expect_running("after the upsets");
 
-    // Test mode: every clock is the delayed pin and every reset pin acts at once
+    // Test mode: the gates open through their test enable alone and every reset pin acts at once
     rst_video_n = 1'b0;
     rst_ring_n = 1'b0;
+    video_held = 1'b1;
     @(negedge clk_fetch);
     test_mode = 1'b1;
-    repeat (4) @(posedge clk_fetch);
+    expect_test_clocks(4, "in test mode with both resets low");
     #2.0;
-    if ({clk_pair, clk_quad, clk_ring_g} !== {3{clk_fetch_g}}) error("a test mux does not select the delayed pin");
     rst_video_n = 1'b1;
     rst_ring_n = 1'b1;
+    video_held = 1'b0;
     #0.5;
     expect_running("0.5 ns after both pins rose in test mode");
-    repeat (5) @(posedge clk_fetch);
+    expect_test_clocks(5, "in test mode");
     #3.0;
     rst_video_n = 1'b0;
+    video_held = 1'b1;
     #0.5;
     expect_resets(1, 0, "0.5 ns after rst_video_n fell in test mode");
     rst_ring_n = 1'b0;
@@ -191,6 +368,8 @@ module clock_resets_tb;
     repeat (4) @(posedge clk_fetch);
     rst_ring_n = 1'b1;
     release_video();
+    repeat (20) @(posedge clk_fetch);
+    expect_running("after test mode");
 
     if (errors == 0) begin
       $display("CLOCK RESETS PASS");

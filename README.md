@@ -6,7 +6,8 @@ out of virtually addressed frame buffers over a 128-bit AXI4 read master, transl
 two-level page-table walker and a 512x32 translation cache, blends the overlay over the base and drives a 1920x720,
 60 Hz panel with two RGB888 pixels per `clk_pair` cycle. Six CRC-32 regions check the output every frame, and a
 16-bit register ring carries the configuration. `clk_fetch` runs at 88.2 MHz; `clk_pair` and `clk_quad` are made on
-the block by dividing it by 2 and 4, and `clk_ring` (25 MHz) is asynchronous.
+the block by clock gates that pass every second and every fourth `clk_fetch` pulse, and `clk_ring` (25 MHz) is
+asynchronous.
 
 ![Routed layout of dcu, run r29 (release 1.0)](doc/images/dcu_layout.png)
 
@@ -19,6 +20,13 @@ The specification is in `doc/plan.rst` (design, clocking, floorplan, budgets, ex
 one, and `doc/integration.rst` is for the SoC team.
 
 ## Status
+
+**Release 1.1 is in progress on main.** It changes the clock unit alone: three identical clock gates start the
+video trees in place of release 1.0's divider flops, delay element and video test muxes, and `clk_pair_out` comes
+from a flop on the `clk_fetch` tree (`doc/plan.rst`, Clocks). The bench is unchanged and passes at RTL. At the
+clock tree stage (run r30, `runs/r30_clock_gates_tree_stage.rst`) the latest registers at ss arrive at 2.89 to 3.17
+ns against the stage limit of 3.2 ns, on placement parasitics. No routed 1.1 block and no 1.1 sign-off exist yet,
+so the insertion row stays in `signoff/pending`, and every figure below is release 1.0's.
 
 **Release 1.0 is commit 90de27f** (`runs/r29_release_1_0.rst`). Run r29 is `make signoff` from a clean
 checkout of 90de27f with an empty build/: SIGNOFF PASS, 29 checks passing (the lock check included), and then

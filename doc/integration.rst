@@ -7,9 +7,11 @@ the configuration ring and raises its fault outputs on the west edge, and takes 
 the south edge. This note gives the SoC team what it needs to place, time, test and feed the block. The behaviour
 at the ports is specified in the Tunduru-DCU interface, and the budgets are derived in the Tunduru-DCU plan.
 
-Measured figures are those of run r29 (commit 90de27f, release 1.0), ``make signoff`` from a clean checkout, whose
-verdict is SIGNOFF PASS (the README lists what is open). Each one is written as a substitution, defined once at the end of
-this file, so that a later run's figures replace them in one place.
+The notes describe release 1.1, in which the three video clocks start at clock gates (see Clocks). Measured figures
+are still those of run r29 (commit 90de27f, release 1.0), ``make signoff`` from a clean checkout, whose verdict is
+SIGNOFF PASS (the README lists what is open). The first release 1.1 run replaces them, and the clock latencies, the
+port slacks and the chain lengths will change with it. Each figure is written as a substitution, defined once at the
+end of this file, so that a later run's figures replace them in one place.
 
 
 Ports
@@ -158,15 +160,15 @@ Clocks
      - 11.337 ns (88.2 MHz)
      - 0.341 ns setup (3%), 0.050 ns hold
    * - ``clk_pair``
-     - ``clk_fetch`` divided by 2 on the block
+     - ``clk_fetch`` through its clock gate, every second pulse
      - 22.674 ns
      - 0.681 ns setup, 0.050 ns hold
    * - ``clk_quad``
-     - ``clk_fetch`` divided by 4 on the block
+     - ``clk_fetch`` through its clock gate, every fourth pulse
      - 45.348 ns
      - 1.361 ns setup, 0.050 ns hold
    * - ``clk_pair_out``
-     - ``clk_pair`` forwarded on its pin
+     - Forwarded-clock flop on the ``clk_fetch`` tree, at its pin
      - 22.674 ns
      - 0.681 ns setup, 0.050 ns hold
    * - ``clk_ring``
@@ -177,11 +179,24 @@ Clocks
 The setup uncertainty is 3% of the capturing period and must cover the PLL's jitter, which the block knows nothing
 else about. Cells and wires carry 5% OCV on top.
 
-``clk_pair_out`` rises at every other rising edge of ``clk_fetch`` and is held low while the fetch domain is in
-reset, so it restarts in a fixed phase. Its latency from the ``clk_fetch`` pin to its own pin was |pair_out_ss_early|
-early and |pair_out_ss_late| late at ss, and |pair_out_ff_early| and |pair_out_ff_late| at ff (run r29, 5% OCV).
-This latency is not in the pixel outputs' 10.2 ns, which are timed against the forwarded clock at its pin, so it
-comes out of the transmitter's own budget against ``clk_fetch``.
+The ``clk_fetch`` pin drives a trunk with one clock buffer to the clock unit in the middle of the core. Three
+identical clock gates of the kit (sdlclkp) sit together at its end, and each video tree is built from the output of
+its own gate. The ``clk_fetch`` gate is always open, the ``clk_pair`` gate passes every second pulse and the
+``clk_quad`` gate every fourth. Every rising edge of the divided clocks is therefore a rising edge of ``clk_fetch``,
+and all three trees have the same cell in front of them. The divided clocks are high for half a ``clk_fetch`` period.
+
+``clk_pair_out`` comes from a flop on the ``clk_fetch`` tree (``u_clocks/forward_clock``), on the leaf beside the
+pixel output registers, and reaches its pin through a clock mux (``u_clocks/u_forward_mux``). The flop is loaded at
+every ``clk_fetch`` edge from the ``clk_pair`` gate's enable, so it rises with ``clk_pair`` at every other rising
+edge of ``clk_fetch`` and is high for one ``clk_fetch`` period, a duty cycle of 50%. It is held low while the fetch
+domain is in reset, so it restarts in a fixed phase. Its latency from the ``clk_fetch`` pin to its own pin was
+|pair_out_ss_early| early and |pair_out_ss_late| late at ss, and |pair_out_ff_early| and |pair_out_ff_late| at ff
+(run r29, release 1.0, 5% OCV). This latency is not in the pixel outputs' 10.2 ns, which are timed against the
+forwarded clock at its pin, so it comes out of the transmitter's own budget against ``clk_fetch``.
+
+The pixel output registers are on the ``clk_pair`` tree, so their clock path and that of ``clk_pair_out`` part at the
+end of the pin trunk, and the pixel outputs' hold at the pin depends on both trees at the east edge. The flow repairs
+that hold, and our clock report gives the hold slack of every pixel pin at ss and ff.
 
 ``clk_ring`` runs at 25 MHz and is asynchronous to the three video clocks, so it may have any phase. Every
 crossing goes through a two-flop ``dcu_sync`` and is bounded at 11.3 ns inside the block. The Tunduru-DCU clock
@@ -222,11 +237,14 @@ The first-cycle behaviour holds when the reset pin rises clear of the clock edge
 Scan
 ----
 
-The block has full scan with eight chains, ``scan_in[k]`` to ``scan_out[k]``, each in one clock domain. For scan
-test ``test_mode`` is set to 1, and it may change only while both resets are asserted. Every test mux then selects
-the ``clk_fetch`` pin, so the whole block, the ring and ``clk_pair_out`` included, runs on that pin, and both reset
-pins act on the flops directly. ``scan_en`` is the shift enable and the test enable of every clock gate. Shift runs
-at 25 MHz (40 ns), and in the shift constraints every port has 16 ns (40%) outside.
+The block has full scan with eight chains, ``scan_in[k]`` to ``scan_out[k]``, each in one clock domain. For scan test
+``test_mode`` is set to 1, and it may change only while both resets are asserted. The three video clock gates are
+then open through their test enable, the ring's test mux selects the ``clk_fetch`` pin trunk, and the forward mux
+passes the forwarded-clock flop's own ``clk_fetch`` leaf to ``clk_pair_out``. The whole block, the ring and
+``clk_pair_out`` included, then runs on that pin, and both reset pins act on the flops directly. The ring tree is
+balanced against the video trees in shift by clock buffers ahead of the ring mux's test input. ``scan_en`` is the
+shift enable and the test enable of every clock gate inside the units. Shift runs at 25 MHz (40 ns), and in the shift
+constraints every port has 16 ns (40%) outside, except ``clk_pair_out``, which is a clock there.
 
 .. list-table:: Scan chains, run r29
    :header-rows: 1
@@ -249,7 +267,8 @@ at 25 MHz (40 ns), and in the shift constraints every port has 16 ns (40%) outsi
      - |chain_6|, |chain_7|
 
 The chains are stitched by location after placement (``scan_chains.tsv`` of the build), so their lengths can change
-from run to run. Neither the two divider flops nor any synchronizer's first stage is in a chain.
+from run to run. The forwarded-clock flop makes a clock, so it is kept out of the chains, and so is the first stage
+of every synchronizer.
 
 
 Power
@@ -317,8 +336,9 @@ and ``clk_ring`` ports and nothing on the divided clocks.
 * Paths under the 11.3 ns bound (both reset pins, ``scan_in[7:6]``, ``scan_out[7:6]``) appear as ordinary setup,
   hold and clock-to-output arcs against ``clk_ring`` or ``clk_fetch``, with clock latency and without the bound.
 * Only functional mode is modelled. Scan shift must be timed on the netlist with ``dcu_shift.sdc``.
-* The minimum clock tree path of ``clk_fetch`` is that of the divider flops, which are clocked from the pin ahead of
-  the trees. No data path starts at them.
+* The forwarded-clock flop counts among the ``clk_fetch`` registers, and its branch carries no pads, so the minimum
+  clock tree path of ``clk_fetch`` can be that flop's (its branch was the earliest of ``clk_fetch`` at the clock tree
+  stage of run r30). It drives only ``clk_pair_out``, so no data path starts at it.
 * An output delay is read from a table of the whole load on the driver, so the block's own wire to the pin is left
   out. The model carries no power.
 

@@ -203,11 +203,14 @@ two-flop synchronizer (``dcu_sync``).
 Clock trees
 ~~~~~~~~~~~
 
-The ``clk_fetch`` pin on the south edge gets a clock buffer for each 600 um of its way, two in all, and runs about
-0.9 mm to the clock unit in the middle of the core, where this pin trunk ends. The three video clock gates are placed
+The ``clk_fetch`` pin on the south edge gets one clkbuf_16 beside the pin, whose net runs about 0.9 mm on the wide
+rule to the clock unit in the middle of the core, where this pin trunk ends. Release 1.0 had a second buffer half way,
+which kept the slew at its divider flops' clock pins under sign-off's 150 ps at tt. The gates' clock inputs carry no
+such limit, and at the clock tree stage of run r30 the single buffer made every video tree 0.21 ns earlier at ss, for
+a slew of 0.23 ns at tt at the gates. The three video clock gates are placed
 together there, so the only cell between the pin trunk and the root buffer of each video tree is its gate. No divider
-flop, delay element or test mux is left in a video clock's path. The ``clk_ring`` pin gets its own buffers on the way
-to its test mux, by the same rule. The mux passes ``clk_ring`` in ``func`` and the ``clk_fetch`` pin trunk in
+flop, delay element or test mux is left in a video clock's path. The ``clk_ring`` pin gets its own clkbuf_16 on the way
+to its test mux in the same way. The mux passes ``clk_ring`` in ``func`` and the ``clk_fetch`` pin trunk in
 ``shift``. In ``shift`` the ring tree is balanced against the video gates by clock buffers ahead of the mux's test
 input only, and no kit delay cell is used there.
 
@@ -225,8 +228,10 @@ deeper (below):
 
 The leaf loads follow sign-off's clock-pin slew limit at the typical corner (150 ps), as read on run r17's route:
 copies of the kit's clock gate reached 0.135 ns with 6 to 8 registers and 0.213 ns with 12 to 14, and clkbuf_8
-leaves 0.193 ns with 18 to 20. The forwarded-clock flop is a sink of the ``clk_fetch`` leaf nearest the pixel
-registers' leaf, and its mux drives the buffer chain to the east pin, so that long net loads no clock pin.
+leaves 0.193 ns with 18 to 20. The forwarded-clock flop and its mux are placed beside the register of ``pix_data[0]``, so
+the flop is a sink of the ``clk_fetch`` leaf nearest the pixel registers, and the mux drives the wire buffers to the
+east pin as the pixel registers drive theirs. The flop's branch gets no pads (below), because a pad there delays
+``clk_pair_out`` against the pixel outputs.
 
 Groups are found by cutting the sinks at the median of their longer spread until each group is small enough, so the
 tree follows the placement. The kit's clock gate drives like a clkbuf_4, so a gate that drove a buffer tree of its own
@@ -259,7 +264,7 @@ with the wire ahead of each stage. Its figures are plan estimates, since no rele
    * - Stage
      - Release 1.0, r29
      - Release 1.1 budget
-   * - Pin, two clkbuf_16 and the pin trunk
+   * - Pin, clkbuf_16 at the pin (two in release 1.0) and the pin trunk
      - 0.75 ns
      - 0.75 ns
    * - Delay element, or divider flop

@@ -558,8 +558,11 @@ check_legal
 estimate_parasitics -placement
 
 # Wide trunks
-# The pin trunks and the nets of the gates, muxes, root buffers and trunk buffers are routed at twice the width and spacing
-# on met3 and met4. Branch nets stay on the normal rule: there are about 230 of them, each within 300 um, and with
+# The pin trunks and the nets of the gates and muxes in the clock unit are routed at twice the width and spacing on
+# met3 and met4. The nets of the root and trunk buffers stay on the normal rule: with them on the wide rule too, the
+# global route of run r31 took 49 minutes and its incremental pass over an hour more, dropping the wide rule from 32
+# of them one at a time to clear the overflow round the walker. At their lengths (400 um at most) the narrow wire adds
+# a few ps. Branch nets stay on the normal rule as well: there are about 230 of them, each within 300 um, and with
 # them on the wide rule the global route of run r14 was still in overflow after 150 extra iterations. The nets from
 # the branch pads to their branches, a few um each, stay on it too. A clock net is
 # one reached from the clock ports or the clock unit's mux outputs through clock cells alone. The cell types by themselves also took in 125 data nets between the clkbuf_2
@@ -609,7 +612,7 @@ foreach net [$block getNets] {
   } elseif {![regexp {clkbuf|clkdlybuf|dlclkp} [[$driver getMaster] getName]]
       && ![string match u_clocks/u_*_mux/u_cell [$driver getName]]} {
     continue
-  } elseif {[string match clock_*_branch_* [$driver getName]] || [string match clock_branch_pad_* [$driver getName]]} {
+  } elseif {[regexp {^clock_(.*_(root|trunk|branch)_|branch_pad_)} [$driver getName]]} {
     continue
   }
   set loads 0

@@ -20,7 +20,9 @@ from clean checkouts (r27's sign-off step read a60e8fe's pending list, see its r
 hand when the next change was ready; where they stood was not recorded. r28 is the ECO of 54b98b4 and the stages
 after it on r24's routed database in a scratch checkout; its final DEF is byte-equal to r27's. r30 is release 1.1's first
 placement and its clock tree stage run seven times on it from the uncommitted working tree whose scripts landed with
-its record; WNS is v7's at the clock tree stage and hold is the pixel pins' before the hold sessions, at ss.
+its record; WNS is v7's at the clock tree stage and hold is the pixel pins' before the hold sessions, at ss. r31's
+WNS is its clock tree stage's, hold the pixel pins' after the hold sessions at ff, and overflow its first global route
+pass's.
 
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 run  stage reached                   commit   WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC       area (um2)       record
@@ -56,6 +58,7 @@ r27  make signoff, SIGNOFF PASS      54b98b4  +0.411     0         +0.038     0 
 r28  ECO on r24 route, PASS          54b98b4  +0.411     0         +0.038     0         0 router  508,267 (cells)  r25_r28_eco_closing.rst
 r29  release 1.0, SIGNOFF PASS       90de27f  +0.411     0         +0.038     0         0 router  508,267 (cells)  r29_release_1_0.rst
 r30  clock tree stage, 7 variants    (work)   +1.283     0         -0.934     not run   not run   490,520 (cells)  r30_clock_gates_tree_stage.rst
+r31  global route, stopped by hand   9440083  +1.283     0         +0.084     0         not run   not measured     r31_global_route_wide_rule.rst
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dcu.toml --record`` (the ``make signoff`` target); the

@@ -26,7 +26,10 @@ video trees in place of release 1.0's divider flops, delay element and video tes
 from a flop on the `clk_fetch` tree (`doc/plan.rst`, Clocks). The bench is unchanged and passes at RTL. At the
 clock tree stage (run r30, `runs/r30_clock_gates_tree_stage.rst`) the latest registers at ss arrive at 2.89 to 3.17
 ns against the stage limit of 3.2 ns, on placement parasitics. No routed 1.1 block and no 1.1 sign-off exist yet,
-so the insertion row stays in `signoff/pending`, and every figure below is release 1.0's.
+so the insertion row stays in `signoff/pending`, and every figure below is release 1.0's. The first closing run,
+r31, was stopped in its global route, where the router spent over 100 minutes dropping the wide rule from clock
+trunk nets one at a time (`runs/r31_global_route_wide_rule.rst`); since 1635aa8 only the pin trunks and the clock
+unit's outputs are on that rule.
 
 **Release 1.0 is commit 90de27f** (`runs/r29_release_1_0.rst`). Run r29 is `make signoff` from a clean
 checkout of 90de27f with an empty build/: SIGNOFF PASS, 29 checks passing (the lock check included), and then

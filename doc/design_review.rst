@@ -283,7 +283,8 @@ Bench runs are named after their plusargs. Flow runs are recorded under ``runs/`
      - The forwarded-clock flop is loaded at every ``clk_fetch`` edge from the ``clk_pair`` gate's enable, so it
        follows the gate within one cycle, and an RTL assertion in the clock unit compares it with ``fetch_phase``.
      - A directed test of the clock unit among the unit tests, which must fail on its bad copy whose forwarded-clock
-       flop takes the enable one edge late, and the RTL assertion. Pending: release 1.1 run
+       flop takes the enable one edge late, and the RTL assertion. Both fail on that bad copy (``make
+       unit-tests-bad``); sign-off of a 1.1 layout is still open
    * - R4-2
      - In release 1.0 ``clk_pair_out`` hung on the pixel registers' own branch (pixel hold +0.118 ns at ff, r29). With
        the clock gates the forwarded-clock flop's clock-to-Q replaces a buffer, the common clock path ends at the pin
@@ -294,7 +295,9 @@ Bench runs are named after their plusargs. Flow runs are recorded under ``runs/`
        is budgeted (they have about 8.9 ns of setup to spare at ss), and the own clock report gives the pixel pins'
        hold.
      - Sign-off's output hold in ``func`` at ff on the release 1.1 layout, and the pixel pins' hold in the own clock
-       report. Pending: release 1.1 run
+       report: -0.93 ns at ss and -0.37 ns at ff at the tree stage before repair (r30, with no pads on the flop's
+       branch), +0.226 and +0.085 ns on r32's routed block after the hold sessions. Sign-off of a 1.1 layout is
+       still open
    * - R4-3
      - The first release 1.1 budget gave the tree 1.9 ns, but release 1.0's routed tree takes 2.08 to 2.26 ns from
        root to the latest register (r29) and the clock gate about 0.47 ns, so with the 0.75 ns pin trunk the routed
@@ -303,8 +306,10 @@ Bench runs are named after their plusargs. Flow runs are recorded under ``runs/`
      - The budget is written from measured figures (the plan, Insertion budget). The tree's latest path loses about
        0.2 ns (no pads on the latest branches, the 0.8 ns branch stage split), or the pin trunk takes one
        clkbuf_16, and the clock tree stage must show at most 3.2 ns at ss on placement parasitics.
-     - The own clock report at the clock tree stage and on the routed, extracted block at ss and ff. Pending:
-       release 1.1 run
+     - The own clock report at the clock tree stage and on the routed, extracted block at ss and ff. The tree stage
+       meets 3.2 ns (r30: 2.89 to 3.17 ns, one clkbuf_16 at the pin). Routed, it is open: r32, with its root and
+       trunk nets on the normal rule, gave 3.29 to 4.07 ns and skew up to 1.23 ns at ss, and r31, with them on the
+       wide rule, stalled in the global route (``runs/r32_routed_clock_trunks.rst``)
    * - R4-4
      - ``clk_pair_out`` must carry the ``clk_fetch`` pin's clock in test mode. A divide-by-2 flop would halve it in
        capture and, stitched like every ``clk_fetch`` flop, carry chain data in shift.
@@ -312,7 +317,9 @@ Bench runs are named after their plusargs. Flow runs are recorded under ``runs/`
      - The forwarded-clock flop stays out of the scan chains, and a clock mux after it passes its ``clk_fetch`` leaf
        in test mode.
      - ``test=test_mode``, the scan shift simulation with ``clk_pair_out`` checked in test mode, and a directed
-       test of ``clk_pair_out`` in capture and shift. Pending: release 1.1 run
+       test of ``clk_pair_out`` in capture and shift. The directed test and the scan shift simulation (on r30's tree
+       stage netlist) pass and fail on their bad copies; the bench passes at RTL and, in sign-off's gate-level
+       simulation, on that netlist. Sign-off of a 1.1 layout is still open
 
 Results
 -------

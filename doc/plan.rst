@@ -305,6 +305,15 @@ ends at the pin trunk, the forwarded-clock flop's clock-to-Q takes the place of 
 ``clk_pair`` arrival difference at the east edge enters the check. We estimate -0.3 to +0.1 ns of hold at ff on the 51
 pixel outputs, so hold repair on them is budgeted. They have about 8.9 ns of setup at ss to spare.
 
+Measured so far. At the clock tree stage (run r30, one clkbuf_16 at the pin) the latest registers arrive at 2.89 to
+3.17 ns at ss on placement parasitics, within the stage limit, with the gate at 0.51 ns and the tree from root to
+latest register about 1.9 ns. The pixel pins' hold there was -0.93 ns at ss and -0.37 ns at ff before repair, within
+the budget at ff, and +0.31 and +0.08 ns after the hold sessions (run r31). Routed, the trees are not yet within the
+budget. The root and trunk nets need the wide rule, since on the normal rule (run r32) the router took two of them
+round the crowded area beside the walker at twice their placement length, and their branches then saw up to 0.87 ns
+of slew (routed insertion 3.29 to 4.07 ns, skew up to 1.23 ns at ss). With them on the wide rule (run r31) the
+global route stalled. The budget above holds only once the trunks route as short as at placement.
+
 
 Resets
 ------

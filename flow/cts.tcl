@@ -561,8 +561,10 @@ estimate_parasitics -placement
 # The pin trunks and the nets of the gates and muxes in the clock unit are routed at twice the width and spacing on
 # met3 and met4. The nets of the root and trunk buffers stay on the normal rule: with them on the wide rule too, the
 # global route of run r31 took 49 minutes and its incremental pass over an hour more, dropping the wide rule from 32
-# of them one at a time to clear the overflow round the walker. At their lengths (400 um at most) the narrow wire adds
-# a few ps. Branch nets stay on the normal rule as well: there are about 230 of them, each within 300 um, and with
+# of them one at a time to clear the overflow round the walker. On the normal rule, though, run r32 routed two trunk
+# nets round that area at twice their placement length (0.63 pF), and their branches saw 0.87 ns of slew at ss, so
+# this choice does not yet give a routed tree within the limits. Branch nets stay on the normal rule as well: there are
+# about 230 of them, each within 300 um, and with
 # them on the wide rule the global route of run r14 was still in overflow after 150 extra iterations. The nets from
 # the branch pads to their branches, a few um each, stay on it too. A clock net is
 # one reached from the clock ports or the clock unit's mux outputs through clock cells alone. The cell types by themselves also took in 125 data nets between the clkbuf_2

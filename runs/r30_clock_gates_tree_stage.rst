@@ -54,4 +54,10 @@ domain in both modes, skew within 0.6 ns, and the video clock pairs' arrival dif
 The pixel pins' hold is left to the hold sessions, as budgeted. Setup at the tree stage was +1.283 ns on
 ``clk_fetch``, with no slew, capacitance or pulse-width violator.
 
-Not run here: the hold sessions, routing and sign-off, which follow in the closing run.
+On v7's database we also ran sign-off's gatesim, equivalence, crossings, structure and rtl checks (through a
+scratch configuration in build/ that names it as the final database): all passed, gatesim 22 of 22 on the
+synthesized and the tree stage netlists. ``make scan-shift``, ``make gate-enable-paths`` and their ``-bad``
+targets on the same database passed, and each bad copy failed with its expected message (the forward mux's bad copy
+gave 2,023 mismatches on ``clk_pair_out`` in shift and 23 in capture).
+
+Not run here: the hold sessions, routing and sign-off, which follow in runs r31 and r32.

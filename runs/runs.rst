@@ -22,7 +22,8 @@ after it on r24's routed database in a scratch checkout; its final DEF is byte-e
 placement and its clock tree stage run seven times on it from the uncommitted working tree whose scripts landed with
 its record; WNS is v7's at the clock tree stage and hold is the pixel pins' before the hold sessions, at ss. r31's
 WNS is its clock tree stage's, hold the pixel pins' after the hold sessions at ff, and overflow its first global route
-pass's.
+pass's. r32's hold is the pixel pins' at ff on its routed database before the ECO, from the own clock report on our
+own extraction.
 
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 run  stage reached                   commit   WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC       area (um2)       record
@@ -59,6 +60,7 @@ r28  ECO on r24 route, PASS          54b98b4  +0.411     0         +0.038     0 
 r29  release 1.0, SIGNOFF PASS       90de27f  +0.411     0         +0.038     0         0 router  508,267 (cells)  r29_release_1_0.rst
 r30  clock tree stage, 7 variants    (work)   +1.283     0         -0.934     not run   not run   490,520 (cells)  r30_clock_gates_tree_stage.rst
 r31  global route, stopped by hand   9440083  +1.283     0         +0.084     0         not run   not measured     r31_global_route_wide_rule.rst
+r32  ECO, running at landing         1635aa8  not read   -         +0.085     0         not read  not measured     r32_routed_clock_trunks.rst
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dcu.toml --record`` (the ``make signoff`` target); the

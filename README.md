@@ -21,15 +21,22 @@ one, and `doc/integration.rst` is for the SoC team.
 
 ## Status
 
-**Release 1.1 is in progress on main.** It changes the clock unit alone: three identical clock gates start the
-video trees in place of release 1.0's divider flops, delay element and video test muxes, and `clk_pair_out` comes
-from a flop on the `clk_fetch` tree (`doc/plan.rst`, Clocks). The bench is unchanged and passes at RTL. At the
-clock tree stage (run r30, `runs/r30_clock_gates_tree_stage.rst`) the latest registers at ss arrive at 2.89 to 3.17
-ns against the stage limit of 3.2 ns, on placement parasitics. No routed 1.1 block and no 1.1 sign-off exist yet,
-so the insertion row stays in `signoff/pending`, and every figure below is release 1.0's. The first closing run,
-r31, was stopped in its global route, where the router spent over 100 minutes dropping the wide rule from clock
-trunk nets one at a time (`runs/r31_global_route_wide_rule.rst`); since 1635aa8 only the pin trunks and the clock
-unit's outputs are on that rule.
+**Release 1.1 is in progress on main; release 1.0 (90de27f) is the release.** Release 1.1 changes the clock unit
+alone: three identical clock gates start the video trees in place of release 1.0's divider flops, delay element and
+video test muxes, and `clk_pair_out` comes from a flop on the `clk_fetch` tree with a clock mux that passes its leaf
+in test mode (`doc/plan.rst`, Clocks). The bench is unchanged and passes at RTL and in sign-off's gate-level
+simulation of the tree stage netlist. Where it stands:
+
+- Clock tree stage (r30, `runs/r30_clock_gates_tree_stage.rst`): the latest registers at ss arrive at 2.89 to 3.17
+  ns on placement parasitics, within the stage limit of 3.2 ns (release 1.0: 3.99 to 4.09 ns at that stage), with
+  skew within 0.6 ns and every clock pair within 0.6 ns. After the hold sessions the pixel pins' hold is +0.314 ns at
+  ss and +0.084 ns at ff (r31).
+- Routing is open. With the root and trunk nets on the wide rule (r31, `runs/r31_global_route_wide_rule.rst`) the
+  global route stalled: the router dropped the rule from one trunk net after another for over 100 minutes. With them
+  on the normal rule (r32, from 1635aa8, `runs/r32_routed_clock_trunks.rst`) it routed in 5 minutes, but the trunk
+  nets through the crowded area round the walker came out about twice their placement length, and the routed trees
+  gave 3.29 to 4.07 ns of insertion and skew up to 1.23 ns at ss. r32 is not a release candidate.
+- No 1.1 layout is signed off, the insertion row stays in `signoff/pending`, and every figure below is release 1.0's.
 
 **Release 1.0 is commit 90de27f** (`runs/r29_release_1_0.rst`). Run r29 is `make signoff` from a clean
 checkout of 90de27f with an empty build/: SIGNOFF PASS, 29 checks passing (the lock check included), and then
@@ -111,13 +118,18 @@ closed by 54b98b4), release 1.0 (r29, commit 90de27f), the review rows R3-1 to R
 (`doc/integration.rst`, `doc/crossings.rst`, `doc/macro_power.rst`, the plan's exceptions table, `make
 handoff-check`).
 
-RTL freeze was declared at 5d1b62c. The one RTL change since, dfad00f (the dividers held by `test_mode`), has r12's
-port skew report as its reason, written in its commit. CI runs the coverage check.
+RTL freeze was declared at 5d1b62c. The RTL changes since, each with its reason written in its commit, are dfad00f
+(the dividers held by `test_mode`, for r12's port skew report) and 9440083 (release 1.1's clock gates, for the
+insertion row of `signoff/pending` and r29's own clock report). CI runs the coverage check.
 
 Open, each in `signoff/pending` with its figure or listed here:
 
-- Insertion delay of 3.5 ns at ss: 4.07 to 4.27 ns on r29's final database, missed by three attempts; the plan's
-  clock stage budget (Clock trees) gives the limit. It is the only row in `signoff/pending`.
+- Insertion delay of 3.5 ns at ss: 4.07 to 4.27 ns on r29's final database (release 1.0), missed by three attempts
+  on the tree below the test muxes; the plan's clock stage budget (Clock trees) gives the limit. It is the only row
+  in `signoff/pending`. Release 1.1 (above) takes the 1.9 ns ahead of the trees away and meets the stage limit at the
+  tree stage; its routed trees are open.
+- Release 1.1: a route of the trees that keeps the trunk nets short without stalling the global route, then
+  `make signoff` from a clean checkout, the release run and the hand-off documents from that run.
 
 The hand-off documents give r29's figures: `doc/crossings.rst` and `doc/macro_power.rst` (the commands of `make
 crossing-report RUN=r29` and `make macro-power RUN=r29`, both PASS), `runs/r29_worst_paths.txt` (`make worst-paths`)
@@ -148,11 +160,13 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff run signoff/dcu.toml --only lock,design,bench,coverage,mutants`, the directed tests (the cache's
-retry, the clock unit's resets, the SRAM wrappers' write ports, the cache's flags in reset) and the four-state reset
+retry, the clock unit's resets, phases and forwarded clock, `clk_pair_out` in test mode, the SRAM wrappers' write
+ports, the cache's flags in reset) and the four-state reset
 check, each with its bad copy, the flow through global placement and the scan stitch, `signoff run --early` on that
 database, and the floorplan and scan check (`scripts/check_floorplan.py`) with its bad copy (`make floorplan-bad`).
 CI passed in clean clones of ef05534, 30e8a09, 0b14fd3, 11770f6, 36c868c, c46b86f, 493dd09, ff0dc54, b246108, db2baa7, df2ae92, 21e0648,
-f52ddef, d6cd226, 54b98b4, 90de27f (release 1.0), e87d2db and 0deee59 on the build machine, in about 8 to 17 minutes.
+f52ddef, d6cd226, 54b98b4, 90de27f (release 1.0), e87d2db, 0deee59, 8c529f5, 9440083, fcde2fe, 1635aa8 and 0e86539 on
+the build machine, in about 6 to 17 minutes.
 
 `make signoff` builds every stage from synthesis to GDS and the hand-off views, runs
 `signoff run signoff/dcu.toml --record` and then `make own-checks`, and fails if either failed. In r29 the whole of
@@ -160,8 +174,8 @@ f52ddef, d6cd226, 54b98b4, 90de27f (release 1.0), e87d2db and 0deee59 on the bui
 detailed routing 36, the ECO 64 and the sign-off run 25; `signoff run signoff/dcu.toml --release` then took 26 minutes.
 
 Other targets: `make synth`, `make place` (through detailed placement), `make cts`, `make route`, `make eco`,
-`make gds`, `make own-checks` (clock report, scan shift simulation, four-state reset simulation, utilization,
-divider fanout) and `make own-checks-bad` (each of those scripts on a bad input, where it must fail),
+`make gds`, `make own-checks` (clock report with the pixel pins' hold, scan shift simulation with `clk_pair_out`
+in test mode, four-state reset simulation, utilization, the gate enables' fanout) and `make own-checks-bad` (each of those scripts on a bad input, where it must fail),
 `make congestion-picture` (global route usage with a line for each macro gap), `make picture` (the routed layout),
 the hand-off documents' generators `make crossing-report`, `make macro-power` and `make handoff-check`, and
 `make worst-paths` (short excerpts of sign-off's worst setup and hold paths, `runs/<run>_worst_paths.txt`), each

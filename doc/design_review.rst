@@ -309,7 +309,8 @@ Bench runs are named after their plusargs. Flow runs are recorded under ``runs/`
      - The own clock report at the clock tree stage and on the routed, extracted block at ss and ff. The tree stage
        meets 3.2 ns (r30: 2.89 to 3.17 ns, one clkbuf_16 at the pin). Routed, it is open: r32, with its root and
        trunk nets on the normal rule, gave 3.29 to 4.07 ns and skew up to 1.23 ns at ss, and r31, with them on the
-       wide rule, stalled in the global route (``runs/r32_routed_clock_trunks.rst``)
+       wide rule, stalled in the global route. At the wide width and normal spacing a scratch route gave 3.24 to
+       3.49 ns, with skew up to 0.68 ns (``runs/r32_routed_clock_trunks.rst``)
    * - R4-4
      - ``clk_pair_out`` must carry the ``clk_fetch`` pin's clock in test mode. A divide-by-2 flop would halve it in
        capture and, stitched like every ``clk_fetch`` flop, carry chain data in shift.

@@ -246,8 +246,9 @@ r21's placement), but never so many that its own latest register passes the cloc
 holds its clock's latest registers gets no pads. The trunk and branch wires differ in length, and sizing alone left
 0.85 ns of skew on ``clk_fetch`` (runs r19 and r21); with the pads r22 had 0.41 to 0.48 ns on the video clocks at
 this stage. The pin trunks and the nets of the gates, the ring mux and the root and trunk buffers are routed on a wide
-rule (twice the width and spacing on met3 and met4). The branch nets stay on the normal rule, since with all 283 tree
-nets on the wide rule the global route of run r14 did not converge.
+rule (twice the width on met3 and met4, at the normal spacing; release 1.0 also doubled the spacing, which stalled
+the global route of run r31). The branch nets stay on the normal rule, since with all 283 tree nets on the wide rule
+the global route of run r14 did not converge.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
@@ -312,7 +313,8 @@ the budget at ff, and +0.31 and +0.08 ns after the hold sessions (run r31). Rout
 budget. The root and trunk nets need the wide rule, since on the normal rule (run r32) the router took two of them
 round the crowded area beside the walker at twice their placement length, and their branches then saw up to 0.87 ns
 of slew (routed insertion 3.29 to 4.07 ns, skew up to 1.23 ns at ss). With them on the wide rule (run r31) the
-global route stalled. The budget above holds only once the trunks route as short as at placement.
+global route stalled. At the wide width with the normal spacing, a scratch route gave 3.24 to 3.49 ns at ss, within
+the requirements' 3.5 ns, but skew up to 0.68 ns, so the routed trees are still open.
 
 
 Resets

@@ -558,13 +558,13 @@ check_legal
 estimate_parasitics -placement
 
 # Wide trunks
-# The pin trunks and the nets of the gates and muxes in the clock unit are routed at twice the width and spacing on
-# met3 and met4. The nets of the root and trunk buffers stay on the normal rule: with them on the wide rule too, the
-# global route of run r31 took 49 minutes and its incremental pass over an hour more, dropping the wide rule from 32
-# of them one at a time to clear the overflow round the walker. On the normal rule, though, run r32 routed two trunk
-# nets round that area at twice their placement length (0.63 pF), and their branches saw 0.87 ns of slew at ss, so
-# this choice does not yet give a routed tree within the limits. Branch nets stay on the normal rule as well: there are
-# about 230 of them, each within 300 um, and with
+# The pin trunks and the nets of the gates, muxes, root buffers and trunk buffers are routed at twice the width on met3
+# and met4, at the normal spacing. Twice the spacing as well (release 1.0's rule) stalled the global route of run r31,
+# which dropped the rule from one trunk net after another for over an hour round the walker. On the normal rule
+# altogether (run r32) two trunk nets detoured round that area at twice their placement length and their branches saw
+# 0.87 ns of slew at ss (routed insertion up to 4.07 ns, skew up to 1.23 ns). With the wide width at the normal
+# spacing, a scratch route of r30's placement gave 3.24 to 3.49 ns and skew up to 0.68 ns (run r32's record).
+# Branch nets stay on the normal rule: there are about 230 of them, each within 300 um, and with
 # them on the wide rule the global route of run r14 was still in overflow after 150 extra iterations. The nets from
 # the branch pads to their branches, a few um each, stay on it too. A clock net is
 # one reached from the clock ports or the clock unit's mux outputs through clock cells alone. The cell types by themselves also took in 125 data nets between the clkbuf_2
@@ -604,7 +604,7 @@ while {[llength $queue]} {
 }
 utl::report "[dict size $clock_nets] nets in the clock network"
 
-create_ndr -name clock_trunk -width {met3:met4 0.6} -spacing {met3:met4 0.6}
+create_ndr -name clock_trunk -width {met3:met4 0.6} -spacing {met3:met4 0.3}
 set trunks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || ![dict exists $clock_nets [$net getName]]} continue
@@ -614,7 +614,7 @@ foreach net [$block getNets] {
   } elseif {![regexp {clkbuf|clkdlybuf|dlclkp} [[$driver getMaster] getName]]
       && ![string match u_clocks/u_*_mux/u_cell [$driver getName]]} {
     continue
-  } elseif {[regexp {^clock_(.*_(root|trunk|branch)_|branch_pad_)} [$driver getName]]} {
+  } elseif {[regexp {^clock_(.*_branch_|branch_pad_)} [$driver getName]]} {
     continue
   }
   set loads 0

@@ -30,16 +30,11 @@ set_global_routing_layer_adjustment met4 0.10
 # capacity (plane 1's read data and the translation macro's), and r11 had needed 17.
 global_route -congestion_iterations 100 -congestion_report_file $reports/${stage}_congestion.rpt -verbose
 
-# Setup repair on route parasitics
-# Slew, capacitance and fanout were repaired after the tree. repair_design on route parasitics made no progress here in
-# 22 minutes (57,507 nets left at its first step), so the electrical figures are only reported at this stage.
-# Buffers stay in, since the hold buffers from the clock tree stage are among them. Hold is repaired after this stage,
-# one mode and one corner a session.
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70 -skip_buffer_removal
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_timing.rpt
+# No repair on route parasitics
+# Setup repair here found nothing to do in runs r29, r31 and r32, and the incremental route after it took over an hour
+# in r31, dropping the wide rule from clock trunk nets one at a time. Setup is repaired after the tree and in the ECO,
+# and hold after this stage, one mode and one corner a session. repair_design on route parasitics made no progress
+# here in 22 minutes (57,507 nets left at its first step), so the electrical figures are only reported at this stage.
 
 # Antennas
 # The margin covers the SRAM inputs, whose gate area is only the run-time view's estimate. Rounds are capped at three:

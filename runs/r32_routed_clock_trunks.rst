@@ -40,10 +40,29 @@ wide rule on the root and trunk nets is needed for the routed tree, and r31 show
 stalls. Dropping the rule was wrong: the note in the clock tree stage that a trunk on the normal rule adds a few ps
 held for a straight wire of 400 um, not for a detour.
 
-What followed. r32 went on into the ECO so that the rest of the flow is seen on the 1.1 clock unit; its first
-session (``func`` at ss) was still running at 05:05 UTC, 78 minutes in, when this record landed, and its sign-off is
-not read here. A scratch run of the tree stage with the root and trunk nets at the wide width but the normal spacing
-(80 nets) was started at 04:02 from r30's placement, with the global route stage's incremental pass left out. Its
-first global route pass took 9 minutes 46 seconds with no overflow and dropped the rule from one net
-(``clock_fetch_trunk_0``); the antenna rounds after it dropped eight more. Its detailed route was running at
-landing, and its routed clock figures are not read here.
+What followed. r32 went on into the ECO so that the rest of the flow is seen on the 1.1 clock unit; its sessions
+were still running at 05:40 UTC, and its sign-off is not read here.
+
+Wide width at the normal spacing. A scratch run from r30's placement (``3_3_place.odb``, byte-equal to r31's and
+r32's) put the root and trunk nets back on a rule of twice the width at the normal spacing (80 nets), and left out
+the global route stage's setup repair and its incremental route. It ran the clock tree stage, the global route and
+the detailed route at 6 threads, with no hold session and no ECO, and we extracted the routed block at ss and ff
+with ``flow/extract.tcl`` and ran the own clock report on it. The first global route pass took 9 minutes 46 seconds
+with no overflow and dropped the rule from one net (``clock_fetch_trunk_0``), and the antenna rounds after it
+dropped eight more; the whole stage took 21 minutes. The detailed route ended with 0 router violations and 1 antenna
+violation.
+
+==============================  ===========  ===========  ===========  ===========
+at ss, ns                       clk_fetch    clk_pair     clk_quad     clk_ring
+==============================  ===========  ===========  ===========  ===========
+insertion, r32 routed           3.624        3.290        4.068        2.841
+insertion, scratch routed       3.396        3.240        3.493        2.764
+skew, r32 routed                0.836        0.679        1.229        0.518
+skew, scratch routed            0.587        0.650        0.682        0.448
+==============================  ===========  ===========  ===========  ===========
+
+Insertion is within 3.5 ns on every domain at ss in both modes (``clk_ring`` 3.230 ns in ``shift``), and every
+figure at ff is within its limit. Skew is still over 0.6 ns on ``clk_pair`` and ``clk_quad``, and the arrival
+difference between them is 0.710 and 0.757 ns at ss against 0.6 ns. That setting is the one committed with this
+record as the starting point of the next closing run; the remaining skew was not traced. The pixel pins' hold is
+not read on this route, which had no hold session.

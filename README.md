@@ -35,7 +35,10 @@ simulation of the tree stage netlist. Where it stands:
   global route stalled: the router dropped the rule from one trunk net after another for over 100 minutes. With them
   on the normal rule (r32, from 1635aa8, `runs/r32_routed_clock_trunks.rst`) it routed in 5 minutes, but the trunk
   nets through the crowded area round the walker came out about twice their placement length, and the routed trees
-  gave 3.29 to 4.07 ns of insertion and skew up to 1.23 ns at ss. r32 is not a release candidate.
+  gave 3.29 to 4.07 ns of insertion and skew up to 1.23 ns at ss. r32 is not a release candidate. A scratch route
+  with the trunks at twice the width but the normal spacing, and no incremental pass in the global route stage, gave
+  3.24 to 3.49 ns at ss (within 3.5) with skew up to 0.68 ns and the `clk_pair` to `clk_quad` arrival difference
+  0.76 ns, still over 0.6; main's flow holds that setting for the next closing run.
 - No 1.1 layout is signed off, the insertion row stays in `signoff/pending`, and every figure below is release 1.0's.
 
 **Release 1.0 is commit 90de27f** (`runs/r29_release_1_0.rst`). Run r29 is `make signoff` from a clean

@@ -64,5 +64,9 @@ skew, scratch routed            0.587        0.650        0.682        0.448
 Insertion is within 3.5 ns on every domain at ss in both modes (``clk_ring`` 3.230 ns in ``shift``), and every
 figure at ff is within its limit. Skew is still over 0.6 ns on ``clk_pair`` and ``clk_quad``, and the arrival
 difference between them is 0.710 and 0.757 ns at ss against 0.6 ns. That setting is the one committed with this
-record as the starting point of the next closing run; the remaining skew was not traced. The pixel pins' hold is
+record as the starting point of the next closing run. The remaining skew comes from the same trunk nets, now
+shorter: the latest ``clk_quad`` registers still hang on ``clock_quad_trunk_1`` (0.465 pF, 0.70 ns of slew at its
+branches, branch stage 0.73 ns) and the latest ``clk_pair`` ones on ``clock_pair_trunk_0`` (0.434 pF), while the
+earliest ``clk_pair`` registers are the pixel output registers (2.59 ns) on a short trunk of 0.128 pF. Splitting the
+loaded trunks, or padding the early ones, was not tried. The pixel pins' hold is
 not read on this route, which had no hold session.

@@ -124,7 +124,7 @@ ci-flow: $(CI_DB)
 
 ci:
 	signoff run signoff/dcu.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
-	$(MAKE) tlb-retry tlb-retry-bad reset-check reset-check-bad unit-tests unit-tests-bad
+	$(MAKE) tlb-retry tlb-retry-bad reset-check reset-check-bad unit-tests unit-tests-bad rule-drops-bad
 	$(MAKE) ci-flow
 	signoff run signoff/dcu.toml --early $(CI_DB) --out build/signoff-early
 	python3 scripts/check_floorplan.py $(CI_DB)
@@ -150,7 +150,7 @@ floorplan-bad: $(CI_DB)
 # corner each (flow/hold.tcl), because a session with both corners loaded gives the divided and forwarded clocks the
 # slow corner's latency at the fast one too.
 SHIFT_SDC := constraints/dcu_shift.sdc
-LATE_COMMON := $(STAGE_COMMON) flow/clock_arrivals.tcl flow/diodes.tcl $(SHIFT_SDC)
+LATE_COMMON := $(STAGE_COMMON) flow/clock_arrivals.tcl flow/diodes.tcl flow/routing_setup.tcl $(SHIFT_SDC)
 HOLD_RUNS := func_fast shift_fast func_slow shift_slow
 # The ECO's sessions: both slow ones first, so that the fast ones repair hold after every electrical change, and three
 # closing sessions at ss, each of which changes the block only if the route before it left a pin over the SDC's slew
@@ -218,10 +218,45 @@ $(eval $(call single_corner_stage,5_4_eco,$(RESULTS)/5_3_route.odb,$(STAMPS)/5_3
 $(eval $(call late_stage,5_5_fill,flow/fill.tcl,$(RESULTS)/5_4_eco.odb,$(STAMPS)/5_4_eco))
 $(eval $(call late_stage,6_final,flow/final.tcl,$(RESULTS)/5_5_fill.odb,$(STAMPS)/5_5_fill))
 
+# Global route stage check
+# Detailed routing starts only on a global route that meets this check: no net has lost its routing rule in the
+# global route or the hold sessions after it (GRT-0273), and the own clock report on global-route parasitics meets
+# the stage's limits at ss and ff. The limits leave room for what the detailed route adds; the plan's Insertion
+# budget gives them and where their margins come from.
+GRT_CLOCK_LIMITS := --insertion-limit 3.30 --skew-limit 0.45 --arrival-limit 0.50
+GRT_CHECK := $(REPORTS)/5_2_grt_check.txt
+
+$(STAMPS)/5_2_grt_check: $(STAMPS)/5_2_grt_hold FORCE
+	$(call stamp,scripts/rule_drops.py scripts/clock_report.py scripts/clock_report.tcl flow/parasitics.tcl \
+	  $(FUNC_SDC) $(SHIFT_SDC) $(STAMPS)/5_2_grt_hold,$(GRT_CLOCK_LIMITS))
+
+$(GRT_CHECK): $(STAMPS)/5_2_grt_check | $(RESULTS)/5_2_grt_hold.odb
+	python3 scripts/rule_drops.py $(LOGS)/5_1_grt.log $(foreach run,$(HOLD_RUNS),$(LOGS)/5_2_grt_hold_$(run).log) \
+	  > $@.new || { cat $@.new; exit 1; }
+	python3 scripts/clock_report.py $(RESULTS)/5_2_grt_hold.odb --parasitics global_routing $(GRT_CLOCK_LIMITS) \
+	  --out $(SCRIPTS_OUT)/grt_clock_report >> $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+$(RESULTS)/5_3_route.odb: | $(GRT_CHECK)
+
+.PHONY: grt-check rule-drops-bad
+grt-check: $(GRT_CHECK)
+	cat $(GRT_CHECK)
+
+# The rule count on a global route log where one clock net lost its rule, where it must fail
+rule-drops-bad:
+	mkdir -p $(SCRIPTS_OUT)
+	if python3 scripts/rule_drops.py tests/cases/rule_drops_bad.log > $(SCRIPTS_OUT)/rule_drops_bad.txt; then \
+	  echo "rule count passed a route that dropped a rule"; exit 1; fi
+	grep "FAIL 1 nets lost their routing rule, limit 0" $(SCRIPTS_OUT)/rule_drops_bad.txt
+	if python3 scripts/rule_drops.py tests/cases/rule_drops_unrouted.log > $(SCRIPTS_OUT)/rule_drops_unrouted.txt; then \
+	  echo "rule count passed a log without a completed route"; exit 1; fi
+	grep "shows no completed global route" $(SCRIPTS_OUT)/rule_drops_unrouted.txt
+
 cts: $(RESULTS)/4_2_cts_hold.odb
 	cat $(REPORTS)/4_1_cts_latency.rpt $(REPORTS)/4_1_cts_slack_slow.rpt
 route: $(RESULTS)/5_3_route.odb
-	cat $(REPORTS)/5_1_grt_slack_slow.rpt $(REPORTS)/5_3_route_summary.rpt
+	cat $(REPORTS)/5_1_grt_slack_slow.rpt $(GRT_CHECK) $(REPORTS)/5_3_route_summary.rpt
 eco: $(RESULTS)/5_4_eco.odb
 	cat $(REPORTS)/5_4_eco_*_summary.rpt
 final: $(RESULTS)/6_final.gds

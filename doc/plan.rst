@@ -300,6 +300,45 @@ delay element's trim is gone. Our own clock report (``make clock-report``) gives
 domain, for each pair of clocks the arrival difference with the worst setup and hold slack, and the hold slack of the
 pixel pins.
 
+The tree stage cannot see a detour, so the trees are judged again at the global route, before any detailed
+routing: the global route stage check (``make grt-check``, run by the flow ahead of the detailed route) holds the
+global route and its hold sessions (``5_2_grt_hold.odb``) to the limits below, with the own clock report on
+global-route parasitics at ss and ff in both modes, and counts the nets whose wide rule the router dropped (GRT-0273
+in the logs of the global route and its hold sessions). Each limit's margin is the largest amount by which that
+estimate fell short of the routed, extracted figure in the two routes that have both, run r32 and its scratch route
+(run r32's record), rounded up to 0.05 ns. The scratch route is the one with main's rule on the root and trunk nets.
+In r32 itself, with those nets on the normal rule, the detailed route detoured and the estimate fell short by up to
+0.36 ns (``clk_quad`` insertion), which is why no dropped rule is allowed.
+
+.. list-table:: Global route stage limits, with the estimate's shortfall against the routed extraction at ss
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - Figure
+     - Stage limit
+     - Scratch route, largest shortfall
+     - r32, largest shortfall
+   * - Insertion, every domain
+     - 3.30 ns
+     - 0.16 ns (``clk_fetch``)
+     - 0.36 ns (``clk_quad``)
+   * - Skew, every domain
+     - 0.45 ns
+     - 0.14 ns (``clk_fetch``)
+     - 0.25 ns (``clk_quad``)
+   * - Arrival difference, every pair of video clocks
+     - 0.50 ns
+     - 0.05 ns (``clk_fetch`` to ``clk_quad``)
+     - 0.24 ns (``clk_pair`` to ``clk_quad``)
+   * - Nets whose wide rule was dropped
+     - 0
+     - 9
+     - none on the rule
+   * - Pixel pins' hold (``func``)
+     - not negative
+     - not read (no hold sessions)
+     - not compared (the hold sessions ran between the two)
+
 The pixel outputs lose the common clock path that release 1.0 gave them, where ``clk_pair_out`` hung on the pixel
 registers' own branch (hold +0.118 ns at ff, run r29). The common path of ``clk_pair_out`` and the pixel registers now
 ends at the pin trunk, the forwarded-clock flop's clock-to-Q takes the place of a buffer, and the ``clk_fetch`` to

@@ -15,14 +15,9 @@ set stage 5_1_grt
 set ::clock_tree_built 1
 read_constraints
 
-# Layers
-# Signals stay on met1 to met4 and clocks on met3 and met4. Pin access takes much of met1 and met2, so the router
-# keeps more of their capacity back than the stock 20%, and less of met3 and met4.
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.10
+# Layers (flow/routing_setup.tcl)
+source $::env(FLOW_DIR)/routing_setup.tcl
+routing_setup
 
 # Route
 # Overflow stops the stage here, because detailed routing is run only on a congestion-free route. The extra

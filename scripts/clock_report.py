@@ -12,14 +12,16 @@ CORNERS = ["ss_100C_1v60", "ff_n40C_1v95"]
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_report.tcl")
 
 
-def run_session(database, mode, corner, spef_dir, insertion_limit, out_dir, timeout):
+def run_session(database, mode, corner, spef_dir, parasitics, limits, out_dir, timeout):
     name = f"{mode}_{corner}"
     rows = os.path.join(out_dir, f"{name}.tsv")
     log = os.path.join(out_dir, f"{name}.log")
     if os.path.exists(rows):
         os.remove(rows)
+    insertion_limit, skew_limit, arrival_limit = limits
     environment = dict(os.environ, CLOCK_DB=database, CLOCK_MODE=mode, CLOCK_CORNER=corner, CLOCK_ROWS=rows,
-                       CLOCK_INSERTION_LIMIT=str(insertion_limit))
+                       CLOCK_INSERTION_LIMIT=str(insertion_limit), CLOCK_SKEW_LIMIT=str(skew_limit),
+                       CLOCK_ARRIVAL_LIMIT=str(arrival_limit), CLOCK_PARASITICS=parasitics)
     if spef_dir:
         environment["CLOCK_SPEF"] = os.path.join(spef_dir, f"{corner}.spef")
     with open(log, "w") as output:
@@ -40,12 +42,20 @@ def main():
     parser.add_argument("--spef-dir", help="folder with CORNER.spef for each corner; else placement estimates")
     parser.add_argument("--insertion-limit", type=float, default=3.5,
                         help="insertion delay limit in ns (3.5 for the routed block; lower for an earlier stage)")
+    parser.add_argument("--skew-limit", type=float, default=0.6, help="skew limit in ns within each domain")
+    parser.add_argument("--arrival-limit", type=float, default=0.6,
+                        help="limit in ns on the arrival difference between two video clocks")
+    parser.add_argument("--parasitics", choices=["placement", "global_routing"], default="placement",
+                        help="estimate to use when no extracted parasitics are given")
     parser.add_argument("--out", default="build/scripts/clock_report", help="folder for the logs")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each session")
     args = parser.parse_args()
 
     if not os.path.exists(args.database):
         print(f"clock report: {args.database} does not exist")
+        return 1
+    if args.spef_dir and args.parasitics != "placement":
+        print("clock report: give either extracted parasitics or an estimate, not both")
         return 1
     if args.spef_dir:
         missing = [corner for corner in CORNERS if not os.path.exists(os.path.join(args.spef_dir, f"{corner}.spef"))]
@@ -56,7 +66,8 @@ def main():
 
     # One corner per openroad session, four sessions of one thread each.
     with ThreadPoolExecutor(max_workers=4) as pool:
-        jobs = [pool.submit(run_session, args.database, mode, corner, args.spef_dir, args.insertion_limit, args.out,
+        limits = (args.insertion_limit, args.skew_limit, args.arrival_limit)
+        jobs = [pool.submit(run_session, args.database, mode, corner, args.spef_dir, args.parasitics, limits, args.out,
                             args.timeout)
                 for mode in MODES for corner in CORNERS]
         sessions = [job.result() for job in jobs]
@@ -87,6 +98,8 @@ def main():
     print(f"Clock report of {args.database}")
     if args.spef_dir:
         print(f"Parasitics extracted, from {args.spef_dir}")
+    elif args.parasitics == "global_routing":
+        print("Parasitics estimated from the global route")
     else:
         print("Parasitics estimated from placement, since no extracted ones were given")
     print()
@@ -107,7 +120,8 @@ def main():
         figure = f"{float(worst):.3f}" if worst != "-" else "-"
         print(f"{mode:6} {corner:13} {'pix_*':8} {ports:>6} {timed:>6} {figure:>14} {port:14} {negative:>9}  {result}")
     print()
-    print(f"Targets: skew 0.6 ns, insertion {args.insertion_limit:g} ns, arrival difference 0.6 ns, slack not negative "
+    print(f"Limits: skew {args.skew_limit:g} ns, insertion {args.insertion_limit:g} ns, arrival difference "
+          f"{args.arrival_limit:g} ns, slack not negative "
           f"(pixel pins: hold in func).")
     for line in failed:
         print(f"FAIL {line}")

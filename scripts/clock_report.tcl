@@ -12,6 +12,16 @@ if {[info exists ::env(CLOCK_INSERTION_LIMIT)] && $::env(CLOCK_INSERTION_LIMIT) 
   }
 }
 set arrival_target 0.6
+# An earlier stage is judged on tighter limits, which leave room for what the route adds (the flow's global route
+# stage check; the plan's Insertion budget gives them and their source).
+foreach {name variable} {CLOCK_SKEW_LIMIT skew_target CLOCK_ARRIVAL_LIMIT arrival_target} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    if {![string is double -strict $::env($name)]} {
+      error "$name $::env($name) is not a number"
+    }
+    set $variable $::env($name)
+  }
+}
 set pixel_pin_count 51
 set failures {}
 
@@ -36,10 +46,17 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   plain_names
   read_flat_spef $::env(CLOCK_SPEF)
   set parasitics "extracted ($::env(CLOCK_SPEF))"
-} else {
+} elseif {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "global_routing"} {
+  # The global route's guides are kept in the database and give the wires of every routed net.
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  estimate_parasitics -global_routing
+  set parasitics "estimated from the global route"
+} elseif {![info exists ::env(CLOCK_PARASITICS)] || $::env(CLOCK_PARASITICS) in {"" placement}} {
   source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
   estimate_parasitics -placement
   set parasitics "estimated from placement"
+} else {
+  error "unknown parasitics $::env(CLOCK_PARASITICS)"
 }
 
 # Constraints

@@ -231,7 +231,8 @@ $(STAMPS)/5_2_grt_check: $(STAMPS)/5_2_grt_hold FORCE
 	  $(FUNC_SDC) $(SHIFT_SDC) $(STAMPS)/5_2_grt_hold,$(GRT_CLOCK_LIMITS))
 
 $(GRT_CHECK): $(STAMPS)/5_2_grt_check | $(RESULTS)/5_2_grt_hold.odb
-	python3 scripts/rule_drops.py $(LOGS)/5_1_grt.log $(foreach run,$(HOLD_RUNS),$(LOGS)/5_2_grt_hold_$(run).log) \
+	python3 scripts/rule_drops.py --mark FLW-0501 $(LOGS)/5_1_grt.log \
+	  $(foreach run,$(HOLD_RUNS),$(LOGS)/5_2_grt_hold_$(run).log) \
 	  > $@.new || { cat $@.new; exit 1; }
 	python3 scripts/clock_report.py $(RESULTS)/5_2_grt_hold.odb --parasitics global_routing $(GRT_CLOCK_LIMITS) \
 	  --out $(SCRIPTS_OUT)/grt_clock_report >> $@.new || { cat $@.new; exit 1; }
@@ -252,6 +253,13 @@ rule-drops-bad:
 	if python3 scripts/rule_drops.py tests/cases/rule_drops_unrouted.log > $(SCRIPTS_OUT)/rule_drops_unrouted.txt; then \
 	  echo "rule count passed a log without a completed route"; exit 1; fi
 	grep "shows no completed global route" $(SCRIPTS_OUT)/rule_drops_unrouted.txt
+	if python3 scripts/rule_drops.py --mark FLW-0501 tests/cases/rule_drops_bad.log \
+	  > $(SCRIPTS_OUT)/rule_drops_unmarked.txt; then echo "rule count passed a log without the final route's mark"; exit 1; fi
+	grep "has no line with the mark FLW-0501" $(SCRIPTS_OUT)/rule_drops_unmarked.txt
+	if python3 scripts/rule_drops.py --mark FLW-0501 tests/cases/rule_drops_final.log \
+	  > $(SCRIPTS_OUT)/rule_drops_final.txt; then echo "rule count passed a final route that dropped a rule"; exit 1; fi
+	grep "FAIL 1 nets lost their routing rule, limit 0" $(SCRIPTS_OUT)/rule_drops_final.txt
+	python3 scripts/rule_drops.py --mark FLW-0501 tests/cases/rule_drops_antenna.log
 
 cts: $(RESULTS)/4_2_cts_hold.odb
 	cat $(REPORTS)/4_1_cts_latency.rpt $(REPORTS)/4_1_cts_slack_slow.rpt

@@ -240,12 +240,15 @@ the ungated ones. Copying the gate keeps gated and ungated registers at one dept
 takes copied clock gates as enables (the sign-off command's help, logic). After the build, a leaf buffer whose
 registers arrive more than 0.12 ns after their clock's mean is made a clkbuf_16, and an early one of up to 8
 registers a clkbuf_8, the smallest that keeps the clock pins' slew within 150 ps at the typical corner. Early branch
-buffers may go down to clkbuf_4. Each branch whose registers' mean arrival at ss lies before the latest branch mean of
-its clock then gets clkbuf_1 pads ahead of its input, beside it, one for each 0.27 ns (the median pad delay at ss on
-r21's placement), but never so many that its own latest register passes the clock's latest; two rounds. A branch that
-holds its clock's latest registers gets no pads. The trunk and branch wires differ in length, and sizing alone left
-0.85 ns of skew on ``clk_fetch`` (runs r19 and r21); with the pads r22 had 0.41 to 0.48 ns on the video clocks at
-this stage. The pin trunks and the nets of the gates, the ring mux and the root and trunk buffers are routed on a wide
+buffers may go down to clkbuf_4. The trunk and branch wires differ in length, and sizing alone left 0.85 ns of skew on
+``clk_fetch`` (runs r19 and r21), so early branches and leaves get clkbuf_1 pads ahead of their input, beside them,
+one for each 0.27 ns (the median pad delay at ss on r21's placement) that their registers' mean arrival at ss lies
+before the target, but never so many that their own latest register passes the latest register, counting 0.41 ns
+(the slowest pad) for each. Release 1.0 padded branches on placement parasitics (r22: 0.41 to 0.48 ns of skew on the
+video clocks at this stage). From run r33 on, the pads are judged on a trial global route made at the end of the
+tree stage, first each branch by its registers' mean and then each leaf cell by what its registers still lack, in
+two rounds of route and pads; the three video clocks share one target, the latest branch mean among them, and the
+forwarded-clock flop's branch gets none. The pin trunks and the nets of the gates, the ring mux and the root and trunk buffers are routed on a wide
 rule (twice the width on met3 and met4, at the normal spacing; release 1.0 also doubled the spacing, which stalled
 the global route of run r31). The branch nets stay on the normal rule, since with all 283 tree nets on the wide rule
 the global route of run r14 did not converge.
@@ -680,6 +683,25 @@ cache's write port pins, which face west.
 Rows are cut within a 10 um halo around every macro, so nothing is placed there. Soft placement blockages cover the
 five 80 um channels between neighbours in a row, because the placer would otherwise fill them with logic and congest
 their mouths. The clock gap has no blockage. Taps are placed every 14 um in each row.
+
+Global placement keeps the logic density at most 25% in the bands where the macros' data pins face the middle band,
+with partial blockages that it makes soft again before legalization:
+
+* the band between the translation cache and plane 1's west macro, 163 um high, from the cache's west edge to 70 um
+  past its east edge. The cache's port 0 pins (its write data, read data and most of its address) face south onto
+  it, the west macro's read port faces north onto it, and plane 1's write data reaches that row's south edge through
+  the channel east of the macro;
+* the band between the cache and plane 0's west macro, on the cache's north side, where the cache's read port and
+  that macro's read port face each other;
+* a band 100 um deep along the read-port edge of every FIFO macro (plane 1's north edges, plane 0's south edges).
+
+On the first 1.1 placement without them, the walker's cells sat in the south band at 12% and 27% density at its
+mouth, and the global route's overflow lay there: 713 gcells after three of its iterations, and the route needed 23
+iterations and dropped the wide clock rule from nine trunk nets. With the south band alone 28 gcells remained after
+three iterations, at the macros' pin edges, and the router still dropped the rule from trunk nets that ran over plane
+1's macros, where the cells stood at up to 49%. With all the bands, the bands' density is 4 to 12%, the first global
+route needs about 30 s, and the wire length grows by about 5% (4.09 m against 3.91 m). Run r33's record gives the
+figures.
 
 The wires that cross plane 0's row are the 128 data bits and about 12 control bits for plane 1, and the read
 addresses of plane 0's macros, about 170 in all. The three 80 um channels in that row offer about 520 met2 tracks

@@ -410,80 +410,16 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_latencies $reports/4_1_cts_latency_sized.rpt slow
 
-# Branch padding
+# Pads
 # The trunk and branch wires differ in length: on r19's placement the branch outputs of clk_fetch spread by 0.72 ns
-# at ss after the sizing above, and letting early branches shrink to clkbuf_1 left the skew at 0.845 ns. So a branch
-# whose registers arrive early on their clock gets clkbuf_1 pads ahead of its input, beside it, one for each 0.27 ns
-# at ss that its registers' mean arrival lies before the latest branch mean of that clock, but no more than keep its
-# own latest register within the clock's latest. 0.27 ns is the median delay of such a pad at ss on r21's placement
-# (0.15 to 0.41 ns over 313 pads; a pad that drives the branch takes more than one that drives another pad). The pads delay only the registers below that branch,
-# so the latest registers, and with them the insertion delay, stay as they are. Padded to the latest mean alone, on
-# r21's placement, the skew at ss fell to 0.31 to 0.41 ns on the video clocks, but their latest registers came
-# 0.09 to 0.22 ns later, since a padded branch spreads its registers about its mean as before; with the cap and a
-# step of 0.2 ns they still came up to 0.07 ns later. Two rounds, since a pad loads the trunk net less than the branch
-# input that it stands in front of.
+# at ss after the sizing above, and letting early branches shrink to clkbuf_1 left the skew at 0.845 ns. So early
+# branches and leaves get clkbuf_1 pads ahead of their input, beside it. 0.27 ns is the median delay of such a pad at
+# ss on r21's placement (0.15 to 0.41 ns over 313 pads; a pad that drives the branch takes more than one that drives
+# another pad). The pads are placed after the trunk rule below, on a trial global route (see there). Release 1.0 and
+# r30 to r32 padded here on placement parasitics, which see no detour; on r33's placement a pad placed that way sat
+# on the latest clk_fetch path after routing, 0.36 ns of it, and kept the global route stage's insertion over its
+# limit.
 set pad_step 0.27
-
-proc branch_arrivals {} {
-  set arrivals [dict create]
-  dict for {clock pins} [clock_sinks] {
-    foreach pin $pins {
-      set time [clock_arrival $pin slow]
-      if {$time eq ""} continue
-      set leaf [net_driver [[sta::sta_to_db_pin $pin] getNet]]
-      if {$leaf eq "NULL"} continue
-      set input [$leaf findITerm [expr {[$leaf findITerm A] ne "NULL" ? "A" : "CLK"}]]
-      if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
-      set branch [net_driver [$input getNet]]
-      if {$branch ne "NULL" && [string match clock_*_branch_* [$branch getName]]} {
-        dict lappend arrivals $branch [list $clock $time]
-      }
-    }
-  }
-  return $arrivals
-}
-
-proc pad_branches {step} {
-  set arrivals [branch_arrivals]
-  set means [dict create]
-  set latest [dict create]
-  set clock_max [dict create]
-  dict for {branch entries} $arrivals {
-    set clock [lindex $entries 0 0]
-    set times [lmap entry $entries { lindex $entry 1 }]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set high [tcl::mathfunc::max {*}$times]
-    dict set means $branch [list $clock $mean $high]
-    if {![dict exists $latest $clock] || $mean > [dict get $latest $clock]} {
-      dict set latest $clock $mean
-    }
-    if {![dict exists $clock_max $clock] || $high > [dict get $clock_max $clock]} {
-      dict set clock_max $clock $high
-    }
-  }
-  set pads 0
-  dict for {branch figures} $means {
-    if {$branch in $::unpadded_branches} continue
-    lassign $figures clock mean high
-    set count [expr {min(int(round(([dict get $latest $clock] - $mean) / $step)),
-                         int(floor(([dict get $clock_max $clock] - $high) / $step)))}]
-    set input [$branch findITerm A]
-    lassign [location_um $branch] x y
-    for {set k 0} {$k < $count} {incr k} {
-      set feed [$input getNet]
-      set pad [add_clock_buffer clock_branch_pad_$::branch_pads sky130_fd_sc_hd__clkbuf_1 \
-        [list [expr {$x - 3.0 * ($k + 1)}] $y]]
-      incr ::branch_pads
-      $input disconnect
-      [lindex $pad 2] connect $feed
-      $input connect [[[[lindex $pad 2] getInst] findITerm X] getNet]
-      incr pads
-    }
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  return $pads
-}
 
 # The branch above the forwarded-clock flop gets no pads: a pad there would delay clk_pair_out against the pixel
 # outputs, whose hold at the pin has no margin to spare.
@@ -493,10 +429,6 @@ if {$forward_leaf eq "NULL" || [$forward_leaf findITerm A] eq "NULL"} {
 }
 set unpadded_branches [list [net_driver [[$forward_leaf findITerm A] getNet]]]
 set branch_pads 0
-foreach round {0 1} {
-  utl::report "padding round $round: [pad_branches $pad_step] pads ahead of early branches"
-}
-report_clock_latencies $reports/4_1_cts_latency_padded.rpt slow
 
 # Ring tree in scan shift
 # In scan shift every gate is open and the ring mux passes the clk_fetch pin trunk, so the ring tree must match the
@@ -633,6 +565,121 @@ foreach net [$block getNets] {
   incr trunks
 }
 utl::report "$trunks clock trunk nets on the wide rule"
+
+# Pads on trial global routes
+# Placement parasitics see no detour. In run r32's scratch route the latest branches ran through the crowded middle of
+# the core and came 0.1 to 0.4 ns later than their estimate, while the early ones, on straight wires, did not move, so
+# the skew and the arrival difference between the video clocks grew past 0.6 ns. So the block is routed here as the
+# global route stage routes it, and early branches and leaves get pads on that route's parasitics. The three video
+# clocks share one target, the latest branch mean among them, since every pair of them has crossings and the arrival
+# difference counts across them. clk_ring keeps its own. Each pad counts for the median pad delay, but the count is
+# capped by the slowest one, 0.41 ns at ss on r21's placement, so that no padded register comes later than the latest
+# register of the video clocks, and the insertion stays as it is. That cap left some branches of one leaf 0.5 ns
+# early after one round (run r33's record), so the route and the pads are done twice, the second round on the first
+# round's pads. The forwarded-clock flop's branch and its leaves stay unpadded, as above. The stage after this one
+# routes the block anew.
+source $::env(FLOW_DIR)/routing_setup.tcl
+routing_setup
+
+# A pad chain ahead of an input pin, beside its cell; returns the number of pads
+proc add_pads {input prefix count} {
+  lassign [location_um [$input getInst]] x y
+  for {set k 0} {$k < $count} {incr k} {
+    set feed [$input getNet]
+    set pad [add_clock_buffer ${prefix}_$::branch_pads sky130_fd_sc_hd__clkbuf_1 \
+      [list [expr {$x - 3.0 * ($k + 1)}] [expr {$y + 2.72}]]]
+    incr ::branch_pads
+    $input disconnect
+    [lindex $pad 2] connect $feed
+    $input connect [[[[lindex $pad 2] getInst] findITerm X] getNet]
+  }
+  return $count
+}
+
+# Pads on the trial route's arrivals, at two levels from one timing: each branch by its registers' mean,
+# and then each leaf cell (leaf buffer or clock gate copy) by what its own registers still lack after its branch's
+# pads. Within one branch a gate copy with six registers came 0.2 ns later than a clkbuf_8 leaf with two (run r33's
+# first trial), so branch pads alone left early leaves under branches whose mean was already on target.
+proc pad_routed {step cap_step} {
+  set video {clk_fetch clk_pair clk_quad}
+  set leaves [dict create]
+  set branch_of [dict create]
+  dict for {clock pins} [clock_sinks] {
+    foreach pin $pins {
+      set time [clock_arrival $pin slow]
+      if {$time eq ""} continue
+      set leaf [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+      if {$leaf eq "NULL"} continue
+      set input [$leaf findITerm [expr {[$leaf findITerm A] ne "NULL" ? "A" : "CLK"}]]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+      set branch [net_driver [$input getNet]]
+      if {$branch eq "NULL" || ![string match clock_*_branch_* [$branch getName]]} continue
+      dict lappend leaves $leaf [list $clock $time]
+      dict set branch_of $leaf $branch
+    }
+  }
+  set branches [dict create]
+  set target [dict create]
+  set cap [dict create]
+  dict for {leaf entries} $leaves {
+    dict lappend branches [dict get $branch_of $leaf] {*}$entries
+  }
+  set figures [dict create]
+  dict for {inst entries} [dict merge $branches $leaves] {
+    set clock [lindex $entries 0 0]
+    set times [lmap entry $entries { lindex $entry 1 }]
+    set group [expr {$clock in $video ? "video" : $clock}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set high [tcl::mathfunc::max {*}$times]
+    dict set figures $inst [list $group $mean $high]
+    if {[dict exists $branches $inst]} {
+      if {![dict exists $target $group] || $mean > [dict get $target $group]} {
+        dict set target $group $mean
+      }
+      if {![dict exists $cap $group] || $high > [dict get $cap $group]} {
+        dict set cap $group $high
+      }
+    }
+  }
+  set branch_pads 0
+  set leaf_pads 0
+  set counts [dict create]
+  dict for {branch entries} $branches {
+    set count 0
+    if {$branch ni $::unpadded_branches} {
+      lassign [dict get $figures $branch] group mean high
+      set count [expr {max(0, min(int(round(([dict get $target $group] - $mean) / $step)),
+                                  int(floor(([dict get $cap $group] - $high) / $cap_step))))}]
+    }
+    dict set counts $branch $count
+    incr branch_pads [add_pads [$branch findITerm A] clock_branch_pad $count]
+  }
+  dict for {leaf entries} $leaves {
+    set branch [dict get $branch_of $leaf]
+    if {$branch in $::unpadded_branches} continue
+    lassign [dict get $figures $leaf] group mean high
+    set before [dict get $counts $branch]
+    set count [expr {min(int(round(([dict get $target $group] - $mean - $step * $before) / $step)),
+                         int(floor(([dict get $cap $group] - $high - $cap_step * $before) / $cap_step)))}]
+    if {$count > 0} {
+      incr leaf_pads [add_pads [$leaf findITerm [expr {[$leaf findITerm A] ne "NULL" ? "A" : "CLK"}]] \
+                        clock_leaf_pad $count]
+    }
+  }
+  utl::report [format "video target %.3f ns, cap %.3f ns: %d pads ahead of branches, %d ahead of leaves" \
+                 [dict get $target video] [dict get $cap video] $branch_pads $leaf_pads]
+}
+
+foreach round {0 1} {
+  global_route -congestion_iterations 100 -congestion_report_file $reports/4_1_cts_trial_congestion_$round.rpt
+  estimate_parasitics -global_routing
+  report_clock_latencies $reports/4_1_cts_latency_trial_route_$round.rpt slow
+  utl::report "trial route $round:"
+  pad_routed $pad_step 0.41
+  detailed_placement
+  check_legal
+}
+estimate_parasitics -placement
 
 global_connect
 check_supplies

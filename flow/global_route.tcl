@@ -37,6 +37,17 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/${stage
 # take what is left.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
 check_legal
+
+# Fresh route with the diodes in place
+# The antenna rounds reroute the nets that they touch incrementally, with few iterations, and on the first 1.1
+# placement with the pin channel kept clear that was where the router dropped the wide rule (GRT-0273) from clock
+# trunk nets: three in the first round, after a first route of 30 extra iterations with none dropped (run r33's
+# record). The detailed route follows the guides of the last global route, so the block is routed once more from
+# scratch here, with every diode placed. Only that route's lines, after the mark below (FLW-0501), count for the
+# stage check (scripts/rule_drops.py). The rounds after detailed routing take what its new wires leave of the
+# antenna violations.
+utl::info FLW 501 "final global route"
+global_route -congestion_iterations 100 -congestion_report_file $reports/${stage}_congestion.rpt -verbose
 check_antennas -report_file $reports/${stage}_antennas.rpt
 
 global_connect

@@ -700,8 +700,8 @@ mouth, and the global route's overflow lay there: 713 gcells after three of its 
 iterations and dropped the wide clock rule from nine trunk nets. With the south band alone 28 gcells remained after
 three iterations, at the macros' pin edges, and the router still dropped the rule from trunk nets that ran over plane
 1's macros, where the cells stood at up to 49%. With all the bands, the bands' density is 4 to 12%, the first global
-route needs about 30 s, and the wire length grows by about 5% (4.09 m against 3.91 m). Run r33's record gives the
-figures.
+route took 31 to 42 s in three trials of four, and the wire length grows by about 5% (4.09 m against 3.91 m). Run
+r33's record gives the figures.
 
 The wires that cross plane 0's row are the 128 data bits and about 12 control bits for plane 1, and the read
 addresses of plane 0's macros, about 170 in all. The three 80 um channels in that row offer about 520 met2 tracks

@@ -35,7 +35,20 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/${stage
 # The margin covers the SRAM inputs, whose gate area is only the run-time view's estimate. Rounds are capped at three:
 # the fourth of a first run (399 diodes) was still rerouting after 17 minutes, and the rounds after detailed routing
 # take what is left.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
+# repair_antennas reroutes incrementally after placing its diodes, and that reroute can stop on GRT-0183 (heap
+# underflow during 3D maze routing, an OpenROAD router bug; flow/diodes.tcl has the same case after detailed
+# routing). It stopped there once in run r33's trials. The diodes that it placed are kept then and legalized, since
+# the route below routes every net afresh. Its output goes to a log of its own, so that the stopped command leaves no
+# error line in the stage's log, where the stage's recipe looks for one.
+set antenna_log $reports/${stage}_repair_antennas.log
+if {[catch {tee -quiet -file $antenna_log \
+              [list repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30]} message]} {
+  if {![string match *GRT-0183* $message]} {
+    utl::error FLW 502 "repair_antennas stopped: $message, log $antenna_log"
+  }
+  utl::warn FLW 503 "repair_antennas stopped in its reroute ($message, log $antenna_log); its diodes are kept"
+  detailed_placement
+}
 check_legal
 
 # Fresh route with the diodes in place

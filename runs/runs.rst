@@ -23,7 +23,10 @@ placement and its clock tree stage run seven times on it from the uncommitted wo
 its record; WNS is v7's at the clock tree stage and hold is the pixel pins' before the hold sessions, at ss. r31's
 WNS is its clock tree stage's, hold the pixel pins' after the hold sessions at ff, and overflow its first global route
 pass's. r32's hold is the pixel pins' at ff on its routed database before the ECO, from the own clock report on our
-own extraction.
+own extraction; its ECO was cut off when the session ended. r33 is eleven scratch trials of the stages from global
+placement to the global route stage check, from the working tree that landed as 0099073 and 0b680c9; its row gives
+the last trial's figures (c1f, 0b680c9's setting): WNS from the global route stage's report at ss, hold the pixel
+pins' at ff from the stage check.
 
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 run  stage reached                   commit   WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC       area (um2)       record
@@ -60,7 +63,8 @@ r28  ECO on r24 route, PASS          54b98b4  +0.411     0         +0.038     0 
 r29  release 1.0, SIGNOFF PASS       90de27f  +0.411     0         +0.038     0         0 router  508,267 (cells)  r29_release_1_0.rst
 r30  clock tree stage, 7 variants    (work)   +1.283     0         -0.934     not run   not run   490,520 (cells)  r30_clock_gates_tree_stage.rst
 r31  global route, stopped by hand   9440083  +1.283     0         +0.084     0         not run   not measured     r31_global_route_wide_rule.rst
-r32  ECO, running at landing         1635aa8  not read   -         +0.085     0         not read  not measured     r32_routed_clock_trunks.rst
+r32  ECO, cut off at session end     1635aa8  not read   -         +0.085     0         not read  not measured     r32_routed_clock_trunks.rst
+r33  global route check, 11 trials   (work)   +1.245     0         +0.067     0         not run   not measured     r33_pin_bands_trial_route_pads.rst
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dcu.toml --record`` (the ``make signoff`` target); the

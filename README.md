@@ -31,14 +31,21 @@ simulation of the tree stage netlist. Where it stands:
   ns on placement parasitics, within the stage limit of 3.2 ns (release 1.0: 3.99 to 4.09 ns at that stage), with
   skew within 0.6 ns and every clock pair within 0.6 ns. After the hold sessions the pixel pins' hold is +0.314 ns at
   ss and +0.084 ns at ff (r31).
-- Routing is open. With the root and trunk nets on the wide rule (r31, `runs/r31_global_route_wide_rule.rst`) the
-  global route stalled: the router dropped the rule from one trunk net after another for over 100 minutes. With them
-  on the normal rule (r32, from 1635aa8, `runs/r32_routed_clock_trunks.rst`) it routed in 5 minutes, but the trunk
-  nets through the crowded area round the walker came out about twice their placement length, and the routed trees
-  gave 3.29 to 4.07 ns of insertion and skew up to 1.23 ns at ss. r32 is not a release candidate. A scratch route
-  with the trunks at twice the width but the normal spacing, and no incremental pass in the global route stage, gave
-  3.24 to 3.49 ns at ss (within 3.5) with skew up to 0.68 ns and the `clk_pair` to `clk_quad` arrival difference
-  0.76 ns, still over 0.6; main's flow holds that setting for the next closing run.
+- Routing is open. With the root and trunk nets on the wide rule (r31) the global route stalled; on the normal
+  rule (r32) the trunks detoured and the routed trees gave 3.29 to 4.07 ns and skew up to 1.23 ns at ss; at the wide
+  width and normal spacing a scratch route gave 3.24 to 3.49 ns, skew up to 0.68 ns.
+- Since 0099073 the flow judges the trees at the global route (`make grt-check`, run ahead of the detailed route):
+  no net may lose its wide rule, and the own clock report on global-route parasitics must meet the stage's limits
+  (insertion 3.30 ns, skew 0.45 ns, arrival difference 0.50 ns; the plan's Insertion budget gives their margins).
+- Eleven scratch trials (r33, `runs/r33_pin_bands_trial_route_pads.rst`) found the global route's overflow in the
+  band between the translation macro and plane 1's west macro and at the macros' read-port edges, and 0b680c9 keeps
+  the logic there at 25%, pads the trees on two trial global routes instead of placement estimates, and routes the
+  block afresh after the antenna rounds. On that setting the stage's clock report passes: insertion 3.12 to 3.16 ns
+  on the video clocks at ss, skew at most 0.393 ns, arrival difference at most 0.309 ns, pixel pins' hold +0.295 ns
+  at ss and +0.067 ns at ff.
+- r34 (`make signoff` of 0b680c9 from a clean checkout, `runs/r34_stage_check_stop.rst`) reproduced those figures
+  and stopped at the stage check, because the final global route dropped the wide rule from one root net at the
+  clock unit (`clock_pair_root_2`). The fix for the crowded middle is open.
 - No 1.1 layout is signed off, the insertion row stays in `signoff/pending`, and every figure below is release 1.0's.
 
 **Release 1.0 is commit 90de27f** (`runs/r29_release_1_0.rst`). Run r29 is `make signoff` from a clean
@@ -131,8 +138,8 @@ Open, each in `signoff/pending` with its figure or listed here:
   on the tree below the test muxes; the plan's clock stage budget (Clock trees) gives the limit. It is the only row
   in `signoff/pending`. Release 1.1 (above) takes the 1.9 ns ahead of the trees away and meets the stage limit at the
   tree stage; its routed trees are open.
-- Release 1.1: a route of the trees that keeps the trunk nets short without stalling the global route, then
-  `make signoff` from a clean checkout, the release run and the hand-off documents from that run.
+- Release 1.1: a global route that keeps every wide rule at the clock unit (r34 lost one root net's), then the
+  detailed route, `make signoff` from a clean checkout, the release run and the hand-off documents from that run.
 
 The hand-off documents give r29's figures: `doc/crossings.rst` and `doc/macro_power.rst` (the commands of `make
 crossing-report RUN=r29` and `make macro-power RUN=r29`, both PASS), `runs/r29_worst_paths.txt` (`make worst-paths`)

@@ -33,6 +33,14 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $reports/${stage}_antennas.rpt
 
+# Every net of two or more pins must have wires: the router reports no violation on a net that it passed by, and in
+# run r35's scratch route 113 nets were left so after repair_antennas stopped in its reroute.
+set unrouted [unrouted_nets]
+if {[llength $unrouted]} {
+  utl::error FLW 69 "[llength $unrouted] nets have no wire, among them\
+    [lmap net [lrange $unrouted 0 9] { $net getName }]"
+}
+
 global_connect
 check_supplies
 

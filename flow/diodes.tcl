@@ -1,5 +1,18 @@
 # Antenna diodes placed by repair_antennas, legalized with every other cell locked, for the route stage and the ECO
 
+# Nets of two or more pins, other than supplies, that have no wire
+proc unrouted_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # Signal nets lose their wires; returns the names of those that had any
 proc destroy_wires {nets} {
   set block [ord::get_db_block]
@@ -76,6 +89,11 @@ proc place_diodes {congestion_report {ratio_margin 30}} {
   }
   utl::report "[expr {[llength $diodes] / 2}] diodes inserted, $moved moved by legalization"
   if {$stopped} {
+    # The stopped reroute had already taken up the wires of the nets that it was rerouting, and left them without
+    # guides, so the next detailed route passed them by: in run r35's scratch route 113 nets (13 of them clock trunk
+    # and root nets) came out with no wire at all. So every net with a new diode, and every net of two or more pins
+    # that has no wire, gets new guides from an incremental global route. A net that has lost its wires already is
+    # marked for that route by taking one of its pins off and back on.
     set nets {}
     foreach {inst location} $diodes {
       foreach iterm [$inst getITerms] {
@@ -84,7 +102,23 @@ proc place_diodes {congestion_report {ratio_margin 30}} {
         }
       }
     }
-    utl::report "[llength [destroy_wires $nets]] nets with new diodes lose their wires"
+    foreach net [unrouted_nets] {
+      lappend nets [$net getName]
+    }
+    set nets [lsort -unique $nets]
+    global_route -start_incremental
+    set destroyed [destroy_wires $nets]
+    foreach name $nets {
+      if {$name in $destroyed} continue
+      set net [$block findNet $name]
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set iterm [lindex [$net getITerms] 0]
+      if {$iterm eq ""} continue
+      $iterm disconnect
+      $iterm connect $net
+    }
+    global_route -end_incremental -congestion_report_file $congestion_report
+    utl::report "[llength $nets] nets with new diodes or without wires get new guides"
   } elseif {$moved} {
     global_route -start_incremental
     destroy_wires $nets

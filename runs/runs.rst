@@ -27,7 +27,9 @@ own extraction; its ECO was cut off when the session ended. r33 is eleven scratc
 placement to the global route stage check, from the working tree that landed as 0099073 and 0b680c9; its row gives
 the last trial's figures (c1f, 0b680c9's setting): WNS from the global route stage's report at ss, hold the pixel
 pins' at ff from the stage check. r34 is ``make signoff`` of 0b680c9 from a clean checkout, stopped by the global
-route stage check; its figures are the same sources'.
+route stage check; its figures are the same sources'. r35 is ``make signoff`` of cf6bddf, stopped by hand in its
+detailed route; its WNS and hold are its global route stage's and stage check's, and its DRC column gives the nets
+left without wires by the same route in a scratch run (dx1, same database and threads).
 
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 run  stage reached                   commit   WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC       area (um2)       record
@@ -67,6 +69,7 @@ r31  global route, stopped by hand   9440083  +1.283     0         +0.084     0 
 r32  ECO, cut off at session end     1635aa8  not read   -         +0.085     0         not read  not measured     r32_routed_clock_trunks.rst
 r33  global route check, 11 trials   (work)   +1.245     0         +0.067     0         not run   not measured     r33_pin_bands_trial_route_pads.rst
 r34  stage check FAIL, one rule      0b680c9  +1.245     0         +0.067     0         not run   not measured     r34_stage_check_stop.rst
+r35  route, stopped by hand          cf6bddf  +1.245     0         +0.058     0         113 open  not measured     r35_antennas_after_route.rst
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dcu.toml --record`` (the ``make signoff`` target); the

@@ -161,6 +161,34 @@ if {$unbuffered} {
   lappend failures "$unbuffered sinks hang on a clock root without a clock tree"
 }
 
+# Parasitics of the clock nets
+# A net that the SPEF leaves out is timed as an ideal wire, so a tree with an unextracted net looks early and the
+# report would pass on it: in run r35's scratch route, 13 clock nets that the detailed route had left without wires
+# were missing from the extraction, and clk_pair's skew read 1.026 ns on it. With extracted parasitics every net of
+# the trees must therefore be in the SPEF.
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set unannotated [dict create]
+  foreach line [split $annotation \n] {
+    dict set unannotated [string trim $line] 1
+  }
+  set missing {}
+  dict for {name tree} $trees {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]
+          && [dict exists $unannotated [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]} {
+        lappend missing $name
+      }
+    }
+  }
+  if {[llength $missing]} {
+    lappend failures "[llength $missing] clock nets have no parasitics in $::env(CLOCK_SPEF), among them\
+                      [lrange [lsort $missing] 0 9]"
+  }
+}
+
 # Skew and insertion per domain
 # Skew is the spread of arrivals within one analysis, late against late and early against early, because the 5%
 # derate between them is already paid in every slack. The forwarded-clock flop counts for insertion but not for skew:

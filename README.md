@@ -44,8 +44,17 @@ simulation of the tree stage netlist. Where it stands:
   on the video clocks at ss, skew at most 0.393 ns, arrival difference at most 0.309 ns, pixel pins' hold +0.295 ns
   at ss and +0.067 ns at ff.
 - r34 (`make signoff` of 0b680c9 from a clean checkout, `runs/r34_stage_check_stop.rst`) reproduced those figures
-  and stopped at the stage check, because the final global route dropped the wide rule from one root net at the
-  clock unit (`clock_pair_root_2`). The fix for the crowded middle is open.
+  and stopped at the stage check, because the final global route, with about 3,400 antenna diodes placed, dropped
+  the wide rule from one root net at the clock unit.
+- From cf6bddf the antennas are left to the detailed route. r35 (`make signoff` of cf6bddf,
+  `runs/r35_antennas_after_route.rst`) passed the global route stage check: no rule dropped, insertion 3.16 to 3.21 ns
+  on the video clocks at ss on global-route parasitics, skew at most 0.406 ns, arrival difference at most 0.309 ns,
+  pixel pins' hold +0.412 ns at ss and +0.058 ns at ff. A scratch route of the same database showed that the
+  detailed route's antenna rounds then left 113 nets without wires (13 clock nets) after repair_antennas stopped on
+  GRT-0183, and the own clock report had timed them as ideal wires. r35 was stopped in its detailed route. The
+  route stage now fails on any unrouted net, the clock report on any clock net missing from the SPEF, and the
+  nets that a stopped antenna round leaves get new guides; a scratch route with that fix (dx2) was still running at
+  this commit.
 - No 1.1 layout is signed off, the insertion row stays in `signoff/pending`, and every figure below is release 1.0's.
 
 **Release 1.0 is commit 90de27f** (`runs/r29_release_1_0.rst`). Run r29 is `make signoff` from a clean
@@ -138,8 +147,8 @@ Open, each in `signoff/pending` with its figure or listed here:
   on the tree below the test muxes; the plan's clock stage budget (Clock trees) gives the limit. It is the only row
   in `signoff/pending`. Release 1.1 (above) takes the 1.9 ns ahead of the trees away and meets the stage limit at the
   tree stage; its routed trees are open.
-- Release 1.1: a global route that keeps every wide rule at the clock unit (r34 lost one root net's), then the
-  detailed route, `make signoff` from a clean checkout, the release run and the hand-off documents from that run.
+- Release 1.1: a detailed route of r35's global route with every net routed and the trees within the targets, then
+  `make signoff` from a clean checkout, the release run and the hand-off documents from that run.
 
 The hand-off documents give r29's figures: `doc/crossings.rst` and `doc/macro_power.rst` (the commands of `make
 crossing-report RUN=r29` and `make macro-power RUN=r29`, both PASS), `runs/r29_worst_paths.txt` (`make worst-paths`)

@@ -296,8 +296,8 @@ Bench runs are named after their plusargs. Flow runs are recorded under ``runs/`
        hold.
      - Sign-off's output hold in ``func`` at ff on the release 1.1 layout, and the pixel pins' hold in the own clock
        report: -0.93 ns at ss and -0.37 ns at ff at the tree stage before repair (r30, with no pads on the flop's
-       branch), +0.226 and +0.085 ns on r32's routed block after the hold sessions. Sign-off of a 1.1 layout is
-       still open
+       branch), +0.226 and +0.085 ns on r32's routed block after the hold sessions, +0.412 and +0.058 ns on r35's
+       global route after the hold sessions. Sign-off of a 1.1 layout is still open
    * - R4-3
      - The first release 1.1 budget gave the tree 1.9 ns, but release 1.0's routed tree takes 2.08 to 2.26 ns from
        root to the latest register (r29) and the clock gate about 0.47 ns, so with the 0.75 ns pin trunk the routed
@@ -310,7 +310,9 @@ Bench runs are named after their plusargs. Flow runs are recorded under ``runs/`
        meets 3.2 ns (r30: 2.89 to 3.17 ns, one clkbuf_16 at the pin). Routed, it is open: r32, with its root and
        trunk nets on the normal rule, gave 3.29 to 4.07 ns and skew up to 1.23 ns at ss, and r31, with them on the
        wide rule, stalled in the global route. At the wide width and normal spacing a scratch route gave 3.24 to
-       3.49 ns, with skew up to 0.68 ns (``runs/r32_routed_clock_trunks.rst``)
+       3.49 ns, with skew up to 0.68 ns (``runs/r32_routed_clock_trunks.rst``). On global-route parasitics run r35
+       met the global route stage's limits (3.16 to 3.21 ns, skew at most 0.406 ns at ss); its detailed route left
+       nets unrouted and is open (``runs/r35_antennas_after_route.rst``)
    * - R4-4
      - ``clk_pair_out`` must carry the ``clk_fetch`` pin's clock in test mode. A divide-by-2 flop would halve it in
        capture and, stitched like every ``clk_fetch`` flop, carry chain data in shift.

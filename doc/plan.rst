@@ -356,7 +356,11 @@ budget. The root and trunk nets need the wide rule, since on the normal rule (ru
 round the crowded area beside the walker at twice their placement length, and their branches then saw up to 0.87 ns
 of slew (routed insertion 3.29 to 4.07 ns, skew up to 1.23 ns at ss). With them on the wide rule (run r31) the
 global route stalled. At the wide width with the normal spacing, a scratch route gave 3.24 to 3.49 ns at ss, within
-the requirements' 3.5 ns, but skew up to 0.68 ns, so the routed trees are still open.
+the requirements' 3.5 ns, but skew up to 0.68 ns. With the pin bands of the floorplan, pads on trial global routes
+and the antennas left to the detailed route, run r35's global route met this stage's limits: 3.16 to 3.21 ns on the
+video clocks and 2.74 ns on ``clk_ring`` at ss, skew at most 0.406 ns and arrival difference at most 0.309 ns, with
+no rule dropped. The routed trees are still open, since the detailed route of that database left 113 nets without
+wires (runs r33 to r35).
 
 
 Resets

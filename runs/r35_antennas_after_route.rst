@@ -68,3 +68,16 @@ Fixes that followed, each seen to fail on dx1's database:
   names the 13 nets at both corners in both modes.
 - When repair_antennas stops in its reroute, every net with a new diode and every net left without wires gets new
   guides from an incremental global route before the next detailed route (``flow/diodes.tcl``).
+
+Congestion
+----------
+
+``doc/images/dcu_congestion_r35.png`` is the global route usage of r35's ``5_2_grt_hold.odb``, made with the commands
+of ``make congestion-picture`` (``flow/congestion.tcl``, which routes the database again with the stage's layer
+settings, and ``flow/congestion_picture.py``) with ``CONGESTION_DB`` set to it and the picture written under that
+name. Outside the macros 14.6% of the gcells are at 90% or more and 4.02% at 100% (release 1.0's r24: 17.3% and 4.7%;
+r32's scratch route: 18.3% and 4.77%), none over 100%. The band above plane 1's west macros and the band south of
+the translation macro, red on r32's scratch route, are mostly orange now; the highest usage is in the middle band
+east of the clock unit, where ``u_crc``, ``u_blend`` and the ring's registers sit.
+
+.. image:: ../doc/images/dcu_congestion_r35.png

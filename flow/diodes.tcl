@@ -46,7 +46,9 @@ proc place_diodes {congestion_report {ratio_margin 30}} {
   # pad trial's route (runs/r21_r22_branch_pads.rst) repair_antennas stopped on it in its own reroute after placing
   # 342 diodes, with and without -allow_congestion and the global route stage's layer adjustments. The diodes it had
   # placed are kept then: they are legalized as below, and every net that got one loses its wires, so that the next
-  # route connects it afresh on the guides that it has.
+  # route connects it afresh on the guides that it has. In run r35's scratch routes that did not hold: the stopped
+  # reroute left 113 nets without wires, and the detailed routes after it passed them by, also when an incremental
+  # global route had given them new guides first (dx2). The route stage then fails on them (FLW-0069).
   # Its output goes to a log of its own beside the congestion report, so that a stop caught here leaves no error line
   # in the session's log, where the stage's recipe looks for one.
   set stopped 0
@@ -89,11 +91,6 @@ proc place_diodes {congestion_report {ratio_margin 30}} {
   }
   utl::report "[expr {[llength $diodes] / 2}] diodes inserted, $moved moved by legalization"
   if {$stopped} {
-    # The stopped reroute had already taken up the wires of the nets that it was rerouting, and left them without
-    # guides, so the next detailed route passed them by: in run r35's scratch route 113 nets (13 of them clock trunk
-    # and root nets) came out with no wire at all. So every net with a new diode, and every net of two or more pins
-    # that has no wire, gets new guides from an incremental global route. A net that has lost its wires already is
-    # marked for that route by taking one of its pins off and back on.
     set nets {}
     foreach {inst location} $diodes {
       foreach iterm [$inst getITerms] {
@@ -102,23 +99,7 @@ proc place_diodes {congestion_report {ratio_margin 30}} {
         }
       }
     }
-    foreach net [unrouted_nets] {
-      lappend nets [$net getName]
-    }
-    set nets [lsort -unique $nets]
-    global_route -start_incremental
-    set destroyed [destroy_wires $nets]
-    foreach name $nets {
-      if {$name in $destroyed} continue
-      set net [$block findNet $name]
-      if {[$net getSigType] in {POWER GROUND}} continue
-      set iterm [lindex [$net getITerms] 0]
-      if {$iterm eq ""} continue
-      $iterm disconnect
-      $iterm connect $net
-    }
-    global_route -end_incremental -congestion_report_file $congestion_report
-    utl::report "[llength $nets] nets with new diodes or without wires get new guides"
+    utl::report "[llength [destroy_wires $nets]] nets with new diodes lose their wires"
   } elseif {$moved} {
     global_route -start_incremental
     destroy_wires $nets

@@ -66,8 +66,23 @@ Fixes that followed, each seen to fail on dx1's database:
   is 113.
 - The own clock report fails when a clock net has no parasitics in the SPEF that it reads. On dx1's database it
   names the 13 nets at both corners in both modes.
-- When repair_antennas stops in its reroute, every net with a new diode and every net left without wires gets new
-  guides from an incremental global route before the next detailed route (``flow/diodes.tcl``).
+
+dx2. A scratch route of the same database with a third change: when repair_antennas stopped in its reroute, every
+net with a new diode and every net left without wires got new guides from an incremental global route before the
+next detailed route (466 nets). It stopped in the same round on the same GRT-0183, and the detailed routes after the
+new guides still passed the same 113 nets by, so the stage failed on the new check::
+
+    [WARNING FLW-0068] repair_antennas stopped in its reroute (GRT-0183, ...); its diodes are kept
+    272 diodes inserted, 0 moved by legalization
+    466 nets with new diodes or without wires get new guides
+    ...
+    [ERROR FLW-0069] 113 nets have no wire, among them clk_ring_trunk4815 {crc_value\[156\]} pair_phase ...
+
+That change did not help and was taken out again; the two checks stay. So on cf6bddf's flow the route stage does
+not complete: with the antennas left to the detailed route, about 3,400 diodes go in after it, and the reroute that
+repair_antennas runs then stops on GRT-0183 and strands the nets that it had taken up. Release 1.0's flow repaired most
+antennas at the global route (r29: 2,536 + 540 + 148 diodes there, then 322 + 73 + 29 in the detailed route's
+rounds) and met no such stop in its detailed route. Not run: a route of r35's database to the end, the ECO and sign-off.
 
 Congestion
 ----------

@@ -52,9 +52,9 @@ simulation of the tree stage netlist. Where it stands:
   pixel pins' hold +0.412 ns at ss and +0.058 ns at ff. A scratch route of the same database showed that the
   detailed route's antenna rounds then left 113 nets without wires (13 clock nets) after repair_antennas stopped on
   GRT-0183, and the own clock report had timed them as ideal wires. r35 was stopped in its detailed route. The
-  route stage now fails on any unrouted net, the clock report on any clock net missing from the SPEF, and the
-  nets that a stopped antenna round leaves get new guides; a scratch route with that fix (dx2) was still running at
-  this commit.
+  route stage now fails on any unrouted net (FLW-0069) and the clock report on any clock net missing from the SPEF.
+  Giving those nets new guides before the next detailed route did not route them (scratch route dx2), so on this
+  flow the route stage stops there: the antenna repair after detailed routing is open.
 - No 1.1 layout is signed off, the insertion row stays in `signoff/pending`, and every figure below is release 1.0's.
 
 **Release 1.0 is commit 90de27f** (`runs/r29_release_1_0.rst`). Run r29 is `make signoff` from a clean
@@ -147,8 +147,9 @@ Open, each in `signoff/pending` with its figure or listed here:
   on the tree below the test muxes; the plan's clock stage budget (Clock trees) gives the limit. It is the only row
   in `signoff/pending`. Release 1.1 (above) takes the 1.9 ns ahead of the trees away and meets the stage limit at the
   tree stage; its routed trees are open.
-- Release 1.1: a detailed route of r35's global route with every net routed and the trees within the targets, then
-  `make signoff` from a clean checkout, the release run and the hand-off documents from that run.
+- Release 1.1: a detailed route of r35's global route with every net routed (the antenna rounds after it strand
+  nets when repair_antennas stops on GRT-0183) and the trees within the targets, then `make signoff` from a clean
+  checkout, the release run and the hand-off documents from that run.
 
 The hand-off documents give r29's figures: `doc/crossings.rst` and `doc/macro_power.rst` (the commands of `make
 crossing-report RUN=r29` and `make macro-power RUN=r29`, both PASS), `runs/r29_worst_paths.txt` (`make worst-paths`)
@@ -184,8 +185,9 @@ ports, the cache's flags in reset) and the four-state reset
 check, each with its bad copy, the flow through global placement and the scan stitch, `signoff run --early` on that
 database, and the floorplan and scan check (`scripts/check_floorplan.py`) with its bad copy (`make floorplan-bad`).
 CI passed in clean clones of ef05534, 30e8a09, 0b14fd3, 11770f6, 36c868c, c46b86f, 493dd09, ff0dc54, b246108, db2baa7, df2ae92, 21e0648,
-f52ddef, d6cd226, 54b98b4, 90de27f (release 1.0), e87d2db, 0deee59, 8c529f5, 9440083, fcde2fe, 1635aa8 and 0e86539 on
-the build machine, in about 6 to 17 minutes.
+f52ddef, d6cd226, 54b98b4, 90de27f (release 1.0), e87d2db, 0deee59, 8c529f5, 9440083, fcde2fe, 1635aa8, 0e86539,
+ce79633, 1504079, ea89b5a, 0099073, 0b680c9, d494d9a, f8a465f, cf6bddf and d24239f on the build machine, in about 6
+to 17 minutes; CI also runs `make rule-drops-bad`, the global route stage check's rule count on bad logs.
 
 `make signoff` builds every stage from synthesis to GDS and the hand-off views, runs
 `signoff run signoff/dcu.toml --record` and then `make own-checks`, and fails if either failed. In r29 the whole of

@@ -96,3 +96,29 @@ the translation macro, red on r32's scratch route, are mostly orange now; the hi
 east of the clock unit, where ``u_crc``, ``u_blend`` and the ring's registers sit.
 
 .. image:: ../doc/images/dcu_congestion_r35.png
+
+d34: r34's global route, routed
+-------------------------------
+
+A scratch detailed route of r34's ``5_2_grt_hold.odb`` (0b680c9's flow: antennas repaired at the global route,
+then a fresh route; one root net's rule dropped there) with the flow's current route stage at 8 threads, then our
+extraction at ss and ff and the own clock report on it. The route took 42 minutes: the antenna rounds placed 1,660,
+121 and 16 diodes with no GRT-0183 stop, and the stage ended with 0 router violations, 1 antenna violation and every
+net routed (FLW-0069 did not fire). No hold session of the ECO and no ECO ran on it. The clock report passes every
+target at ss and ff in both modes:
+
+==============================  ===========  ===========  ===========  ===========
+at ss, ns                       clk_fetch    clk_pair     clk_quad     clk_ring
+==============================  ===========  ===========  ===========  ===========
+insertion, routed (limit 3.5)   3.138        3.204        3.170        2.848
+skew, routed (limit 0.6)        0.380        0.425        0.368        0.396
+insertion, global route (r34)   3.118        3.159        3.144        2.723
+skew, global route (r34)        0.393        0.358        0.372        0.371
+==============================  ===========  ===========  ===========  ===========
+
+``clk_ring``'s insertion in ``shift`` is 3.110 ns. The arrival difference between video clocks is at most 0.289 ns
+at ss, every pair's setup and hold slack is positive, and the pixel pins' hold is +0.170 ns at ss and +0.071 ns at
+ff. The routed figures lie within 0.13 ns of the global route's estimate, inside the stage check's margins. This is
+the first 1.1 layout routed within the clock targets, before its ECO and sign-off. So the flow goes back to 0b680c9's
+global route stage (antennas at the global route, a fresh route, and the GRT-0183 stop caught) with the two new
+checks; its open point is the stage check's zero limit on dropped rules, which r34's route missed by one root net.

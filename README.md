@@ -53,8 +53,13 @@ simulation of the tree stage netlist. Where it stands:
   detailed route's antenna rounds then left 113 nets without wires (13 clock nets) after repair_antennas stopped on
   GRT-0183, and the own clock report had timed them as ideal wires. r35 was stopped in its detailed route. The
   route stage now fails on any unrouted net (FLW-0069) and the clock report on any clock net missing from the SPEF.
-  Giving those nets new guides before the next detailed route did not route them (scratch route dx2), so on this
-  flow the route stage stops there: the antenna repair after detailed routing is open.
+  Giving those nets new guides before the next detailed route did not route them (scratch route dx2).
+- A scratch detailed route of r34's global route (antennas repaired at the global route) routed every net with 0
+  router violations, and its trees meet every clock target on our extraction before the ECO: insertion 3.14 /
+  3.20 / 3.17 / 2.85 ns at ss (`clk_ring` 3.11 ns in `shift`), skew at most 0.425 ns, arrival difference at most
+  0.289 ns, pixel pins' hold +0.170 ns at ss and +0.071 ns at ff (r35's record, d34). Main's global route stage is
+  0b680c9's again, with the two new checks; a clean run stops at the stage check on r34's one dropped root-net rule
+  until that is fixed.
 - No 1.1 layout is signed off, the insertion row stays in `signoff/pending`, and every figure below is release 1.0's.
 
 **Release 1.0 is commit 90de27f** (`runs/r29_release_1_0.rst`). Run r29 is `make signoff` from a clean
@@ -147,9 +152,8 @@ Open, each in `signoff/pending` with its figure or listed here:
   on the tree below the test muxes; the plan's clock stage budget (Clock trees) gives the limit. It is the only row
   in `signoff/pending`. Release 1.1 (above) takes the 1.9 ns ahead of the trees away and meets the stage limit at the
   tree stage; its routed trees are open.
-- Release 1.1: a detailed route of r35's global route with every net routed (the antenna rounds after it strand
-  nets when repair_antennas stops on GRT-0183) and the trees within the targets, then `make signoff` from a clean
-  checkout, the release run and the hand-off documents from that run.
+- Release 1.1: a global route of 0b680c9's kind that drops no wide rule (r34 dropped one root net's), then the ECO,
+  `make signoff` from a clean checkout, the release run and the hand-off documents from that run.
 
 The hand-off documents give r29's figures: `doc/crossings.rst` and `doc/macro_power.rst` (the commands of `make
 crossing-report RUN=r29` and `make macro-power RUN=r29`, both PASS), `runs/r29_worst_paths.txt` (`make worst-paths`)

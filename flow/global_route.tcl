@@ -59,7 +59,15 @@ check_legal
 # scratch here, with every diode placed. Only that route's lines, after the mark below (FLW-0501), count for the
 # stage check (scripts/rule_drops.py). The rounds after detailed routing take what its new wires leave of the
 # antenna violations.
+#
+# This route keeps back 10% of met3 instead of routing_setup's 15%. With the diodes in place, r34's final route had
+# horizontal overflow of one track in gcells of 12 to 14 at the register ring east of the clock unit (x 1,700 to
+# 2,000 um, y 700 to 900 um), where the ring's registers sit at 50% density with 253 of the diodes and the clock nets'
+# only horizontal layer is met3; after 58 iterations the router dropped the wide rule from a root net there. The
+# same route with this capacity (run r36's trial G1) kept every rule, while met3 carries about 25% of its capacity
+# over the block. The trial routes of the tree stage and the first route above keep routing_setup's figure.
 utl::info FLW 501 "final global route"
+set_global_routing_layer_adjustment met3 0.10
 global_route -congestion_iterations 100 -congestion_report_file $reports/${stage}_congestion.rpt -verbose
 check_antennas -report_file $reports/${stage}_antennas.rpt
 

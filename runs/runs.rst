@@ -29,7 +29,8 @@ the last trial's figures (c1f, 0b680c9's setting): WNS from the global route sta
 pins' at ff from the stage check. r34 is ``make signoff`` of 0b680c9 from a clean checkout, stopped by the global
 route stage check; its figures are the same sources'. r35 is ``make signoff`` of cf6bddf, stopped by hand in its
 detailed route; its WNS and hold are its global route stage's and stage check's, and its DRC column gives the nets
-left without wires by the same route in a scratch run (dx1, same database and threads).
+left without wires by the same route in a scratch run (dx1, same database and threads). r36 is eight scratch trials of the global route
+stage on r34's databases; its row gives trial G1's figures (ebf8ea2's setting), from the same sources as r34's.
 
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 run  stage reached                   commit   WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC       area (um2)       record
@@ -70,6 +71,7 @@ r32  ECO, cut off at session end     1635aa8  not read   -         +0.085     0 
 r33  global route check, 11 trials   (work)   +1.245     0         +0.067     0         not run   not measured     r33_pin_bands_trial_route_pads.rst
 r34  stage check FAIL, one rule      0b680c9  +1.245     0         +0.067     0         not run   not measured     r34_stage_check_stop.rst
 r35  route, stopped by hand          cf6bddf  +1.245     0         +0.058     0         113 open  not measured     r35_antennas_after_route.rst
+r36  global route check, 8 trials    (work)   +1.236     0         +0.115     0         not run   not measured     r36_final_route_met3.rst
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dcu.toml --record`` (the ``make signoff`` target); the

@@ -58,8 +58,15 @@ simulation of the tree stage netlist. Where it stands:
   router violations, and its trees meet every clock target on our extraction before the ECO: insertion 3.14 /
   3.20 / 3.17 / 2.85 ns at ss (`clk_ring` 3.11 ns in `shift`), skew at most 0.425 ns, arrival difference at most
   0.289 ns, pixel pins' hold +0.170 ns at ss and +0.071 ns at ff (r35's record, d34). Main's global route stage is
-  0b680c9's again, with the two new checks; a clean run stops at the stage check on r34's one dropped root-net rule
-  until that is fixed.
+  0b680c9's again, with the two new checks.
+- r36 (`runs/r36_final_route_met3.rst`, eight scratch trials of the global route stage on r34's databases) found why
+  r34's final route dropped the rule: with the diodes placed, the register ring east of the clock unit (50% density,
+  253 diodes) was one met3 track short horizontally, and met3 is the clock nets' only horizontal layer. Fewer diodes
+  moved the drop to other nets, and a partial blockage over the ring made the trees later. Since ebf8ea2 the final
+  route keeps back 10% of met3 instead of 15%; r34's route with that setting (trial G1) dropped no rule and passed the
+  stage check: insertion 3.16 to 3.22 ns on the video clocks at ss, skew at most 0.433 ns, arrival difference at most
+  0.343 ns, pixel pins' hold +0.469 ns at ss and +0.115 ns at ff. `make signoff` of ebf8ea2 from a clean checkout
+  (r37) is the run that would sign release 1.1.
 - No 1.1 layout is signed off, the insertion row stays in `signoff/pending`, and every figure below is release 1.0's.
 
 **Release 1.0 is commit 90de27f** (`runs/r29_release_1_0.rst`). Run r29 is `make signoff` from a clean
@@ -152,8 +159,8 @@ Open, each in `signoff/pending` with its figure or listed here:
   on the tree below the test muxes; the plan's clock stage budget (Clock trees) gives the limit. It is the only row
   in `signoff/pending`. Release 1.1 (above) takes the 1.9 ns ahead of the trees away and meets the stage limit at the
   tree stage; its routed trees are open.
-- Release 1.1: a global route of 0b680c9's kind that drops no wide rule (r34 dropped one root net's), then the ECO,
-  `make signoff` from a clean checkout, the release run and the hand-off documents from that run.
+- Release 1.1: the detailed route and ECO of ebf8ea2's global route, `make signoff` from a clean checkout (r37), the
+  release run and the hand-off documents from that run.
 
 The hand-off documents give r29's figures: `doc/crossings.rst` and `doc/macro_power.rst` (the commands of `make
 crossing-report RUN=r29` and `make macro-power RUN=r29`, both PASS), `runs/r29_worst_paths.txt` (`make worst-paths`)
@@ -170,6 +177,9 @@ Weaknesses known and not removed:
   a preferred access point (`scripts/access_points.tcl`); why the router's own pin access in an incremental session
   fails on a `RESET_B` pin was not traced.
 - When a closing ECO session acts, its own route is not judged again before sign-off; in r27 and r29 none acted.
+- When repair_antennas stops in its reroute at the global route stage (GRT-0183), the stage keeps its diodes, but the
+  fresh route after it in the same session then stops on GRT-0172 (r36's trial P2a, with a 15% antenna margin). On
+  the committed margin the antenna rounds of r34 and r36 did not stop, so that path has not been taken in a clean run.
 
 ## Tools
 

@@ -3,11 +3,11 @@
 # The heat map is filled only in a session with the GUI, so this runs under 'openroad -gui' with an offscreen display.
 
 read_db $::env(CONGESTION_DB)
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.10
+# The layers and capacity of the global route stage's final route: routing_setup's, with 10% of met3 kept back
+# (flow/global_route.tcl).
+source flow/routing_setup.tcl
+routing_setup
+set_global_routing_layer_adjustment met3 0.10
 global_route -congestion_iterations 50
 gui::dump_heatmap Routing $::env(CONGESTION_CSV)
 

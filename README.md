@@ -65,8 +65,16 @@ simulation of the tree stage netlist. Where it stands:
   moved the drop to other nets, and a partial blockage over the ring made the trees later. Since ebf8ea2 the final
   route keeps back 10% of met3 instead of 15%; r34's route with that setting (trial G1) dropped no rule and passed the
   stage check: insertion 3.16 to 3.22 ns on the video clocks at ss, skew at most 0.433 ns, arrival difference at most
-  0.343 ns, pixel pins' hold +0.469 ns at ss and +0.115 ns at ff. `make signoff` of ebf8ea2 from a clean checkout
-  (r37) is the run that would sign release 1.1.
+  0.343 ns, pixel pins' hold +0.469 ns at ss and +0.115 ns at ff.
+- r37 (`make signoff` of ebf8ea2 from a clean checkout, `runs/r37_eco_stranded_nets.rst`) repeated G1's global route
+  and routed the block with 0 router violations. Its routed trees, before the ECO, meet every clock target on our
+  extraction: insertion 3.163 / 3.222 / 3.201 / 2.896 ns at ss (`clk_ring` 3.157 ns in `shift`), skew at most 0.446
+  ns, arrival difference at most 0.357 ns at ss and 0.146 ns at ff, pixel pins' hold +0.401 ns at ss and +0.133 ns
+  at ff. Its ECO's first session left 158 nets without wires after repair_antennas stopped on GRT-0183, and nothing
+  in the ECO would have routed them, so r37 was stopped by hand. Since d7967f3 an ECO session that finds such nets
+  routes the block again, globally and in detail, and the fill stage fails on any that are left. r38 resumes r37's
+  build at the ECO with that fix, in a scratch checkout; a `make signoff` from a clean checkout of the fixed flow,
+  the release run and the hand-off documents are still to come.
 - No 1.1 layout is signed off, the insertion row stays in `signoff/pending`, and every figure below is release 1.0's.
 
 **Release 1.0 is commit 90de27f** (`runs/r29_release_1_0.rst`). Run r29 is `make signoff` from a clean
@@ -132,12 +140,13 @@ its global route database is byte-equal to r24's and r27's, so r24's congestion 
 | gate-level simulation | bench passes on the final netlist | 22 of 22, `test=test_mode` included | r29, 90de27f |
 | sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF PASS, 28 checks passed | r29, 90de27f |
 
-![Global route usage, run r24](doc/images/dcu_congestion.png)
+![Global route usage, run r37 (release 1.1's flow)](doc/images/dcu_congestion.png)
 
-The picture is the global route's usage on r24's global route database after its hold stage (`make
-congestion-picture` routes it again with the stage's layer settings: grey under 50%, yellow to orange up to 90%, red
-up to 100%, magenta over it; macros in blue). No gcell is over 100%; 17.3% of the gcells outside the macros are at
-90% or more (4.7% at 100%), most of them in the middle band, and each of the six macro gaps averages 56 to 73%.
+The picture is the global route's usage on r37's global route database after its hold stage (release 1.1's flow,
+ebf8ea2; `make congestion-picture` routes it again with the final global route's layer settings: grey under 50%,
+yellow to orange up to 90%, red up to 100%, magenta over it; macros in blue). No gcell is over 100%; 12.1% of the
+gcells outside the macros are at 90% or more (3.50% at 100%), most of them in the middle band east of the clock unit,
+and each of the six macro gaps averages 54 to 75%. Release 1.0's r24 had 17.3% and 4.7%.
 
 Closed: specification, reference model and bench (eleven runs, all passing), directed tests of the cache's
 read-during-write retry, the clock unit's resets, the SRAM wrappers' write ports and the cache's result flags in
@@ -159,8 +168,8 @@ Open, each in `signoff/pending` with its figure or listed here:
   on the tree below the test muxes; the plan's clock stage budget (Clock trees) gives the limit. It is the only row
   in `signoff/pending`. Release 1.1 (above) takes the 1.9 ns ahead of the trees away and meets the stage limit at the
   tree stage; its routed trees are open.
-- Release 1.1: the detailed route and ECO of ebf8ea2's global route, `make signoff` from a clean checkout (r37), the
-  release run and the hand-off documents from that run.
+- Release 1.1: the ECO of r37's routed block with d7967f3's fix (r38, resumed), then `make signoff` from a clean
+  checkout of the fixed flow, the release run and the hand-off documents from that run.
 
 The hand-off documents give r29's figures: `doc/crossings.rst` and `doc/macro_power.rst` (the commands of `make
 crossing-report RUN=r29` and `make macro-power RUN=r29`, both PASS), `runs/r29_worst_paths.txt` (`make worst-paths`)
@@ -180,6 +189,12 @@ Weaknesses known and not removed:
 - When repair_antennas stops in its reroute at the global route stage (GRT-0183), the stage keeps its diodes, but the
   fresh route after it in the same session then stops on GRT-0172 (r36's trial P2a, with a 15% antenna margin). On
   the committed margin the antenna rounds of r34 and r36 did not stop, so that path has not been taken in a clean run.
+- The ECO's global routes (its incremental routes and, since d7967f3, its fresh route for nets left without wires) are
+  not held to the rule count of the global route stage: in r37 the first session's incremental route dropped the
+  wide rule from `clock_quad_trunk_12` (GRT-0273). The detailed route keeps the rule's width and spacing on that net
+  all the same, but its guides were found at the normal width.
+- In an ECO session the two repair_antennas rounds write to one log, so the second overwrites the first (r37 lost the
+  name of the net on which the first round's reroute stopped).
 
 ## Tools
 

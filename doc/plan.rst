@@ -311,36 +311,43 @@ in the logs of the global route and its hold sessions). Each limit's margin is t
 estimate fell short of the routed, extracted figure in the two routes that have both, run r32 and its scratch route
 (run r32's record), rounded up to 0.05 ns. The scratch route is the one with main's rule on the root and trunk nets.
 In r32 itself, with those nets on the normal rule, the detailed route detoured and the estimate fell short by up to
-0.36 ns (``clk_quad`` insertion), which is why no dropped rule is allowed.
+0.36 ns (``clk_quad`` insertion), which is why no dropped rule is allowed. Run r37's route (a clean ``make signoff``, no rule dropped, before
+its ECO) fell short of the estimate by less than these margins (last column).
 
 .. list-table:: Global route stage limits, with the estimate's shortfall against the routed extraction at ss
    :header-rows: 1
-   :widths: 28 18 27 27
+   :widths: 22 14 22 22 20
 
    * - Figure
      - Stage limit
      - Scratch route, largest shortfall
      - r32, largest shortfall
+     - r37, largest shortfall
    * - Insertion, every domain
      - 3.30 ns
      - 0.16 ns (``clk_fetch``)
      - 0.36 ns (``clk_quad``)
+     - 0.08 ns (``clk_ring``)
    * - Skew, every domain
      - 0.45 ns
      - 0.14 ns (``clk_fetch``)
      - 0.25 ns (``clk_quad``)
+     - 0.06 ns (``clk_pair``)
    * - Arrival difference, every pair of video clocks
      - 0.50 ns
      - 0.05 ns (``clk_fetch`` to ``clk_quad``)
      - 0.24 ns (``clk_pair`` to ``clk_quad``)
+     - 0.02 ns (``clk_quad`` to ``clk_pair``)
    * - Nets whose wide rule was dropped
      - 0
      - 9
      - none on the rule
+     - 0
    * - Pixel pins' hold (``func``)
      - not negative
      - not read (no hold sessions)
      - not compared (the hold sessions ran between the two)
+     - 0.07 ns (+0.469 ns estimated, +0.401 ns routed at ss)
 
 The pixel outputs lose the common clock path that release 1.0 gave them, where ``clk_pair_out`` hung on the pixel
 registers' own branch (hold +0.118 ns at ff, run r29). The common path of ``clk_pair_out`` and the pixel registers now
@@ -359,8 +366,13 @@ global route stalled. At the wide width with the normal spacing, a scratch route
 the requirements' 3.5 ns, but skew up to 0.68 ns. With the pin bands of the floorplan, pads on trial global routes
 and the antennas left to the detailed route, run r35's global route met this stage's limits: 3.16 to 3.21 ns on the
 video clocks and 2.74 ns on ``clk_ring`` at ss, skew at most 0.406 ns and arrival difference at most 0.309 ns, with
-no rule dropped. The routed trees are still open, since the detailed route of that database left 113 nets without
-wires (runs r33 to r35).
+no rule dropped. The detailed route of that database left 113 nets without wires (runs r33 to r35). With the
+antennas repaired at the global route again and the final global route keeping back 10% of met3 instead of 15%, run
+r37 (``make signoff`` from a clean checkout) met this stage's limits with no rule dropped, and its routed, extracted
+trees met the requirements before the ECO: 3.16 to 3.22 ns on the video clocks and 2.90 ns on ``clk_ring`` at ss
+(3.16 ns in ``shift``), skew at most 0.446 ns, arrival difference at most 0.357 ns at ss and 0.146 ns at ff, pixel
+pins' hold +0.40 ns at ss and +0.13 ns at ff. The routed figures there lie within 0.08 ns of the stage's estimate
+(table above). No release 1.1 layout has been signed off yet.
 
 
 Resets

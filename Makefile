@@ -181,7 +181,7 @@ endef
 # $(1) stage, $(2) input, $(3) stamp of the input, $(4) script, $(5) runs, $(6) parasitics
 define single_corner_stage
 $(STAMPS)/$(1): $(3) FORCE
-	$$(call stamp,$(4) $(if $(filter flow/eco.tcl,$(4)),flow/electrical.tcl flow/diodes.tcl) flow/checks.tcl flow/clock_arrivals.tcl \
+	$$(call stamp,$(4) $(if $(filter flow/eco.tcl,$(4)),flow/electrical.tcl flow/diodes.tcl flow/eco_guides.tcl flow/stage.tcl flow/routing_setup.tcl) flow/checks.tcl flow/clock_arrivals.tcl \
 	  flow/extract.tcl flow/parasitics.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PLATFORM_DIR)/setRC.tcl $(3),\
 	  $(5) $(6) threads $(THREADS))
 
@@ -191,6 +191,15 @@ $(RESULTS)/$(1).odb: $(STAMPS)/$(1) | $(2)
 	for run in $(5); do \
 	  mode=$$$${run%%_*}; corner=$$$${run#*_}; corner=$$$${corner%%_*}; output=$(RESULTS)/$(1)_$$$$run.odb; \
 	  spef=$(RESULTS)/$(1)_$$$$run.spef; \
+	  if [ "$(4)" = flow/eco.tcl ]; then \
+	    guides=$(RESULTS)/$(1)_$$$${run}_guides.odb; \
+	    $(STAGE_ENV) STAGE_NAME=$(1)_$$$$run STAGE_SCRIPT=flow/eco_guides.tcl STAGE_INPUT=$$$$input STAGE_OUTPUT=$$$$guides \
+	      openroad -exit -no_init -threads $(THREADS) flow/stage.tcl > $(LOGS)/$(1)_$$$${run}_guides.log 2>&1 \
+	      || { tail -n 20 $(LOGS)/$(1)_$$$${run}_guides.log; exit 1; }; \
+	    ! grep -h "^\[ERROR\|^Error" $(LOGS)/$(1)_$$$${run}_guides.log || exit 1; \
+	    [ $$$$input = $(2) ] || rm -f $$$$input; \
+	    input=$$$$guides; \
+	  fi; \
 	  if [ "$(6)" = extracted ]; then \
 	    CORNER=$$$$corner STAGE_INPUT=$$$$input SPEF_OUTPUT=$$$$spef FLOW_DIR=flow \
 	      openroad -exit -no_init -threads $(THREADS) flow/extract.tcl > $(LOGS)/$(1)_$$$${run}_extract.log 2>&1 \

@@ -294,23 +294,14 @@ proc add_diodes {report count} {
 set ::extra_diodes 0
 
 # Nets left without wires
-# When repair_antennas stops in its reroute (GRT-0183, flow/diodes.tcl), the nets that it had taken up keep neither
-# wires nor guides, and no later route of that session connects them: in run r37's functional session at ss it left
-# 158 nets so, and the next session's fresh route passed them by, since they had no guides. The global router of the
-# session that stopped cannot route them again (after such a stop, a fresh route in the same session stopped on
-# GRT-0172 in run r36's trial P2a). So a session that finds such nets at its start, in a process of its own, routes
-# the block globally afresh, with the final global route's layers and capacity (flow/global_route.tcl), and then
-# repairs and routes every signal net afresh as a session that changed cells does. The stage after the ECO fails on
-# any net still without wires (flow/fill.tcl).
+# A session that finds nets without wires at its start routes every signal net afresh, as a session that changed
+# cells does. Those nets got new guides in a process of their own before this session (flow/eco_guides.tcl), and
+# the stage after the ECO fails on any net still without wires (flow/fill.tcl).
 set stranded [unrouted_nets]
 set recover [expr {[llength $stranded] > 0}]
 if {$recover} {
   utl::warn FLW 70 "[llength $stranded] nets have no wire at the session's start, among them\
-    [lmap net [lrange $stranded 0 9] { $net getName }]; the block is routed again, globally and in detail"
-  source $::env(FLOW_DIR)/routing_setup.tcl
-  routing_setup
-  set_global_routing_layer_adjustment met3 0.10
-  global_route -congestion_iterations 100 -congestion_report_file $reports/${stage}_recover_congestion.rpt
+    [lmap net [lrange $stranded 0 9] { $net getName }]; every signal net is routed afresh"
 }
 
 set changed {}

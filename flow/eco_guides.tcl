@@ -14,7 +14,7 @@
 #   process (segmentation fault in GlobalRouter::addDirtyNet, run r38's records); in a new process it starts from the
 #   guides in the database, these included.
 # - The router counts the wires in the block as blockages, so around them it found overflow for these nets (GRT-0116
-#   in r38's records; its resources on met1 to met4 were 27% short). The overflow is allowed, since the ECO session
+#   in r38's records; its resources on met1 to met4 were 23% short). The overflow is allowed, since the ECO session
 #   takes up every signal wire before its detailed route. The wires stay here, because the session's extraction reads
 #   them.
 

@@ -33,7 +33,9 @@ left without wires by the same route in a scratch run (dx1, same database and th
 stage on r34's databases; its row gives trial G1's figures (ebf8ea2's setting), from the same sources as r34's. r37 is
 ``make signoff`` of ebf8ea2 from a clean checkout, stopped by hand in its ECO; WNS is the ECO's own figure before repair
 (``func`` at ss), hold the pixel pins' at ff on its routed database before the ECO (own clock report on our
-extraction), and DRC the route stage's router count (its ECO's first session left 158 nets without wires).
+extraction), and DRC the route stage's router count (its ECO's first session left 158 nets without wires). r38 resumed r37's
+build at the ECO in a scratch checkout of d7967f3 and stopped there; its figures are r37's, since its first ECO session
+repeated r37's.
 
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 run  stage reached                   commit   WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC       area (um2)       record
@@ -76,6 +78,7 @@ r34  stage check FAIL, one rule      0b680c9  +1.245     0         +0.067     0 
 r35  route, stopped by hand          cf6bddf  +1.245     0         +0.058     0         113 open  not measured     r35_antennas_after_route.rst
 r36  global route check, 8 trials    (work)   +1.236     0         +0.115     0         not run   not measured     r36_final_route_met3.rst
 r37  ECO, stopped by hand            ebf8ea2  +1.116     0         +0.133     0         0 router  not measured     r37_eco_stranded_nets.rst
+r38  ECO resumed, GRT-0116           d7967f3  +1.116     0         +0.133     0         0 router  not measured     r38_eco_stranded_net_guides.rst
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dcu.toml --record`` (the ``make signoff`` target); the

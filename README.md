@@ -71,10 +71,15 @@ simulation of the tree stage netlist. Where it stands:
   extraction: insertion 3.163 / 3.222 / 3.201 / 2.896 ns at ss (`clk_ring` 3.157 ns in `shift`), skew at most 0.446
   ns, arrival difference at most 0.357 ns at ss and 0.146 ns at ff, pixel pins' hold +0.401 ns at ss and +0.133 ns
   at ff. Its ECO's first session left 158 nets without wires after repair_antennas stopped on GRT-0183, and nothing
-  in the ECO would have routed them, so r37 was stopped by hand. Since d7967f3 an ECO session that finds such nets
-  routes the block again, globally and in detail, and the fill stage fails on any that are left. r38 resumes r37's
-  build at the ECO with that fix, in a scratch checkout; a `make signoff` from a clean checkout of the fixed flow,
-  the release run and the hand-off documents are still to come.
+  in the ECO would have routed them, so r37 was stopped by hand. The fill stage now fails on any net left
+  without wires (FLW-0071).
+- r38 (`runs/r38_eco_stranded_net_guides.rst`, r37's build resumed at the ECO in a scratch checkout) found that the
+  global router cannot route such nets inside an ECO session: with the wires in place it stops on overflow
+  (GRT-0116), the whole block no longer routes globally without overflow after the ECO's first session, and a
+  route of those nets alone crashes the session's incremental route. Since 25726d7 a process of its own before each
+  ECO session gives them guides (`flow/eco_guides.tcl`), and that session routes every net afresh. r38c resumes r37's
+  build at the ECO with that fix; a `make signoff` from a clean checkout of the fixed flow, the release run and the
+  hand-off documents are still to come.
 - No 1.1 layout is signed off, the insertion row stays in `signoff/pending`, and every figure below is release 1.0's.
 
 **Release 1.0 is commit 90de27f** (`runs/r29_release_1_0.rst`). Run r29 is `make signoff` from a clean
@@ -168,7 +173,7 @@ Open, each in `signoff/pending` with its figure or listed here:
   on the tree below the test muxes; the plan's clock stage budget (Clock trees) gives the limit. It is the only row
   in `signoff/pending`. Release 1.1 (above) takes the 1.9 ns ahead of the trees away and meets the stage limit at the
   tree stage; its routed trees are open.
-- Release 1.1: the ECO of r37's routed block with d7967f3's fix (r38, resumed), then `make signoff` from a clean
+- Release 1.1: the ECO of r37's routed block with 25726d7's fix (r38c, resumed), then `make signoff` from a clean
   checkout of the fixed flow, the release run and the hand-off documents from that run.
 
 The hand-off documents give r29's figures: `doc/crossings.rst` and `doc/macro_power.rst` (the commands of `make

@@ -54,4 +54,11 @@ The fix (25726d7)
   guides in the database, in a new process, and routes every signal net afresh, as a session that changed cells does.
 - The fill stage still fails on any net left without wires after the ECO (FLW-0071).
 
-r38 was not continued. r38c resumes r37's build at the ECO again, in a scratch checkout of 25726d7.
+Trial E1 ran the ECO's second session by hand on that database as the Makefile runs it after the fix: the guides
+process above, then the extraction at ss (18 s, 6 threads) and ``flow/eco.tcl`` for ``shift`` at ss (6 threads, 39
+minutes). The session reported the 158 nets (FLW-0070), changed 76 cells, and routed every signal net afresh with 0
+violations; its antenna rounds placed 143 and 19 diodes with no GRT-0183 stop and left 0 antenna violations. Its
+database has no net of two or more pins without wires.
+
+r38 was not continued. r38c resumes r37's build at the ECO again, in a scratch checkout of 25726d7, and r39 is
+``make signoff`` from a clean checkout of 4bb257a (25726d7's flow).

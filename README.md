@@ -77,9 +77,11 @@ simulation of the tree stage netlist. Where it stands:
   global router cannot route such nets inside an ECO session: with the wires in place it stops on overflow
   (GRT-0116), the whole block no longer routes globally without overflow after the ECO's first session, and a
   route of those nets alone crashes the session's incremental route. Since 25726d7 a process of its own before each
-  ECO session gives them guides (`flow/eco_guides.tcl`), and that session routes every net afresh. r38c resumes r37's
-  build at the ECO with that fix; a `make signoff` from a clean checkout of the fixed flow, the release run and the
-  hand-off documents are still to come.
+  ECO session gives them guides (`flow/eco_guides.tcl`), and that session routes every net afresh. The ECO's
+  second session, run by hand that way on r38's database (trial E1), routed all 158 nets with 0 router and 0 antenna
+  violations. r38c resumes r37's build at the ECO with that fix, and r39 is `make signoff` from a clean checkout of
+  4bb257a (the same flow); neither had ended when these records were written. The release run and the hand-off
+  documents are still to come.
 - No 1.1 layout is signed off, the insertion row stays in `signoff/pending`, and every figure below is release 1.0's.
 
 **Release 1.0 is commit 90de27f** (`runs/r29_release_1_0.rst`). Run r29 is `make signoff` from a clean

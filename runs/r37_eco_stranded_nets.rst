@@ -1,5 +1,5 @@
 r37: ``make signoff`` of ebf8ea2, routed within the clock targets, stopped in the ECO
-===================================================================================
+=====================================================================================
 
 Run r37 is ``make signoff`` from a clean checkout of ebf8ea2 with an empty build/, at the Makefile's 8 threads, from
 13:09 UTC, with a copy of the locked limits beside the checkout. It was stopped by hand at 14:54 UTC in the ECO's

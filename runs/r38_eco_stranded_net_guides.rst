@@ -62,3 +62,7 @@ database has no net of two or more pins without wires.
 
 r38 was not continued. r38c resumes r37's build at the ECO again, in a scratch checkout of 25726d7, and r39 is
 ``make signoff`` from a clean checkout of 4bb257a (25726d7's flow).
+
+r38c ran the ECO's first session as r37 and r38 had, and the guides process before its second session gave the same
+158 nets guides (``158 nets without wires have new guides``); it was stopped by hand at 16:47 UTC in that session's
+detailed route, to leave the cores to r39, whose stages repeat r38c's at the same thread count.

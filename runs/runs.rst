@@ -35,7 +35,7 @@ stage on r34's databases; its row gives trial G1's figures (ebf8ea2's setting), 
 (``func`` at ss), hold the pixel pins' at ff on its routed database before the ECO (own clock report on our
 extraction), and DRC the route stage's router count (its ECO's first session left 158 nets without wires). r38 resumed r37's
 build at the ECO in a scratch checkout of d7967f3 and stopped there; its figures are r37's, since its first ECO session
-repeated r37's.
+repeated r37's; so are r38c's (the same resumed at 25726d7, stopped by hand in the ECO's second session).
 
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 run  stage reached                   commit   WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC       area (um2)       record
@@ -79,6 +79,7 @@ r35  route, stopped by hand          cf6bddf  +1.245     0         +0.058     0 
 r36  global route check, 8 trials    (work)   +1.236     0         +0.115     0         not run   not measured     r36_final_route_met3.rst
 r37  ECO, stopped by hand            ebf8ea2  +1.116     0         +0.133     0         0 router  not measured     r37_eco_stranded_nets.rst
 r38  ECO resumed, GRT-0116           d7967f3  +1.116     0         +0.133     0         0 router  not measured     r38_eco_stranded_net_guides.rst
+r38  ECO again (r38c), stopped       25726d7  +1.116     0         +0.133     0         not read  not measured     r38_eco_stranded_net_guides.rst
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dcu.toml --record`` (the ``make signoff`` target); the

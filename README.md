@@ -31,7 +31,7 @@ simulation of the tree stage netlist. Where it stands:
   ns on placement parasitics, within the stage limit of 3.2 ns (release 1.0: 3.99 to 4.09 ns at that stage), with
   skew within 0.6 ns and every clock pair within 0.6 ns. After the hold sessions the pixel pins' hold is +0.314 ns at
   ss and +0.084 ns at ff (r31).
-- Routing is open. With the root and trunk nets on the wide rule (r31) the global route stalled; on the normal
+- Routing missed at first. With the root and trunk nets on the wide rule (r31) the global route stalled; on the normal
   rule (r32) the trunks detoured and the routed trees gave 3.29 to 4.07 ns and skew up to 1.23 ns at ss; at the wide
   width and normal spacing a scratch route gave 3.24 to 3.49 ns, skew up to 0.68 ns.
 - Since 0099073 the flow judges the trees at the global route (`make grt-check`, run ahead of the detailed route):

@@ -66,3 +66,10 @@ r38 was not continued. r38c resumes r37's build at the ECO again, in a scratch c
 r38c ran the ECO's first session as r37 and r38 had, and the guides process before its second session gave the same
 158 nets guides (``158 nets without wires have new guides``); it was stopped by hand at 16:47 UTC in that session's
 detailed route, to leave the cores to r39, whose stages repeat r38c's at the same thread count.
+
+r39 was stopped by hand after its detailed placement (byte-equal stages to r37's, as far as they went), since at
+the ECO times seen here it could not end within the session. Trial E2 then ran the ECO's remaining five sessions by
+hand on E1's database, as the Makefile's loop runs them (guides, extraction, session; 6 threads): ``func`` and
+``shift`` at ff changed nothing (worst hold +0.058 and +0.052 ns), and the first closing session (``func`` at ss) found
+61 pins over the SDC's slew limit after E1's fresh route and repaired them with 19 cells, routing the block afresh.
+E2 and the stages after it were still running when this record was written.

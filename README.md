@@ -79,9 +79,12 @@ simulation of the tree stage netlist. Where it stands:
   route of those nets alone crashes the session's incremental route. Since 25726d7 a process of its own before each
   ECO session gives them guides (`flow/eco_guides.tcl`), and that session routes every net afresh. The ECO's
   second session, run by hand that way on r38's database (trial E1), routed all 158 nets with 0 router and 0 antenna
-  violations. r38c resumed r37's build at the ECO with that fix and was stopped by hand in its second session, to leave
-  the cores to r39, `make signoff` from a clean checkout of 4bb257a (the same flow), which was under way when these
-  records were written. The release run and the hand-off
+  violations. r38c resumed r37's build at the ECO with that fix and was stopped by hand in its second session; r39,
+  `make signoff` from a clean checkout of 4bb257a (the same flow), was stopped by hand after its placement, since it
+  could not end within the session. The ECO's last sessions after E1 (E2, by hand) and the stages after the ECO
+  (r40, `make signoff` resumed in a scratch checkout of 25726d7) were under way when these records were written; in
+  E2 the fast sessions changed nothing (hold +0.058 ns in `func`, +0.052 ns in `shift` at ff) and the first closing
+  session found 61 pins over the SDC's slew limit after E1's fresh route and repaired them (19 cells). The release run and the hand-off
   documents are still to come.
 - No 1.1 layout is signed off, the insertion row stays in `signoff/pending`, and every figure below is release 1.0's.
 
@@ -176,8 +179,8 @@ Open, each in `signoff/pending` with its figure or listed here:
   on the tree below the test muxes; the plan's clock stage budget (Clock trees) gives the limit. It is the only row
   in `signoff/pending`. Release 1.1 (above) takes the 1.9 ns ahead of the trees away and meets the stage limit at the
   tree stage; its routed trees are open.
-- Release 1.1: `make signoff` from a clean checkout of 25726d7's flow through the ECO and sign-off (r39 was under
-  way), the release run and the hand-off documents from that run.
+- Release 1.1: `make signoff` from a clean checkout of 25726d7's flow through the ECO and sign-off, the release run
+  and the hand-off documents from that run.
 
 The hand-off documents give r29's figures: `doc/crossings.rst` and `doc/macro_power.rst` (the commands of `make
 crossing-report RUN=r29` and `make macro-power RUN=r29`, both PASS), `runs/r29_worst_paths.txt` (`make worst-paths`)

@@ -157,7 +157,8 @@ The picture is the global route's usage on r37's global route database after its
 ebf8ea2; `make congestion-picture` routes it again with the final global route's layer settings: grey under 50%,
 yellow to orange up to 90%, red up to 100%, magenta over it; macros in blue). No gcell is over 100%; 12.1% of the
 gcells outside the macros are at 90% or more (3.50% at 100%), most of them in the middle band east of the clock unit,
-and each of the six macro gaps averages 54 to 75%. Release 1.0's r24 had 17.3% and 4.7%.
+and each of the six macro gaps averages 54 to 75%. Release 1.0's r24 had 17.3% and 4.7%. The picture's route reads no SDC, so
+the clock nets in it are not kept to met3 and met4 as in the flow's routes.
 
 Closed: specification, reference model and bench (eleven runs, all passing), directed tests of the cache's
 read-during-write retry, the clock unit's resets, the SRAM wrappers' write ports and the cache's result flags in
@@ -227,7 +228,7 @@ database, and the floorplan and scan check (`scripts/check_floorplan.py`) with i
 CI passed in clean clones of ef05534, 30e8a09, 0b14fd3, 11770f6, 36c868c, c46b86f, 493dd09, ff0dc54, b246108, db2baa7, df2ae92, 21e0648,
 f52ddef, d6cd226, 54b98b4, 90de27f (release 1.0), e87d2db, 0deee59, 8c529f5, 9440083, fcde2fe, 1635aa8, 0e86539,
 ce79633, 1504079, ea89b5a, 0099073, 0b680c9, d494d9a, f8a465f, cf6bddf, d24239f, 91afe62, 7573492, ebf8ea2,
-d7967f3 and 4bb257a on the build machine, in about 6
+d7967f3, 4bb257a and bd824e8 on the build machine, in about 6
 to 17 minutes; CI also runs `make rule-drops-bad`, the global route stage check's rule count on bad logs.
 
 `make signoff` builds every stage from synthesis to GDS and the hand-off views, runs

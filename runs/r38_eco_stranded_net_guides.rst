@@ -72,4 +72,8 @@ the ECO times seen here it could not end within the session. Trial E2 then ran t
 hand on E1's database, as the Makefile's loop runs them (guides, extraction, session; 6 threads): ``func`` and
 ``shift`` at ff changed nothing (worst hold +0.058 and +0.052 ns), and the first closing session (``func`` at ss) found
 61 pins over the SDC's slew limit after E1's fresh route and repaired them with 19 cells, routing the block afresh.
-E2 and the stages after it were still running when this record was written.
+The second closing session (``shift`` at ss, worst hold +0.291 ns) and the third (``func`` at ss, worst setup
++1.116 ns) found no pin over the SDC's limits and changed nothing, so the first closing session's route was judged
+by both. Every session ended with 0 router violations, and no session after E1 found a net without wires. E2 ended at
+17:22 UTC; the stages after the ECO (r40, ``make signoff`` resumed from E2's database in a scratch checkout of
+25726d7) were still running when this record was written.

@@ -81,10 +81,12 @@ simulation of the tree stage netlist. Where it stands:
   second session, run by hand that way on r38's database (trial E1), routed all 158 nets with 0 router and 0 antenna
   violations. r38c resumed r37's build at the ECO with that fix and was stopped by hand in its second session; r39,
   `make signoff` from a clean checkout of 4bb257a (the same flow), was stopped by hand after its placement, since it
-  could not end within the session. The ECO's last sessions after E1 (E2, by hand) and the stages after the ECO
-  (r40, `make signoff` resumed in a scratch checkout of 25726d7) were under way when these records were written; in
-  E2 the fast sessions changed nothing (hold +0.058 ns in `func`, +0.052 ns in `shift` at ff) and the first closing
-  session found 61 pins over the SDC's slew limit after E1's fresh route and repaired them (19 cells). The release run and the hand-off
+  could not end within the session. The ECO's last five sessions after E1 (E2, by hand) ended with 0 router violations
+  and no net without wires: the fast sessions changed nothing (hold +0.058 ns in `func`, +0.052 ns in `shift` at
+  ff), the first closing session repaired 61 pins over the SDC's slew limit after E1's fresh route (19 cells), and
+  the last two found nothing over the limits (setup +1.116 ns in `func` at ss). The stages after the ECO (r40, `make
+  signoff` resumed from E2's database in a scratch checkout of 25726d7) were under way when these records were
+  written. The release run and the hand-off
   documents are still to come.
 - No 1.1 layout is signed off, the insertion row stays in `signoff/pending`, and every figure below is release 1.0's.
 
@@ -228,7 +230,7 @@ database, and the floorplan and scan check (`scripts/check_floorplan.py`) with i
 CI passed in clean clones of ef05534, 30e8a09, 0b14fd3, 11770f6, 36c868c, c46b86f, 493dd09, ff0dc54, b246108, db2baa7, df2ae92, 21e0648,
 f52ddef, d6cd226, 54b98b4, 90de27f (release 1.0), e87d2db, 0deee59, 8c529f5, 9440083, fcde2fe, 1635aa8, 0e86539,
 ce79633, 1504079, ea89b5a, 0099073, 0b680c9, d494d9a, f8a465f, cf6bddf, d24239f, 91afe62, 7573492, ebf8ea2,
-d7967f3, 4bb257a and bd824e8 on the build machine, in about 6
+d7967f3, 4bb257a, bd824e8 and a47611a on the build machine, in about 6
 to 17 minutes; CI also runs `make rule-drops-bad`, the global route stage check's rule count on bad logs.
 
 `make signoff` builds every stage from synthesis to GDS and the hand-off views, runs

@@ -173,7 +173,7 @@ Clocks
      - 0.681 ns setup, 0.050 ns hold
    * - ``clk_ring``
      - Pin, from the configuration ring
-     - 40 ns (25 MHz)
+     - 40 ns or longer (at most 25 MHz)
      - 1.2 ns setup, 0.050 ns hold
 
 The setup uncertainty is 3% of the capturing period and must cover the PLL's jitter, which the block knows nothing
@@ -198,7 +198,7 @@ The pixel output registers are on the ``clk_pair`` tree, so their clock path and
 end of the pin trunk, and the pixel outputs' hold at the pin depends on both trees at the east edge. The flow repairs
 that hold, and our clock report gives the hold slack of every pixel pin at ss and ff.
 
-``clk_ring`` runs at 25 MHz and is asynchronous to the three video clocks, so it may have any phase. Every
+``clk_ring`` runs at up to 25 MHz and is asynchronous to the three video clocks, so it may have any phase. Every
 crossing goes through a two-flop ``dcu_sync`` and is bounded at 11.3 ns inside the block. The Tunduru-DCU clock
 crossings list them with their synchronizers and slack.
 

@@ -21,7 +21,7 @@ Ports
      - Default
      - Meaning
    * - ``REGIONS``
-     - 8
+     - 6
      - Number of CRC regions, 6 to 10.
    * - ``NODE_ID``
      - 6'h05
@@ -45,7 +45,7 @@ Ports
      - in
      - 1
      -
-     - Register ring clock, 25 MHz, asynchronous to ``clk_fetch``.
+     - Register ring clock, at most 25 MHz, asynchronous to ``clk_fetch``.
    * - ``rst_video_n``
      - in
      - 1
@@ -319,9 +319,13 @@ bit 0 clear, or when the walker read that fetched either entry was answered with
 
 A frame of plane p occupies every page from ``BASE >> 12`` to ``(BASE + (V_ACTIVE - 1) * STRIDE * 256 + 7679) >> 12``.
 The walker walks these pages in address order, frame after frame, and walks every frame again, so an L2 entry
-changed in memory is used from the next walk of its page. The L1 entry that a plane holds is read again only when the
-walk enters another 4 MB region, when the plane's PT_BASE changes, or after an error response to an L1 read, so an
-L1 entry changed in memory is used from then on. Nothing else in the block is coherent with memory.
+changed in memory is used from the next walk of its page. Each frame's lines use the translations of that frame's own
+walk, which can run up to 64 lines ahead, so a changed entry is used from the first frame walked after the change.
+
+Each plane holds one L1 entry. The walker reads an L1 entry when the page it walks lies in another 4 MB region than
+the held entry, when the plane's walk moves to another page table (a pending flip's table, and back after a refusal),
+and after an error response to an L1 read. An L1 entry changed in memory is used from the next read of it. Nothing
+else in the block is coherent with memory.
 
 
 AXI read master
@@ -369,8 +373,10 @@ interleaving. The slave gives ``m_axi_rlast`` on the last beat of each read as A
 
 A pixel burst answered with SLVERR or DECERR on any of its beats raises one ``fault_bus`` pulse and adds 1 to
 BUS_ERRORS after its last beat, and all its data are shown as received. A walker read answered with an error raises
-``fault_bus``, adds 1 to BUS_ERRORS and makes every page it serves invalid. BUS_ERRORS therefore equals the number
-of error-answered pixel bursts and walker reads that the slave sent since the video reset.
+``fault_bus``, adds 1 to BUS_ERRORS and makes every page it serves invalid. An L1 read answered with an error serves
+the page being walked alone. That page stays invalid for this walk of the frame, and the walker reads the L1 entry
+again for the next page in the same 4 MB region. BUS_ERRORS therefore equals the number of error-answered pixel
+bursts and walker reads that the slave sent since the video reset.
 
 
 Line decisions
@@ -386,12 +392,12 @@ deadline the DCU looks up every page that the line touches (one to three) and st
 
 No burst of a line is issued before its deadline, and a line decided "fetch" is never blanked later for translation.
 A missing page late in a line therefore blanks the whole line, never its second half. A disabled plane's lines are
-transparent without traffic and without a fault.
+transparent without bursts, walker reads or a fault.
 
 A translation is present at the deadline when the last walker read on its walk was answered at least 1 us before the
-deadline. It is missing when that read was answered after the deadline or not at all. Between the two the outcome is
-free. An invalid page counts as walked, so it does not hold up the walker, the window or a flip. Only the lines that
-touch it are blanked.
+deadline. It is missing when that read was answered more than 2 us after the deadline, or not at all. Between the two
+the outcome is free. An invalid page counts as walked, so it does not hold up the walker, the window or a flip. Only
+the lines that touch it are blanked.
 
 Underrun
 ~~~~~~~~
@@ -438,7 +444,7 @@ unchanged. A write's data word leaves unchanged and is written to the register a
 A read's data word is replaced by the register's value at the clock edge that samples the data word, so a read
 packet that follows a write sees the written value. Every other word, including responses and reserved packets
 addressed to this node, passes unchanged. Writes to unmapped addresses and to read-only registers have no effect, and
-reads of unmapped addresses return 0. Bits that a register does not define read 0.
+reads of unmapped addresses return 0. Bits that a register does not define read 0 and are ignored when written.
 
 .. list-table:: Example: reading ID with NODE_ID = 6'h05
    :header-rows: 1
@@ -483,7 +489,7 @@ Plane p (0 or 1) and region r (0 to REGIONS-1) repeat at the given steps, and re
    * - 0x10
      - H_TOTAL
      - 1000
-     - [10:0] pairs a line. A value below 1000 is stored as 1000.
+     - [10:0] pairs a line. A field value below 1000 is stored as 1000.
    * - 0x11
      - H_SYNC_START
      - 968
@@ -495,7 +501,7 @@ Plane p (0 or 1) and region r (0 to REGIONS-1) repeat at the given steps, and re
    * - 0x13
      - V_ACTIVE
      - 720
-     - [10:0] active lines. A value of 0 is stored as 1.
+     - [10:0] active lines. A field value of 0 is stored as 1.
    * - 0x14
      - V_TOTAL
      - 735
@@ -531,7 +537,7 @@ Plane p (0 or 1) and region r (0 to REGIONS-1) repeat at the given steps, and re
    * - 0x24 + 8p
      - STRIDE
      - 30
-     - [7:0] line pitch in units of 256 bytes. A value below 30 is stored as 30 and one above 32 as 32.
+     - [7:0] line pitch in units of 256 bytes. A field value below 30 is stored as 30 and one above 32 as 32.
    * - 0x40 + 8r
      - X_START
      - 0
@@ -641,9 +647,10 @@ its end. They are safe to read from two lines after vertical blank starts until 
 value split over two registers (CRC_LO and CRC_HI) must be read within that window to avoid mixing two frames. The
 counts are kept since the last video reset, are 16 bits wide and stay at 0xFFFF once they reach it, except
 FRAME_COUNT, which wraps.
-STATUS bits 1 to 4 keep the last decision until the next one. Mismatch bits of disabled regions and of regions that
-do not exist read 0. Because STATUS[0] is a snapshot too, it reads 0 after a ring reset until the next snapshot, and
-it keeps its last value through a video reset.
+STATUS bits 1 to 4 keep the last decision until the next one. A video reset clears them, which the snapshot shows
+from the first vertical blank after the reset. Mismatch bits of disabled regions and of regions that do not exist
+read 0. Because STATUS[0] is a snapshot too, it reads 0 after a ring reset until the next snapshot, and it keeps its
+last value through a video reset.
 
 
 Commit and flip
@@ -654,10 +661,10 @@ until the video side has decided the commit. A commit written while one is pendi
 allowed at any time. A staging write after the commit write does not change the held set and waits for the next
 commit.
 
-The video side takes the held set within about 1 us. A plane requests a flip when the set changes its BASE, PT_BASE
-or STRIDE, or enables it. The walker then translates the new frame's first min(64, V_ACTIVE) lines of each
-requesting plane after the current frame's last ones. At the next vertical-blank start (counter time h = 0 of line
-V_ACTIVE) the commit is decided:
+The video side takes the held set within about 1 us. A plane enabled in the new set requests a flip when the set
+changes its BASE, PT_BASE or STRIDE, or enables it. The walker then translates the new frame's first min(64, V_ACTIVE)
+lines of each requesting plane after the current frame's last ones. At the next vertical-blank start (counter time
+h = 0 of line V_ACTIVE) the commit is decided:
 
 * If every requested flip's lines are translated, or no flip was requested, the whole set becomes active for the
   next frame. That covers the bases, page tables, strides, enables, alpha, panel timing, CRC regions and references.
@@ -667,9 +674,10 @@ V_ACTIVE) the commit is decided:
   and translates the old frame's first lines again, and translations of the refused frame are never used even where
   their tags match.
 
-Either way COMMIT[0] then reads 0. The new set governs everything from line 0 of the next frame, and the rest of the
-current vertical blank keeps the old panel timing. The CRC compare at a vertical-blank start always uses the regions
-and references that were active during the frame that ended.
+Either way COMMIT[0] reads 0 within 0.3 us and three ``clk_ring`` cycles after vertical blank starts. The new set
+governs everything from line 0 of the next frame, and the rest of the current vertical blank keeps the old panel
+timing. The CRC compare at a vertical-blank start always uses the regions and references that were active during the
+frame that ended.
 
 The time of a commit is the ``clk_ring`` edge that samples the data word of its COMMIT write. A commit made at least
 1 us before vertical blank starts is decided at that vertical blank, and one made after it starts is decided at the
@@ -813,13 +821,16 @@ clock edge, as the testbench drives it.
    * - When it ends
      - The fetch domain leaves reset after the second ``clk_fetch`` rising edge after ``rst_video_n`` rises, and
        ``clk_pair_out`` first rises at the third. The ring side sees the end of the reset within three ``clk_ring``
-       cycles and commits the staging registers by itself (COMMIT[0] reads 1 until the set is taken). The video side
-       takes that set as active at once, with no decision. The walker starts, and the timing generator starts at
-       h = 0 of line V_ACTIVE, so the first active line reaches the pins V_TOTAL - V_ACTIVE lines later. The counts
-       start again from 0, and the snapshot registers show them from the first vertical blank on.
-     - The staging registers hold their reset values until written. The snapshot registers read 0 until the next
-       snapshot. If the video side left reset while the ring was in reset, the automatic commit is made when the ring
-       reset ends.
+       cycles and commits the staging registers by itself (their reset values while the ring is in reset), and
+       COMMIT[0] reads 1 until the set is taken. The video side takes that set as active at once, with no decision.
+       The walker starts, and the timing generator starts at h = 0 of line V_ACTIVE within 0.3 us and three
+       ``clk_ring`` cycles after ``rst_video_n`` rises, so the first active line reaches the pins V_TOTAL - V_ACTIVE
+       lines later. The counts start again from 0, and the snapshot registers show them from the first vertical
+       blank on.
+     - The staging registers hold their reset values until written. A snapshot made while the ring is in reset is
+       not shown. The snapshot registers read 0 until the first snapshot after the ring reset ends. If the video side
+       left reset while the ring was in reset, the automatic commit was made then, with the staging registers' reset
+       values.
    * - First cycle after
      - ``m_axi_rready`` is still low at the first ``clk_fetch`` edge and rises after the second or third, before any
        read is issued. When a plane is enabled, the first read after a video reset is a walker read. A COMMIT write

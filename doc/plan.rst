@@ -424,7 +424,7 @@ A ring reset leaves scanout running on the set it last committed. A video reset 
 outputs and keeps ``m_axi_arvalid`` and ``m_axi_rready`` low until it ends, and it leaves the ring registers as they
 are. The toggle pair of each ring crossing is cleared by one reset on both sides. The commit and snapshot toggles are
 cleared by ``rst_video_n``, which reaches the ring side through a synchronizer on ``clk_ring``, so a reset of one side
-alone never creates or loses a commit or a snapshot. The held data of a commit are not touched by ``rst_ring_n`` until
+alone never creates or loses a commit. The held data of a commit are not touched by ``rst_ring_n`` until
 the video side has taken them. When the video reset ends, the ring side commits the staging registers by itself and
 the video side takes that set at once. The interface gives what each reset shows at the ports.
 

@@ -226,8 +226,8 @@ transfer while the logic behind it is in reset.
    * - When it ends
      - The fetch domain leaves reset after the second ``clk_fetch`` rising edge after the pin rises, and
        ``clk_pair_out`` first rises at the third. ``m_axi_rready`` rises after the second or third edge, before any
-       read is issued. The ring side commits the staging registers by itself and the first active line reaches the
-       pins V_TOTAL - V_ACTIVE lines later.
+       read is issued. The ring side commits the staging registers by itself (their reset values while the ring is
+       in reset) and the first active line reaches the pins V_TOTAL - V_ACTIVE lines later.
      - Words sampled at the first two ``clk_ring`` rising edges are dropped and a header at the third is served.
        The staging registers hold their reset values until written.
 

@@ -6,7 +6,7 @@ out of virtually addressed frame buffers over a 128-bit AXI4 read master, transl
 two-level page-table walker and a 512x32 translation cache, blends the overlay over the base and drives a 1920x720,
 60 Hz panel with two RGB888 pixels per `clk_pair` cycle. Six CRC-32 regions check the output every frame, and a
 16-bit register ring carries the configuration. `clk_fetch` runs at 88.2 MHz; `clk_pair` and `clk_quad` are made on
-the block by clock gates that pass every second and every fourth `clk_fetch` pulse, and `clk_ring` (25 MHz) is
+the block by clock gates that pass every second and every fourth `clk_fetch` pulse, and `clk_ring` (at most 25 MHz) is
 asynchronous.
 
 ![Routed layout of dcu, run r29 (release 1.0)](doc/images/dcu_layout.png)

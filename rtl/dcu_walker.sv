@@ -70,8 +70,10 @@ module dcu_walker (
   } walk_state_t;
 
   // Plane state
+  // The walk position has a bit above the 20-bit page number, so the step past page 0xFFFFF reads as past the
+  // frame instead of wrapping to page 0.
   walk_cfg_t   walk_cfg [2];
-  logic [19:0] next_vpn [2];
+  logic [20:0] next_vpn [2];
   logic [15:0] next_sequence [2];
   logic [15:0] display_sequence [2];
   logic [6:0]  frames_ahead [2];
@@ -151,8 +153,9 @@ module dcu_walker (
     assign limit_line = limit >= $signed({3'b000, walk_here.lines}) ? walk_here.lines - 11'd1 : limit[10:0];
     assign allowed_last[plane] = line_last_page(walk_here.plane.base, limit_line, walk_here.plane.stride);
 
-    assign has_page[plane] = started && walk_here.enable && limit >= 14'sd0 && next_vpn[plane] <= allowed_last[plane];
-    assign frame_done[plane] = started && walk_here.enable && next_vpn[plane] > frame_last[plane];
+    assign has_page[plane] = started && walk_here.enable && limit >= 14'sd0
+                             && next_vpn[plane] <= {1'b0, allowed_last[plane]};
+    assign frame_done[plane] = started && walk_here.enable && next_vpn[plane] > {1'b0, frame_last[plane]};
     assign busy[plane] = state != IDLE && walk_plane == plane;
 
     // Frame boundary after the displayed frame
@@ -171,7 +174,7 @@ module dcu_walker (
     assign ready_line = walk_here.lines > 11'd64 ? 11'd63 : walk_here.lines - 11'd1;
     assign ready_last[plane] = line_last_page(walk_here.plane.base, ready_line, walk_here.plane.stride);
     assign ready[plane] = frames_ahead[plane] >= 7'd2
-                          || (frames_ahead[plane] == 7'd1 && next_vpn[plane] > ready_last[plane]);
+                          || (frames_ahead[plane] == 7'd1 && next_vpn[plane] > {1'b0, ready_last[plane]});
   end
 
   assign accept = (flip_request & ~ready) == 2'b00;
@@ -255,7 +258,7 @@ module dcu_walker (
   logic [19:0] l1_entry_table;
   logic        l2_entry_valid;
   logic [19:0] l2_entry_frame;
-  logic [19:0] walk_vpn;
+  logic [20:0] walk_vpn;
   logic        pick;
   logic        can_issue;
   logic        write_done;
@@ -269,7 +272,7 @@ module dcu_walker (
   assign pick = has_page[1] && (!has_page[0] || prefer_plane1);
   assign can_issue = state == IDLE && has_page != 2'b00 && !vblank_valid && !arrival && !start;
   assign abort = moved[walk_plane] && state != IDLE;
-  assign write_done = state == WRITE && walk_vpn == write_last;
+  assign write_done = state == WRITE && walk_vpn == {1'b0, write_last};
 
   for (genvar plane = 0; plane < 2; plane++) begin : g_write_step
     assign write_step[plane] = state == WRITE && walk_plane == plane && !abort;
@@ -298,7 +301,7 @@ module dcu_walker (
                 state <= WAIT_L2;
               end else begin
                 write_invalid <= 1'b1;
-                write_last <= next_vpn[pick];
+                write_last <= next_vpn[pick][19:0];
                 state <= WRITE;
               end
             end else begin
@@ -314,7 +317,7 @@ module dcu_walker (
               state <= IDLE;
             end else if (walk_rsp_error || !l1_entry_valid) begin
               write_invalid <= 1'b1;
-              write_last <= walk_vpn;
+              write_last <= walk_vpn[19:0];
               state <= WRITE;
             end else begin
               walk_req_valid <= 1'b1;
@@ -410,19 +413,19 @@ module dcu_walker (
   for (genvar plane = 0; plane < 2; plane++) begin : g_position
     always_ff @(posedge clk_quad or negedge rst_quad_n) begin
       if (!rst_quad_n) begin
-        next_vpn[plane] <= 20'd0;
+        next_vpn[plane] <= 21'd0;
         next_sequence[plane] <= 16'd0;
         display_sequence[plane] <= 16'd0;
         frames_ahead[plane] <= 7'd0;
         frame_line[plane] <= 12'd0;
       end else if (start) begin
-        next_vpn[plane] <= active_first[plane];
+        next_vpn[plane] <= {1'b0, active_first[plane]};
         next_sequence[plane] <= 16'd0;
         display_sequence[plane] <= 16'd0;
         frames_ahead[plane] <= 7'd0;
         frame_line[plane] <= 12'd0;
       end else if (restart[plane]) begin
-        next_vpn[plane] <= restart_first[plane];
+        next_vpn[plane] <= {1'b0, restart_first[plane]};
         next_sequence[plane] <= boundary[plane];
         display_sequence[plane] <= boundary[plane];
         frames_ahead[plane] <= 7'd0;
@@ -432,20 +435,20 @@ module dcu_walker (
         frames_ahead[plane] <= frames_ahead[plane] - 7'd1;
         frame_line[plane] <= frame_line[plane] - {1'b0, active_cfg.panel.v_active};
         if (write_step[plane]) begin
-          next_vpn[plane] <= next_vpn[plane] + 20'd1;
+          next_vpn[plane] <= next_vpn[plane] + 21'd1;
           next_sequence[plane] <= next_sequence[plane] + 16'd1;
         end
       end else if (rewind[plane]) begin
-        next_vpn[plane] <= pending_first[plane];
+        next_vpn[plane] <= {1'b0, pending_first[plane]};
         next_sequence[plane] <= boundary[plane];
         frames_ahead[plane] <= 7'd1;
         frame_line[plane] <= {1'b0, active_cfg.panel.v_active};
       end else if (step_frame[plane]) begin
-        next_vpn[plane] <= step_first[plane];
+        next_vpn[plane] <= {1'b0, step_first[plane]};
         frames_ahead[plane] <= frames_ahead[plane] + 7'd1;
         frame_line[plane] <= frame_line[plane] + {1'b0, walk_lines[plane]};
       end else if (write_step[plane]) begin
-        next_vpn[plane] <= next_vpn[plane] + 20'd1;
+        next_vpn[plane] <= next_vpn[plane] + 21'd1;
         next_sequence[plane] <= next_sequence[plane] + 16'd1;
       end
     end

@@ -209,7 +209,9 @@ Resets
 Both resets are active low, asserted asynchronously and released through two-flop synchronizers. ``rst_video_n``
 is also the ARESETn of the AXI port and resets the ``clk_fetch``, ``clk_pair`` and ``clk_quad`` domains.
 ``rst_ring_n`` resets the ring domain alone. Each can be asserted while the other domain runs, and no port takes a
-transfer while the logic behind it is in reset.
+transfer while the logic behind it is in reset. The ring side clears its framing, staging registers and handshake
+flops on ``clk_ring`` edges, two and three edges after the pin falls, so each reset must be held low for at least
+three ``clk_ring`` periods (120 ns at 25 MHz) with ``clk_ring`` running.
 
 .. list-table::
    :header-rows: 1
@@ -221,8 +223,9 @@ transfer while the logic behind it is in reset.
    * - While asserted
      - ``m_axi_arvalid`` and ``m_axi_rready`` are low, reads outstanding at the start are dropped, and
        ``clk_pair_out`` stops low. The pixel and fault outputs are 0. The ring keeps working, takes staging writes
-       and ignores COMMIT writes.
-     - ``ring_out_valid`` is low and words arriving on the ring are dropped. Scanout goes on with the active set.
+       and ignores COMMIT writes from the third ``clk_ring`` edge after the pin falls.
+     - ``ring_out_valid`` is low. Words are dropped from the third ``clk_ring`` edge after the pin falls, and a COMMIT
+       taken before that is taken whole. Scanout goes on with the active set.
    * - When it ends
      - The fetch domain leaves reset after the second ``clk_fetch`` rising edge after the pin rises, and
        ``clk_pair_out`` first rises at the third. ``m_axi_rready`` rises after the second or third edge, before any

@@ -811,13 +811,15 @@ clock edge, as the testbench drives it.
    * - While asserted
      - ``m_axi_arvalid`` and ``m_axi_rready`` are low. ``clk_pair_out`` stops low. The pixel and fault outputs are
        0. Reads outstanding when the reset starts are dropped, since the slave is reset by the same ARESETn. The ring
-       keeps working. Staging writes are taken and COMMIT writes are ignored. A commit pending when the reset starts
-       is superseded by the automatic commit at its end, so COMMIT[0] reads 0 meanwhile. The snapshot registers keep
-       their values.
-     - ``ring_out_valid`` is low. Words arriving on the ring are dropped, so a packet in flight gets no response.
-       Scanout goes on with the active set. A commit already written is still taken and decided, and COMMIT[0] shows
-       it again after the reset. The staging registers return to their reset values and the snapshot registers read
-       0.
+       keeps working. Staging writes are taken. A COMMIT write sampled at the first two ``clk_ring`` edges after
+       ``rst_video_n`` falls may be taken, and later ones are ignored. A commit pending when the reset starts is
+       superseded by the automatic commit at its end, so COMMIT[0] reads 0 from the third ``clk_ring`` edge on. A
+       status copy already under way is completed whole. The snapshot registers keep their values.
+     - ``ring_out_valid`` is low from the fall of ``rst_ring_n``, so a packet in flight gets no response. A data word
+       sampled at the first two ``clk_ring`` edges after the fall may still be written, and a COMMIT among them is
+       taken whole, with the values written before it. Later words are dropped. Scanout goes on with the active set.
+       A commit already written is still taken and decided, and COMMIT[0] shows it again after the reset. The
+       staging registers then return to their reset values and the snapshot registers read 0.
    * - When it ends
      - The fetch domain leaves reset after the second ``clk_fetch`` rising edge after ``rst_video_n`` rises, and
        ``clk_pair_out`` first rises at the third. The ring side sees the end of the reset within three ``clk_ring``

@@ -428,6 +428,18 @@ alone never creates or loses a commit. The held data of a commit are not touched
 the video side has taken them. When the video reset ends, the ring side commits the staging registers by itself and
 the video side takes that set at once. The interface gives what each reset shows at the ports.
 
+The hold registers, the status copies and the handshake flops each sit outside one of the two resets, while what they
+load comes from logic that the other reset clears. An asynchronous clear there could land inside the setup window of
+a load, so the ring side takes both resets late and on a clock edge. ``dcu_ring`` passes each synchronized reset
+through two more flops on ``clk_ring`` (``u_ring_reset_delay``, ``u_video_reset_delay``), so the node's framing, the
+register file and the ring side of both handshakes see it fall two edges after the synchronizer, and rise with it.
+At the first edge that sees a late reset, commits and status copies stop. The staging registers clear one edge later
+and the handshake flops take a synchronous reset, so no load meets a register that is changing. The ring-side
+synchronizers of the two toggles have no reset and follow the video side, and the video side's snapshot registers
+have no reset and load only at a snapshot. The node's output stage still clears with the synchronizer, so
+``ring_out_valid`` falls with the pin. The delay flops are not bypassed in ``shift``, so there the assertion reaches
+the framing and the register file two ``clk_fetch`` edges late while the release follows the pin.
+
 
 Modes
 -----

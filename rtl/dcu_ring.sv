@@ -32,6 +32,10 @@ module dcu_ring
   input  logic [31:0] crc_value [REGIONS]
 );
 
+  logic ring_reset_delayed_n;
+  logic video_reset_delayed_n;
+  logic ring_logic_rst_n;
+  logic video_logic_rst_n;
   logic register_write;
   logic [7:0] register_address;
   logic [15:0] register_write_data;
@@ -53,11 +57,33 @@ module dcu_ring
     assign crc_value_packed[r] = crc_value[r];
   end
 
+  // Ring-side resets
+  // The framing and the register file see each reset fall two clk_ring edges after its synchronizer, always just
+  // after an edge, and rise with it, so the release timing is unchanged. The hold registers, the status copies and the
+  // handshake flops are each outside one of the resets, and what they load must not change between edges.
+  dcu_sync u_ring_reset_delay (
+    .clk(clk_ring),
+    .rst_n(1'b1),
+    .d(rst_ring_n),
+    .q(ring_reset_delayed_n)
+  );
+
+  dcu_sync u_video_reset_delay (
+    .clk(clk_ring),
+    .rst_n(1'b1),
+    .d(video_reset_ring_n),
+    .q(video_reset_delayed_n)
+  );
+
+  assign ring_logic_rst_n = rst_ring_n || ring_reset_delayed_n;
+  assign video_logic_rst_n = video_reset_ring_n || video_reset_delayed_n;
+
   dcu_ring_node #(
     .NODE_ID(NODE_ID)
   ) u_node (
     .clk(clk_ring),
     .rst_n(rst_ring_n),
+    .frame_rst_n(ring_logic_rst_n),
     .ring_in_data(ring_in_data),
     .ring_in_valid(ring_in_valid),
     .ring_out_data(ring_out_data),
@@ -72,8 +98,8 @@ module dcu_ring
     .REGIONS(REGIONS)
   ) u_registers (
     .clk(clk_ring),
-    .rst_n(rst_ring_n),
-    .video_reset_n(video_reset_ring_n),
+    .rst_n(ring_logic_rst_n),
+    .video_reset_n(video_logic_rst_n),
     .scan_en(scan_en),
     .register_write(register_write),
     .register_address(register_address),

@@ -1,11 +1,14 @@
 // Register ring node. Every valid word is passed on one clk_ring cycle later, and words alternate between header
 // and data. A write or read header carrying our node number is answered in place: it leaves as a response, and the
-// data word that follows is written to the register file (write) or replaced by the register's value (read).
+// data word that follows is written to the register file (write) or replaced by the register's value (read). The
+// output stage is cleared as the ring reset falls, and the framing a few edges later on a clock edge, so that the write
+// strobe into the register file never changes between edges.
 module dcu_ring_node #(
   parameter logic [5:0] NODE_ID = 6'h05
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic frame_rst_n,
   input  logic [15:0] ring_in_data,
   input  logic ring_in_valid,
   output logic [15:0] ring_out_data,
@@ -33,8 +36,8 @@ module dcu_ring_node #(
   assign header_for_node = ring_in_data[13:8] == NODE_ID && (header_is_write || header_is_read);
 
   // Packet framing
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!frame_rst_n) begin
       expect_data <= 1'b0;
       served_write <= 1'b0;
       served_read <= 1'b0;

@@ -1,6 +1,8 @@
 // Ring side of the register file. Staging registers take ring writes, and a commit copies them into hold registers
 // and flips the commit toggle. The hold registers stay untouched until the video side has decided the commit, and the
-// status copies are reloaded whenever the video side flips its status toggle.
+// status copies are reloaded whenever the video side flips its status toggle. The hold registers and status copies
+// have no reset and the handshake flops only the video one, so a reset stops commits and copies at the first edge
+// that sees it, before any register that feeds them changes.
 module dcu_ring_registers
   import dcu_pkg::*;
 #(
@@ -69,6 +71,8 @@ module dcu_ring_registers
   logic [REGIONS-1:0][15:0] region_read_data;
   logic [15:0] common_read_data;
 
+  logic ring_reset_late_n;
+  logic staging_rst_n;
   logic staging_clk;
   logic hold_clk;
   logic status_clk;
@@ -80,6 +84,7 @@ module dcu_ring_registers
   logic commit_start;
   logic auto_commit;
   logic status_toggle_ring;
+  logic status_toggle_late;
   logic status_load;
   logic [10:0] written_h_total;
   logic [10:0] written_v_active;
@@ -99,11 +104,22 @@ module dcu_ring_registers
     end
   end
 
+  // Reset timing
+  // Both resets arrive here falling just after a clk_ring edge (dcu_ring delays them). The staging registers are
+  // cleared one edge later and the handshake flops at the first edge that sees the reset, which is where commits and
+  // copies stop, so no load meets a register that is being cleared.
+  always_ff @(posedge clk) begin
+    ring_reset_late_n <= rst_n;
+  end
+
+  assign staging_rst_n = rst_n || ring_reset_late_n;
+
   // Reset sweep
-  // A two-state simulation that starts with rst_n already low gives no reset edge, so the staging registers would keep
-  // their start values. Their gate is held open for the first edges after reset, and they take their reset on a clock.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // A two-state simulation that starts with the reset already low gives no reset edge, so the staging registers would
+  // keep their start values. Their gate is held open for the first edges after reset, and they take their reset on a
+  // clock.
+  always_ff @(posedge clk or negedge staging_rst_n) begin
+    if (!staging_rst_n) begin
       clear_banks <= 1'b1;
     end else begin
       clear_banks <= 1'b0;
@@ -120,8 +136,8 @@ module dcu_ring_registers
     .gated_clk(staging_clk)
   );
 
-  always_ff @(posedge staging_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge staging_clk or negedge staging_rst_n) begin
+    if (!staging_rst_n) begin
       staging_enable <= 2'b00;
       staging_alpha <= 8'hFF;
       staging_panel <= PANEL_RESET;
@@ -148,8 +164,8 @@ module dcu_ring_registers
 
     plane_cfg_t staging;
 
-    always_ff @(posedge staging_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge staging_clk or negedge staging_rst_n) begin
+      if (!staging_rst_n) begin
         staging <= PLANE_RESET;
       end else if (staging_write) begin
         case (register_address)
@@ -183,8 +199,8 @@ module dcu_ring_registers
 
     region_cfg_t staging;
 
-    always_ff @(posedge staging_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge staging_clk or negedge staging_rst_n) begin
+      if (!staging_rst_n) begin
         staging <= '0;
       end else if (staging_write) begin
         case (register_address)
@@ -219,28 +235,28 @@ module dcu_ring_registers
   end
 
   // Commit toggle
-  // These flops are cleared by the video reset alone, so a ring reset can neither create nor lose a commit. The first
-  // cycle after a video reset commits the staging registers by itself.
+  // The toggle is cleared by the video reset alone, so a ring reset can neither create nor lose a commit. The first
+  // cycle after a video reset commits the staging registers by itself, their reset values while the ring is in reset.
+  // Only the edge at which the staging registers start to clear holds a commit back.
   dcu_sync u_commit_ack_sync (
     .clk(clk),
-    .rst_n(video_reset_n),
+    .rst_n(1'b1),
     .d(commit_ack),
     .q(commit_ack_ring)
   );
 
   assign commit_pending = commit_toggle ^ commit_ack_ring;
   assign commit_write = register_write && register_address == ADDR_COMMIT && register_write_data[0];
-  assign commit_start = auto_commit || (commit_write && !commit_pending);
+  assign commit_start = (rst_n || !ring_reset_late_n) && video_reset_n
+                        && (auto_commit || (commit_write && !commit_pending));
 
-  always_ff @(posedge clk or negedge video_reset_n) begin
+  always_ff @(posedge clk) begin
     if (!video_reset_n) begin
       auto_commit <= 1'b1;
       commit_toggle <= 1'b0;
-    end else begin
+    end else if (commit_start) begin
       auto_commit <= 1'b0;
-      if (commit_start) begin
-        commit_toggle <= ~commit_toggle;
-      end
+      commit_toggle <= ~commit_toggle;
     end
   end
 
@@ -259,22 +275,26 @@ module dcu_ring_registers
   end
 
   // Status copies
+  // The snapshot keeps its value through a video reset. The status toggle is cleared by it, and the extra stage makes
+  // that change reach the copy enable only after the enable has been stopped.
   dcu_sync u_status_sync (
     .clk(clk),
-    .rst_n(video_reset_n),
+    .rst_n(1'b1),
     .d(status_toggle),
     .q(status_toggle_ring)
   );
 
-  always_ff @(posedge clk or negedge video_reset_n) begin
+  always_ff @(posedge clk) begin
     if (!video_reset_n) begin
+      status_toggle_late <= 1'b0;
       status_seen <= 1'b0;
     end else begin
-      status_seen <= status_toggle_ring;
+      status_toggle_late <= status_toggle_ring;
+      status_seen <= status_toggle_late;
     end
   end
 
-  assign status_load = status_toggle_ring ^ status_seen;
+  assign status_load = video_reset_n && status_toggle_late != status_seen;
 
   dcu_clock_gate u_status_gate (
     .clk(clk),
@@ -289,8 +309,8 @@ module dcu_ring_registers
   end
 
   // The copies have no reset. They read as 0 after a ring reset until the next snapshot arrives.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge staging_rst_n) begin
+    if (!staging_rst_n) begin
       status_valid <= 1'b0;
     end else if (status_load) begin
       status_valid <= 1'b1;
@@ -306,7 +326,7 @@ module dcu_ring_registers
     case (register_address)
       ADDR_ID: common_read_data = ID_VALUE;
       ADDR_CONTROL: common_read_data = {14'h0000, staging_enable};
-      ADDR_COMMIT: common_read_data = {15'h0000, commit_pending};
+      ADDR_COMMIT: common_read_data = {15'h0000, commit_pending && video_reset_n};
       ADDR_STATUS: common_read_data = {status_view.crc_mismatch[7:0], 3'b000, status_view.flip_refused,
                                        status_view.flip_accepted, status_view.video_running};
       ADDR_FRAME_COUNT: common_read_data = status_view.frame_count;

@@ -70,9 +70,8 @@ module dcu_ring_video
   logic snapshot_take;
 
   // Reset sweep
-  // The active and snapshot gates are held open for the first edges after reset, so that a two-state simulation that
-  // starts in reset, with no reset edge, still loads their reset values. The extra load after reset copies reset
-  // values only.
+  // The active gate is held open for the first edges after reset, so that a two-state simulation that starts in reset,
+  // with no reset edge, still loads its reset values. The extra load after reset copies reset values only.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_banks <= 1'b1;
@@ -270,22 +269,19 @@ module dcu_ring_video
   end
 
   // Snapshot registers
-  // They change only while the status toggle is settled, so the ring side always copies a stable set.
+  // They change only while the status toggle is settled, so the ring side always copies a stable set. They have no
+  // reset and no load in reset, because the ring side may still be copying them in the first clk_ring edges after
+  // the video reset falls.
   dcu_clock_gate u_snapshot_gate (
     .clk(clk),
-    .enable(snapshot_take || clear_banks),
+    .enable(snapshot_take),
     .test_enable(scan_en),
     .gated_clk(snapshot_clk)
   );
 
-  always_ff @(posedge snapshot_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      status_snapshot <= '0;
-      status_crc <= '0;
-    end else begin
-      status_snapshot <= counts;
-      status_crc <= crc_value;
-    end
+  always_ff @(posedge snapshot_clk) begin
+    status_snapshot <= counts;
+    status_crc <= crc_value;
   end
 
 endmodule

@@ -14,6 +14,29 @@ CORNERS = ["ss_100C_1v60", "ff_n40C_1v95"]
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "crossing_report.tcl")
 ARRIVAL_TARGET = 0.6
 
+# Registers outside one reset that load from logic the other reset clears, from the RTL's structure
+RESET_CROSSINGS = [
+    ("``commit_toggle``, ``hold_cfg``, ``hold_regions`` (ring side)", "``rst_ring_n``",
+     "the node's write strobe and the staging registers",
+     "the ring side sees the ring reset two ``clk_ring`` edges late and on an edge; commits stop at the first edge "
+     "that sees it and the staging registers clear one edge later, so a commit is taken whole or not at all"),
+    ("``status_copy``, ``crc_copy`` (ring side)", "both",
+     "the status toggle, cleared by ``rst_video_n``",
+     "copies stop at the first ``clk_ring`` edge that sees the late video reset, and the cleared toggle reaches the "
+     "copy enable one stage later; the snapshot it copies has no reset"),
+    ("``u_commit_ack_sync``, ``u_status_sync`` (ring side)", "both",
+     "the video side's acknowledge and status toggles",
+     "a toggle cleared by ``rst_video_n`` is an ordinary toggle change into a two-flop synchronizer, and what follows "
+     "it on the ring side takes the video reset late, as above"),
+    ("``status_snapshot``, ``status_crc`` (video side)", "both",
+     "the frame counters and CRC values, cleared by ``rst_video_n``",
+     "they load only at a snapshot, which waits until the ring side has copied the last one, so no copy is in flight "
+     "when they change"),
+    ("``pending_cfg``, ``pending_regions``, ``u_commit_sync`` (video side)", "``rst_ring_n``",
+     "the hold registers and the commit toggle",
+     "the ring reset clears neither, so it never reaches them"),
+]
+
 
 def crossing_entries(config):
     with open(config, "rb") as text:
@@ -236,6 +259,13 @@ def main():
         lines += textwrap.wrap(f"* Entry {entry['index']} ({entry['scheme']}): {entry['reason']}.", width=118,
                                subsequent_indent="  ", break_long_words=False)
     lines += [""]
+    lines += ["Reset crossings", "---------------", ""]
+    lines += paragraph(
+        "Both resets are asserted asynchronously, and each can start while the other domain runs. These registers "
+        "sit outside one reset and load from logic that the other reset clears. The list follows the RTL's "
+        "structure, and the report does not search the database for it.")
+    lines += table("Registers outside one reset", ["Registers", "Outside", "Load from", "Why it is safe"],
+                   [list(row) for row in RESET_CROSSINGS], [24, 10, 22, 44])
     all_syncs = sorted(set(name for names in syncs.values() for name in names))
     lines += paragraph(f"The database holds {len(all_syncs)} ``dcu_sync`` instances: "
                        + ", ".join(f"``{name}``" for name in all_syncs) + ".")

@@ -615,3 +615,10 @@ handoff-check-bad: run-name
 	  > $(SCRIPTS_OUT)/handoff_check_bad.txt; then echo "handoff check passed swapped views"; exit 1; fi
 	grep "slow: m_axi_.* setup_rising of clk_fetch (worst): model" $(SCRIPTS_OUT)/handoff_check_bad.txt
 	grep "LEF pin clk_ring has other shapes" $(SCRIPTS_OUT)/handoff_check_bad.txt
+
+# Port tests
+# walk_lower is the walk of walk_top one page lower, which must pass with or without the repair.
+.PHONY: port-tests
+
+port-tests:
+	python3 scripts/port_tests.py --out build/tests/port

@@ -125,6 +125,7 @@ ci-flow: $(CI_DB)
 ci:
 	signoff run signoff/dcu.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) tlb-retry tlb-retry-bad reset-check reset-check-bad unit-tests unit-tests-bad rule-drops-bad
+	$(MAKE) port-tests port-tests-bad
 	$(MAKE) ci-flow
 	signoff run signoff/dcu.toml --early $(CI_DB) --out build/signoff-early
 	python3 scripts/check_floorplan.py $(CI_DB)
@@ -617,8 +618,20 @@ handoff-check-bad: run-name
 	grep "LEF pin clk_ring has other shapes" $(SCRIPTS_OUT)/handoff_check_bad.txt
 
 # Port tests
-# walk_lower is the walk of walk_top one page lower, which must pass with or without the repair.
-.PHONY: port-tests
+# walk_lower is the walk of walk_top one page lower, which must pass with or without the repair. port-tests-bad runs
+# each test on a copy of the RTL with its fault put back, where it must fail with the message grepped.
+.PHONY: port-tests port-tests-bad
 
 port-tests:
 	python3 scripts/port_tests.py --out build/tests/port
+
+port-tests-bad:
+	mkdir -p build/tests
+	if python3 scripts/port_tests.py walk_top --patch tests/cases/walk_position_20_bits.patch \
+	  --out build/tests/port_walk_bad > build/tests/port_walk_bad.txt; then \
+	  echo "port tests passed a walk position of 20 bits"; exit 1; fi
+	grep "walker reads of the L1 entry at PT_BASE + 0" build/tests/port_walk_bad.txt
+	if python3 scripts/port_tests.py commit_reset --patch tests/cases/commit_reset_async.patch \
+	  --out build/tests/port_commit_bad > build/tests/port_commit_bad.txt; then \
+	  echo "port tests passed a register file cleared as the ring reset falls"; exit 1; fi
+	grep "toggle 0 to 1, hold reset values" build/tests/port_commit_bad.txt

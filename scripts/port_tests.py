@@ -56,6 +56,7 @@ def main():
     parser.add_argument("tests", nargs="*", help=f"some of {' '.join(ALL)}, all by default")
     parser.add_argument("--out", default="build/tests/port")
     parser.add_argument("--timeout", type=int, default=110, help="seconds for each tool run")
+    parser.add_argument("--patch", help="a patch applied to a copy of rtl/ first")
     args = parser.parse_args()
     tests = args.tests or ALL
     unknown = [name for name in tests if name not in ALL]
@@ -69,13 +70,30 @@ def main():
         print("port tests: FAIL")
         return 1
 
+    # RTL files are taken from a patched copy of rtl/ when a patch is given
+    def source(path):
+        return path
+    if args.patch:
+        copy = os.path.join(args.out, "patched")
+        shutil.rmtree(copy, ignore_errors=True)
+        shutil.copytree("rtl", os.path.join(copy, "rtl"))
+        with open(args.patch) as patch:
+            result = subprocess.run(["patch", "-p1", "-d", copy], stdin=patch, capture_output=True, text=True)
+        if result.returncode != 0:
+            print(f"port tests: {args.patch} does not apply\n{result.stdout}{result.stderr}")
+            print("port tests: FAIL")
+            return 1
+
+        def source(path):
+            return os.path.join(copy, path) if path.startswith("rtl/") else path
+
     failed = []
 
     # One Verilator model for every case of the top-level bench
     port_names = [name for name in tests if name in PORT_TESTS]
     if port_names:
         with open("design.json") as design:
-            sources = json.load(design)["files"]
+            sources = [source(path) for path in json.load(design)["files"]]
         kit = os.path.join(kit_models.PDK_ROOT, "sky130A", "libs.ref")
         cells = os.path.join(kit, "sky130_fd_sc_hd", "verilog")
         model_dir = os.path.join(args.out, "obj")
@@ -104,7 +122,7 @@ def main():
         simulation = os.path.join(args.out, "commit_reset.vvp")
         log_path = os.path.join(args.out, "commit_reset.log")
         error = run(["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=", "-s", "commit_reset_tb", "-o", simulation,
-                     *COMMIT_RESET_SOURCES, *kit_models.cell_models()], log_path, args.timeout)
+                     *map(source, COMMIT_RESET_SOURCES), *kit_models.cell_models()], log_path, args.timeout)
         if not error:
             error = run(["vvp", "-n", simulation], log_path, args.timeout)
         if error:
@@ -113,6 +131,8 @@ def main():
         if error or not verdict("commit_reset", log_path, "COMMIT RESET", "COMMIT RESET PASS"):
             failed.append("commit_reset")
 
+    if args.patch:
+        print(f"port tests with {args.patch}")
     print(f"port tests: {len(tests) - len(failed)} of {len(tests)} passed" + (f", failed {' '.join(failed)}" if failed else ""))
     return 1 if failed else 0
 

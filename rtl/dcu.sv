@@ -101,8 +101,8 @@ module dcu
   logic [1:0] translation_fault;
 
   // FIFO and read side
-  logic [1:0] credit_return0;
-  logic [1:0] credit_return1;
+  logic [2:0] credit_return0;
+  logic [2:0] credit_return1;
   logic [1:0] line_flag_valid;
   logic [1:0] line_flag_blank;
   logic [63:0] base_pair;

@@ -2,7 +2,7 @@
 // R beats are registered and written on clk_fetch. The read side on clk_pair takes one
 // entry for every two pairs of a fetched line and shows nothing for a blank line. When
 // the entry for a pair is missing, the rest of the line is transparent and its late
-// entries are dropped as they arrive, one a cycle, so the next line starts aligned.
+// entries are dropped as they arrive, up to two a cycle, so the next line starts aligned.
 module dcu_fifo (
   input  logic         clk_fetch,
   input  logic         rst_fetch_n,
@@ -23,7 +23,7 @@ module dcu_fifo (
   output logic         pair_show,
   output logic         underrun_pair,
   output logic         underrun_quad,
-  output logic [1:0]   credit_return
+  output logic [2:0]   credit_return
 );
 
   localparam logic [8:0] ENTRIES_PER_LINE = 9'd480;
@@ -116,19 +116,26 @@ module dcu_fifo (
   logic        entry_ready;
   logic        fifo_empty;
   logic        underrun_now;
-  logic        discard_now;
-  logic        retire_now;
+  logic [8:0]  available;
+  logic        discard_two;
+  logic        discard_one;
+  logic [1:0]  retire_count;
   logic        show_now;
 
   assign fifo_empty = write_pointer_pair == read_pointer;
+  assign available = write_pointer_pair - read_pointer;
   assign fetched_now = read_line_start ? flag_ready && !flag_blank[flag_head] : line_fetched;
   assign remaining_now = read_line_start ? ENTRIES_PER_LINE : remaining;
   assign attempt = read_active && !read_odd && fetched_now;
   assign entry_ready = !fifo_empty && skip == 20'd0;
   assign read_now = attempt && entry_ready;
   assign underrun_now = attempt && !entry_ready;
-  assign discard_now = !fifo_empty && skip != 20'd0;
-  assign retire_now = read_now || discard_now;
+
+  // Late entries are dropped two a cycle, the rate at which the write side can fill them, so they do not hold up
+  // the next line.
+  assign discard_two = skip >= 20'd2 && available >= 9'd2;
+  assign discard_one = skip != 20'd0 && !fifo_empty && !discard_two;
+  assign retire_count = {discard_two, read_now || discard_one};
   assign show_now = read_active && fetched_now && !underrun_now;
 
   always_ff @(posedge clk_pair or negedge rst_pair_n) begin
@@ -141,10 +148,10 @@ module dcu_fifo (
       underrun_pair <= 1'b0;
     end else begin
       write_pointer_pair <= write_pointer_shown;
-      read_pointer <= read_pointer + {8'd0, retire_now};
+      read_pointer <= read_pointer + {7'd0, retire_count};
       line_fetched <= fetched_now && !underrun_now;
       remaining <= remaining_now - {8'd0, read_now};
-      skip <= skip + (underrun_now ? {11'd0, remaining_now} : 20'd0) - {19'd0, discard_now};
+      skip <= skip + (underrun_now ? {11'd0, remaining_now} : 20'd0) - {18'd0, discard_two, discard_one};
       underrun_pair <= underrun_now;
       assert (write_pointer_pair - read_pointer <= 9'd256);
       assert (!flag_push || flag_count != 3'd4);
@@ -153,23 +160,23 @@ module dcu_fifo (
   end
 
   // Credits and underrun events for the quad clock, changed only where a quad cycle starts
-  logic       retire_first;
+  logic [1:0] retire_first;
   logic       underrun_first;
-  logic [1:0] credit_return_next;
+  logic [2:0] credit_return_next;
   logic       underrun_quad_next;
 
-  assign credit_return_next = pair_phase ? {1'b0, retire_first} + {1'b0, retire_now} : credit_return;
+  assign credit_return_next = pair_phase ? {1'b0, retire_first} + {1'b0, retire_count} : credit_return;
   assign underrun_quad_next = pair_phase ? underrun_first || underrun_now : underrun_quad;
 
   always_ff @(posedge clk_pair or negedge rst_pair_n) begin
     if (!rst_pair_n) begin
-      retire_first <= 1'b0;
+      retire_first <= 2'd0;
       underrun_first <= 1'b0;
-      credit_return <= 2'd0;
+      credit_return <= 3'd0;
       underrun_quad <= 1'b0;
     end else begin
       if (!pair_phase) begin
-        retire_first <= retire_now;
+        retire_first <= retire_count;
         underrun_first <= underrun_now;
       end
       credit_return <= credit_return_next;

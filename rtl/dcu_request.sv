@@ -26,8 +26,8 @@ module dcu_request (
   output logic [31:8]      burst_req_addr0,
   output logic [31:8]      burst_req_addr1,
   input  logic [1:0]       burst_req_taken,
-  input  logic [1:0]       credit_return0,
-  input  logic [1:0]       credit_return1,
+  input  logic [2:0]       credit_return0,
+  input  logic [2:0]       credit_return1,
 
   output logic [1:0]       line_flag_valid,
   output logic [1:0]       line_flag_blank,
@@ -232,7 +232,7 @@ module dcu_request (
   // Queue storage and bursts, per plane
   logic [4:0]  burst [2];
   logic [8:0]  credits [2];
-  logic [1:0]  credit_return [2];
+  logic [2:0]  credit_return [2];
   logic [1:0]  in_flight;
   logic [1:0]  issue;
   logic [31:8] burst_address [2];
@@ -292,7 +292,7 @@ module dcu_request (
         end else if (issue[p]) begin
           burst[p] <= burst[p] + 5'd1;
         end
-        credits[p] <= credits[p] - (issue[p] ? 9'd16 : 9'd0) + {7'd0, credit_return[p]};
+        credits[p] <= credits[p] - (issue[p] ? 9'd16 : 9'd0) + {6'd0, credit_return[p]};
         in_flight[p] <= issue[p] || (in_flight[p] && !burst_req_taken[p]);
       end
     end

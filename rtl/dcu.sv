@@ -105,6 +105,7 @@ module dcu
   logic [2:0] credit_return1;
   logic [1:0] line_flag_valid;
   logic [1:0] line_flag_blank;
+  logic [1:0] line_flag_dropped;
   logic [63:0] base_pair;
   logic [63:0] overlay_pair;
   logic base_show;
@@ -249,6 +250,7 @@ module dcu
     .credit_return1(credit_return1),
     .line_flag_valid(line_flag_valid),
     .line_flag_blank(line_flag_blank),
+    .line_flag_dropped(line_flag_dropped),
     .translation_fault(translation_fault)
   );
 
@@ -307,6 +309,7 @@ module dcu
     .scan_en(scan_en),
     .line_flag_valid(line_flag_valid[0]),
     .line_flag_blank(line_flag_blank[0]),
+    .line_flag_dropped(line_flag_dropped[0]),
     .read_active(read_active),
     .read_odd(read_odd),
     .read_line_start(read_line_start),
@@ -329,6 +332,7 @@ module dcu
     .scan_en(scan_en),
     .line_flag_valid(line_flag_valid[1]),
     .line_flag_blank(line_flag_blank[1]),
+    .line_flag_dropped(line_flag_dropped[1]),
     .read_active(read_active),
     .read_odd(read_odd),
     .read_line_start(read_line_start),

@@ -3,6 +3,7 @@
 // entry for every two pairs of a fetched line and shows nothing for a blank line. When
 // the entry for a pair is missing, the rest of the line is transparent and its late
 // entries are dropped as they arrive, up to two a cycle, so the next line starts aligned.
+// A line whose bursts the request generator dropped fails its first read and has no entries.
 module dcu_fifo (
   input  logic         clk_fetch,
   input  logic         rst_fetch_n,
@@ -16,6 +17,7 @@ module dcu_fifo (
   input  logic         scan_en,
   input  logic         line_flag_valid,
   input  logic         line_flag_blank,
+  input  logic         line_flag_dropped,
   input  logic         read_active,
   input  logic         read_odd,
   input  logic         read_line_start,
@@ -79,6 +81,7 @@ module dcu_fifo (
   // Line flags, taken in the first pair cycle of each quad cycle
   logic       flag_push;
   logic [3:0] flag_blank;
+  logic [3:0] flag_dropped;
   logic [1:0] flag_head;
   logic [1:0] flag_tail;
   logic [2:0] flag_count;
@@ -90,12 +93,14 @@ module dcu_fifo (
   always_ff @(posedge clk_pair or negedge rst_pair_n) begin
     if (!rst_pair_n) begin
       flag_blank <= 4'd0;
+      flag_dropped <= 4'd0;
       flag_head <= 2'd0;
       flag_tail <= 2'd0;
       flag_count <= 3'd0;
     end else begin
       if (flag_push) begin
         flag_blank[flag_tail] <= line_flag_blank;
+        flag_dropped[flag_tail] <= line_flag_dropped;
         flag_tail <= flag_tail + 2'd1;
       end
       if (read_line_start && flag_ready) begin
@@ -109,8 +114,8 @@ module dcu_fifo (
   logic [8:0]  write_pointer_pair;
   logic        line_fetched;
   logic [8:0]  remaining;
-  logic [19:0] skip;
   logic        fetched_now;
+  logic        dropped_now;
   logic [8:0]  remaining_now;
   logic        attempt;
   logic        entry_ready;
@@ -122,19 +127,24 @@ module dcu_fifo (
   logic [1:0]  retire_count;
   logic        show_now;
 
+  // Late entries still to drop. Four queued lines and the 256 entries in the FIFO or on the bus, 2,176 at most,
+  // fit in 12 bits.
+  logic [11:0] skip;
+
   assign fifo_empty = write_pointer_pair == read_pointer;
   assign available = write_pointer_pair - read_pointer;
   assign fetched_now = read_line_start ? flag_ready && !flag_blank[flag_head] : line_fetched;
+  assign dropped_now = read_line_start && flag_ready && flag_dropped[flag_head];
   assign remaining_now = read_line_start ? ENTRIES_PER_LINE : remaining;
   assign attempt = read_active && !read_odd && fetched_now;
-  assign entry_ready = !fifo_empty && skip == 20'd0;
+  assign entry_ready = !fifo_empty && skip == 12'd0 && !dropped_now;
   assign read_now = attempt && entry_ready;
   assign underrun_now = attempt && !entry_ready;
 
   // Late entries are dropped two a cycle, the rate at which the write side can fill them, so they do not hold up
   // the next line.
-  assign discard_two = skip >= 20'd2 && available >= 9'd2;
-  assign discard_one = skip != 20'd0 && !fifo_empty && !discard_two;
+  assign discard_two = skip >= 12'd2 && available >= 9'd2;
+  assign discard_one = skip != 12'd0 && !fifo_empty && !discard_two;
   assign retire_count = {discard_two, read_now || discard_one};
   assign show_now = read_active && fetched_now && !underrun_now;
 
@@ -144,14 +154,15 @@ module dcu_fifo (
       read_pointer <= 9'd0;
       line_fetched <= 1'b0;
       remaining <= 9'd0;
-      skip <= 20'd0;
+      skip <= 12'd0;
       underrun_pair <= 1'b0;
     end else begin
       write_pointer_pair <= write_pointer_shown;
       read_pointer <= read_pointer + {7'd0, retire_count};
       line_fetched <= fetched_now && !underrun_now;
       remaining <= remaining_now - {8'd0, read_now};
-      skip <= skip + (underrun_now ? {11'd0, remaining_now} : 20'd0) - {18'd0, discard_two, discard_one};
+      skip <= skip + (underrun_now && !dropped_now ? {3'd0, remaining_now} : 12'd0)
+              - {10'd0, discard_two, discard_one};
       underrun_pair <= underrun_now;
       assert (write_pointer_pair - read_pointer <= 9'd256);
       assert (!flag_push || flag_count != 3'd4);

@@ -1,7 +1,8 @@
 // Burst request generator for both planes. At each line deadline it looks up the line's pages in the
 // translation cache and stores one decision per plane: fetch the line, with its physical frames queued, or
 // blank it and raise a translation fault. Fetched lines are then issued in order as 30 bursts of 256 bytes,
-// each only when 16 FIFO entries are free, so the FIFO can always take every beat.
+// each only when 16 FIFO entries are free, so the FIFO can always take every beat. A fetched line that finds
+// four lines still queued is dropped, and the FIFO reads it as an underrun from its first entry.
 module dcu_request (
   input  logic             clk_quad,
   input  logic             rst_quad_n,
@@ -31,6 +32,7 @@ module dcu_request (
 
   output logic [1:0]       line_flag_valid,
   output logic [1:0]       line_flag_blank,
+  output logic [1:0]       line_flag_dropped,
   output logic [1:0]       translation_fault
 );
 
@@ -126,13 +128,13 @@ module dcu_request (
   end
 
   // Lookup sequence
-  // A full queue means the bursts are lines behind, so the new line is blanked and reported like a
-  // missing translation rather than dropped without a fault.
+  // A full queue means the bursts are lines behind, since AXI does not bound arready or read latency. The new
+  // line is still a fetched line but gets no bursts, so it shows as an underrun and not as a translation fault.
   logic decide_now;
   logic decide_fetch;
 
   assign decide_now = state == LOOK_DECIDE;
-  assign decide_fetch = plane_on && !miss && !queue_full[plane];
+  assign decide_fetch = plane_on && !miss;
 
   always_ff @(posedge clk_quad or negedge rst_quad_n) begin
     if (!rst_quad_n) begin
@@ -148,6 +150,7 @@ module dcu_request (
       read_tag <= 11'd0;
       line_flag_valid <= 2'b00;
       line_flag_blank <= 2'b00;
+      line_flag_dropped <= 2'b00;
       translation_fault <= 2'b00;
     end else begin
       line_flag_valid <= 2'b00;
@@ -193,6 +196,7 @@ module dcu_request (
         LOOK_DECIDE: begin
           line_flag_valid[plane] <= 1'b1;
           line_flag_blank[plane] <= !decide_fetch;
+          line_flag_dropped[plane] <= decide_fetch && queue_full[plane];
           translation_fault[plane] <= plane_on && !decide_fetch;
           plane <= 1'b1;
           plane1_left <= 1'b0;
@@ -226,7 +230,7 @@ module dcu_request (
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_push
-    assign queue_push[p] = decide_now && plane == p && decide_fetch;
+    assign queue_push[p] = decide_now && plane == p && decide_fetch && !queue_full[p];
   end
 
   // Queue storage and bursts, per plane

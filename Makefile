@@ -619,7 +619,9 @@ handoff-check-bad: run-name
 
 # Port tests
 # walk_lower is the walk of walk_top one page lower, which must pass with or without the repair. port-tests-bad runs
-# each test on a copy of the RTL with its fault put back, where it must fail with the message grepped.
+# each test on a copy of the RTL with its fault put back, where it must fail with the message grepped. slow_reply has
+# no bad copy of its own: with late entries dropped two a cycle its queue no longer fills even when a full queue
+# blanks the line.
 .PHONY: port-tests port-tests-bad
 
 port-tests:
@@ -635,3 +637,11 @@ port-tests-bad:
 	  --out build/tests/port_commit_bad > build/tests/port_commit_bad.txt; then \
 	  echo "port tests passed a register file cleared as the ring reset falls"; exit 1; fi
 	grep "toggle 0 to 1, hold reset values" build/tests/port_commit_bad.txt
+	if python3 scripts/port_tests.py queue_stall --patch tests/cases/full_queue_blanks_line.patch \
+	  --out build/tests/port_queue_bad > build/tests/port_queue_bad.txt; then \
+	  echo "port tests passed a full queue that blanks a translated line"; exit 1; fi
+	grep "queue_stall: TRANSLATION_FAULTS_[01] reads [1-9][0-9]* with every page valid" build/tests/port_queue_bad.txt
+	if python3 scripts/port_tests.py late_discard --patch tests/cases/late_discard_one_a_cycle.patch \
+	  --out build/tests/port_discard_bad > build/tests/port_discard_bad.txt; then \
+	  echo "port tests passed late entries dropped one a cycle"; exit 1; fi
+	grep "late_discard: UNDERRUNS_1 reads 2, expected 1" build/tests/port_discard_bad.txt

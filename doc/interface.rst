@@ -386,7 +386,8 @@ Every active line y of each enabled plane is decided once, at its deadline. The 
 h = 0 of line (y - 1) mod V_TOTAL, so line 0's deadline falls on line V_TOTAL - 1, inside vertical blank. At the
 deadline the DCU looks up every page that the line touches (one to three) and stores one decision for the line:
 
-* Fetch, when every page has a valid translation. All 30 bursts of the line are issued.
+* Fetch, when every page has a valid translation. All 30 bursts of the line are issued, unless the line is dropped
+  (see Underrun).
 * Blank, when any page is missing or invalid. No burst is issued, the plane is transparent for the whole line, one
   ``fault_translation`` pulse is raised and TRANSLATION_FAULTS of the plane counts 1.
 
@@ -412,6 +413,19 @@ pair) - (cycle of ``fault_underrun``) + 1.
 
 A beat taken at least 8 ``clk_pair`` cycles before the read of its entry is in time, and a beat taken after that
 read is late. Between the two the outcome is free.
+
+Each plane queues at most four lines that were decided "fetch" and whose bursts are not all issued. AXI4 bounds
+neither how long ``m_axi_arready`` may stay low nor the read latency, so this is how far a plane's bursts may lag its
+deadlines. A line whose pages are present is dropped when its deadline finds four lines of its plane queued. Dropped
+lines issue no burst and are not queued. Let line q be the fourth queued line before line y of the same plane. Line y
+is queued when burst 29 of line q was accepted before line y's deadline, and dropped when burst 27 of line q is still
+not accepted 64 ``clk_fetch`` cycles after that deadline. Between the two the outcome is free. In normal operation a
+plane has at most one line queued at a deadline, so a line is dropped only after the plane's bursts have fallen about
+three line times behind (for example with ``m_axi_arready`` low for three line times).
+
+A dropped line is read like a fetched line whose entries are all late. Its read of entry 0 at h = 0 fails, the plane
+is transparent for the whole line, ``fault_underrun`` is high in the next cycle and UNDERRUNS of the plane counts 1.
+It raises no ``fault_translation`` and TRANSLATION_FAULTS does not count it.
 
 
 Register ring
@@ -792,6 +806,8 @@ Where requests meet
        shows at the ports.
    * - A burst late for its FIFO read
      - As under Underrun.
+   * - A deadline while four lines of the plane are queued
+     - The line is dropped and shows as an underrun from pair 0, as under Underrun.
 
 
 Resets

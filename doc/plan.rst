@@ -104,8 +104,11 @@ for that plane.
 deadline therefore falls on the last line of vertical blank. At the deadline the request generator looks up every page
 of the line and stores one decision per plane, fetch or blank. A fetched line's 30 bursts of 256 bytes go out in
 order, each only once its 16 FIFO entries are reserved, so ``m_axi_rready`` never has to fall. A blanked line issues
-nothing and queues a blank flag to the read side instead. Each R beat goes to the FIFO of the plane its ID names, or
-to the walker's hold register.
+nothing and queues a blank flag to the read side instead. Each plane queues at most four fetched lines whose bursts
+are not all issued, and a fetched line that finds four queued is dropped: it issues nothing, and the read side reports
+it as an underrun from its first entry. After an underrun the read side drops the line's late entries two a
+``clk_pair`` cycle, as fast as they are written. Each R beat goes to the FIFO of the plane its ID names, or to the
+walker's hold register.
 
 On the read side each plane pops one 128-bit entry every two ``clk_pair`` cycles of active video, two pixels a cycle,
 or produces a blank line's transparent pixels without popping. The blender applies the overlay's alpha, the timing

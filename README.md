@@ -21,6 +21,21 @@ one, and `doc/integration.rst` is for the SoC team.
 
 ## Status
 
+**Main carries four RTL repairs made after the layout, and no layout of them is signed off yet.** They mend faults
+seen at the ports, each with a port test that fails on a copy of the RTL with the fault put back (`make port-tests`,
+`make port-tests-bad`, both in CI):
+
+| fault | repair | test |
+|---|---|---|
+| A frame whose last page is 0xFFFFF wrapped the walk to page 0, so its lines were blanked as translation faults | 21-bit walk position in `dcu_walker` (a146c28) | `walk_top`, with `walk_lower` one page lower |
+| A line with present translations whose deadline met a full four-line decision queue was blanked as a translation fault | the line is dropped and shows as an underrun from pair 0; the interface's Underrun section states the bound (48c5157) | `queue_stall`, `slow_reply` |
+| After a cut line, late entries were dropped one a `clk_pair` cycle, so the next line's first entries waited about 16 cycles | two a cycle, with a wider credit return (a442a83) | `late_discard` |
+| A ring reset at the edge that samples a COMMIT data word could commit a half-reset set, and a video reset could split a status copy | the ring side takes both resets two `clk_ring` edges late and on an edge, so commits and copies stop before anything feeding them changes (7f46f44) | `commit_reset`, a directed test of the register file |
+
+Release 1.0 (90de27f) has all four faults. The layout of main's RTL is r42, `make signoff` from a clean checkout of
+b7ab7ac, which was under way when this was written. The layout is made by the flow alone: no ECO script or metal patch
+outside it exists, so none is kept for an older commit.
+
 **Release 1.1 is in progress on main; release 1.0 (90de27f) is the release.** Release 1.1 changes the clock unit
 alone: three identical clock gates start the video trees in place of release 1.0's divider flops, delay element and
 video test muxes, and `clk_pair_out` comes from a flop on the `clk_fetch` tree with a clock mux that passes its leaf
@@ -173,8 +188,9 @@ closed by 54b98b4), release 1.0 (r29, commit 90de27f), the review rows R3-1 to R
 handoff-check`).
 
 RTL freeze was declared at 5d1b62c. The RTL changes since, each with its reason written in its commit, are dfad00f
-(the dividers held by `test_mode`, for r12's port skew report) and 9440083 (release 1.1's clock gates, for the
-insertion row of `signoff/pending` and r29's own clock report). CI runs the coverage check.
+(the dividers held by `test_mode`, for r12's port skew report), 9440083 (release 1.1's clock gates, for the
+insertion row of `signoff/pending` and r29's own clock report), and a146c28, 7f46f44, a442a83 and 48c5157 (the four
+repairs above, for faults shown at the ports). CI runs the coverage check.
 
 Open, each in `signoff/pending` with its figure or listed here:
 
@@ -182,8 +198,13 @@ Open, each in `signoff/pending` with its figure or listed here:
   on the tree below the test muxes; the plan's clock stage budget (Clock trees) gives the limit. It is the only row
   in `signoff/pending`. Release 1.1 (above) takes the 1.9 ns ahead of the trees away and meets the stage limit at the
   tree stage; its routed trees are open.
-- Release 1.1: `make signoff` from a clean checkout of 25726d7's flow through the ECO and sign-off, the release run
-  and the hand-off documents from that run.
+- The layout of the four repairs: r42 (`make signoff` from a clean checkout of b7ab7ac) through sign-off in both
+  modes at every corner, then the release run, the hand-off documents (crossing report with its new reset crossings
+  table, macro power, integration notes) and the README's figures from that run.
+- Release 1.1: r40 (the stages after the ECO on trial E2's database, `runs/r40_final_gatesim_phase.rst`) failed
+  sign-off only in one gate-level run of the final netlist (`test=phase`, second random start: the video reset
+  released one `clk_fetch` edge late). Its cause was not found before the build was lost with the machine; r41
+  (`make signoff` from a clean checkout of 47bf548, the same flow) repeats it to read the cause.
 
 The hand-off documents give r29's figures: `doc/crossings.rst` and `doc/macro_power.rst` (the commands of `make
 crossing-report RUN=r29` and `make macro-power RUN=r29`, both PASS), `runs/r29_worst_paths.txt` (`make worst-paths`)
@@ -209,6 +230,19 @@ Weaknesses known and not removed:
   all the same, but its guides were found at the normal width.
 - In an ECO session the two repair_antennas rounds write to one log, so the second overwrites the first (r37 lost the
   name of the net on which the first round's reroute stopped).
+- A frame that runs past 0xFFFFFFFF (for example BASE 0xFFFD4000 with V_ACTIVE 24 and STRIDE 30) has every line
+  blanked as a translation fault, since its last page wraps below its first. The interface neither forbids such a
+  frame nor says what it shows.
+- When `rst_video_n` falls just before a `clk_fetch` rising edge, the clock gates' enables fall inside the latches'
+  open phase, so the `clk_pair` and `clk_quad` gates can pass a short edge. No unit was checked for registers outside
+  the video reset that such an edge could load, other than the video side's snapshot registers (which load only at a
+  snapshot).
+- The status copy's enable now comes from a flop after the status toggle's synchronizer. Whether sign-off's crossing
+  check takes that as qualified by the synchronizer is known only from a sign-off of a layout of this RTL (r42).
+- `late_discard` places line y + 1's first beat 12 `clk_pair` cycles before its read. On the RTL before the repair the
+  test passes from 17.5 cycles on, where the fault report gives 16.5, so the test's read reference or its slave may be
+  one cycle off from the report's. The 12-cycle target is clear of both. `slow_reply` has no bad copy of its own, since
+  with the faster discard its queue no longer fills.
 
 ## Tools
 

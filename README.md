@@ -258,13 +258,13 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/dcu.toml --only lock,design,bench,coverage,mutants`, the directed tests (the cache's
 retry, the clock unit's resets, phases and forwarded clock, `clk_pair_out` in test mode, the SRAM wrappers' write
-ports, the cache's flags in reset) and the four-state reset
-check, each with its bad copy, the flow through global placement and the scan stitch, `signoff run --early` on that
+ports, the cache's flags in reset), the port tests of the four repairs on main (`make port-tests`) and the four-state
+reset check, each with its bad copy, the flow through global placement and the scan stitch, `signoff run --early` on that
 database, and the floorplan and scan check (`scripts/check_floorplan.py`) with its bad copy (`make floorplan-bad`).
 CI passed in clean clones of ef05534, 30e8a09, 0b14fd3, 11770f6, 36c868c, c46b86f, 493dd09, ff0dc54, b246108, db2baa7, df2ae92, 21e0648,
 f52ddef, d6cd226, 54b98b4, 90de27f (release 1.0), e87d2db, 0deee59, 8c529f5, 9440083, fcde2fe, 1635aa8, 0e86539,
 ce79633, 1504079, ea89b5a, 0099073, 0b680c9, d494d9a, f8a465f, cf6bddf, d24239f, 91afe62, 7573492, ebf8ea2,
-d7967f3, 4bb257a, bd824e8 and a47611a on the build machine, in about 6
+d7967f3, 4bb257a, bd824e8, a47611a, 47bf548 and 10f6f2f on the build machine, in about 6
 to 17 minutes; CI also runs `make rule-drops-bad`, the global route stage check's rule count on bad logs.
 
 `make signoff` builds every stage from synthesis to GDS and the hand-off views, runs

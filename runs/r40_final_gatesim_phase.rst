@@ -31,5 +31,5 @@ Both messages say that the video reset was released one ``clk_fetch`` edge later
 random start of the final netlist only. The bench releases ``rst_video_n`` 0.1 to 0.7 of a period after a rising
 edge, and the reset ports have no hold check, so no hold buffer sits on their paths; the kit's delay cells get 100 ps
 each in simulation. The cause was not found before the build was lost: the netlist, the failing run's waveform and
-the cell changes that the ECO made on the clock unit's paths were not read. It stays open until a final netlist of
-the same flow can be simulated again.
+the cell changes that the ECO made on the clock unit's paths were not read. r41 repeated the miss on its clock tree
+database and found the cause, a hold cell on the ``rst_video_n`` input simulated with 100 ps (r41's record).

@@ -203,8 +203,10 @@ Open, each in `signoff/pending` with its figure or listed here:
   table, macro power, integration notes) and the README's figures from that run.
 - Release 1.1: r40 (the stages after the ECO on trial E2's database, `runs/r40_final_gatesim_phase.rst`) failed
   sign-off only in one gate-level run of the final netlist (`test=phase`, second random start: the video reset
-  released one `clk_fetch` edge late). Its cause was not found before the build was lost with the machine; r41
-  (`make signoff` from a clean checkout of 47bf548, the same flow) repeats it to read the cause.
+  released one `clk_fetch` edge late). r41 (`runs/r41_reset_release_delay_cell.rst`) repeated it on its clock
+  tree database: the bench releases `rst_video_n` exactly at a `clk_fetch` edge there, and a hold cell on that input,
+  which sign-off simulated with 100 ps, put the release after the edge. Sign-off now simulates the kit's delay cells
+  with no delay, as Liberty gives them, and the same database passes 22 of 22.
 
 The hand-off documents give r29's figures: `doc/crossings.rst` and `doc/macro_power.rst` (the commands of `make
 crossing-report RUN=r29` and `make macro-power RUN=r29`, both PASS), `runs/r29_worst_paths.txt` (`make worst-paths`)
@@ -239,6 +241,9 @@ Weaknesses known and not removed:
   snapshot).
 - The status copy's enable now comes from a flop after the status toggle's synchronizer. Whether sign-off's crossing
   check takes that as qualified by the synchronizer is known only from a sign-off of a layout of this RTL (r42).
+- In `test=phase` the bench can release `rst_video_n` exactly at a `clk_fetch` rising edge (the third release of its
+  loop, from some random starts), where the first-cycle behaviour is a race of the simulator. The RTL and the
+  netlists take the release before the edge; a delay on that input in simulation would not (r41).
 - `late_discard` places line y + 1's first beat 12 `clk_pair` cycles before its read. On the RTL before the repair the
   test passes from 17.5 cycles on, where the fault report gives 16.5, so the test's read reference or its slave may be
   one cycle off from the report's. The 12-cycle target is clear of both. `slow_reply` has no bad copy of its own, since

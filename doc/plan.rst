@@ -251,7 +251,11 @@ before the target, but never so many that their own latest register passes the l
 video clocks at this stage). From run r33 on, the pads are judged on a trial global route made at the end of the
 tree stage, first each branch by its registers' mean and then each leaf cell by what its registers still lack, in
 two rounds of route and pads; the three video clocks share one target, the latest branch mean among them, and the
-forwarded-clock flop's branch gets none. The pin trunks and the nets of the gates, the ring mux and the root and trunk buffers are routed on a wide
+forwarded-clock flop's branch gets none. The route of the global route stage then differs from the trial routes, and
+on run r42's placement every register over 3.25 ns sat behind a branch pad and a leaf pad. So that stage, on its final
+route, takes leaf pads away from each leaf whose registers come later than the latest register without pads of their
+clocks (the video clocks together, ``clk_ring`` alone), and pads of the ring mux's test input while the ring tree in
+shift comes later than that, and routes again. The pin trunks and the nets of the gates, the ring mux and the root and trunk buffers are routed on a wide
 rule (twice the width on met3 and met4, at the normal spacing; release 1.0 also doubled the spacing, which stalled
 the global route of run r31). The branch nets stay on the normal rule, since with all 283 tree nets on the wide rule
 the global route of run r14 did not converge.

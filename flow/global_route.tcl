@@ -69,6 +69,172 @@ check_legal
 utl::info FLW 501 "final global route"
 set_global_routing_layer_adjustment met3 0.10
 global_route -congestion_iterations 100 -congestion_report_file $reports/${stage}_congestion.rpt -verbose
+
+# Pads over the latest unpadded register
+# The tree stage pads early branches and leaves on trial routes, and its second round can pad a leaf under a padded
+# branch that this route then makes the latest of the block. In run r42 every video register over 3.25 ns at ss sat
+# behind a branch pad and a leaf pad (213 registers under 39 leaves, up to 3.476 ns), while no register without a pad
+# came later than 3.196 ns (clk_ring: 2.880 ns against 2.736 ns). So on this route's parasitics a leaf whose registers
+# come later than the latest register of its clocks without pads gives up leaf pads, counted at 0.30 ns each (a leaf
+# pad and the slower edge it gives the leaf), until it no longer does. The same holds for the ring mux's test input:
+# in scan shift the ring tree hangs on the clk_fetch trunk through its pads, and in r42 its latest register came
+# 0.52 ns after the functional one, 3.394 ns at this stage.
+# Its arrival in shift is the functional one moved by the difference between the mux's two inputs, and its pads are
+# counted at 0.20 ns each. All of this is judged on the final route, since the first route above, with more of met3
+# kept back, put the latest register without pads 0.13 ns later. The block is then routed once more from scratch.
+estimate_parasitics -global_routing
+
+proc input_driver {inst} {
+  set input [$inst findITerm [expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}]]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return [list NULL NULL]
+  }
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list $input [$iterm getInst]]
+    }
+  }
+  return [list $input NULL]
+}
+
+# Removes the pad that drives an input pin and returns 1, or returns 0 when the driver is no such pad
+proc remove_pad {input pattern} {
+  set pad NULL
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pad [$iterm getInst]
+    }
+  }
+  if {$pad eq "NULL" || ![string match $pattern [$pad getName]]} {
+    return 0
+  }
+  set feed [[$pad findITerm A] getNet]
+  set padded_net [$input getNet]
+  $input disconnect
+  $input connect $feed
+  odb::dbInst_destroy $pad
+  if {[llength [$padded_net getITerms]] == 0} {
+    odb::dbNet_destroy $padded_net
+  }
+  return 1
+}
+
+set leaf_late [dict create]
+set unpadded_latest [dict create video 0.0 clk_ring 0.0]
+dict for {clock pins} [clock_sinks] {
+  if {$clock ni {clk_fetch clk_pair clk_quad clk_ring}} continue
+  set group [expr {$clock eq "clk_ring" ? "clk_ring" : "video"}]
+  foreach pin $pins {
+    set time [clock_arrival $pin slow]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$time eq "" || $net eq "NULL"} continue
+    set leaf NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    if {$leaf eq "NULL"} continue
+    set padded 0
+    set node $leaf
+    for {set level 0} {$level < 8 && $node ne "NULL"} {incr level} {
+      set node [lindex [input_driver $node] 1]
+      if {$node ne "NULL" && [string match clock_*_pad_* [$node getName]]} {
+        set padded 1
+      }
+    }
+    if {!$padded && $time > [dict get $unpadded_latest $group]} {
+      dict set unpadded_latest $group $time
+    }
+    if {![dict exists $leaf_late $leaf] || $time > [lindex [dict get $leaf_late $leaf] 1]} {
+      dict set leaf_late $leaf [list $group $time]
+    }
+  }
+}
+
+# The ring's latest register once its leaves have given up their pads, for the shift estimate below
+set removed 0
+set ring_latest 0.0
+dict for {leaf figures} $leaf_late {
+  lassign $figures group time
+  set excess [expr {$time - [dict get $unpadded_latest $group]}]
+  set input [lindex [input_driver $leaf] 0]
+  for {set k 0} {$excess > 0.02 && $k < int(ceil(($excess - 0.02) / 0.30))} {incr k} {
+    if {![remove_pad $input clock_leaf_pad_*]} break
+    set time [expr {$time - 0.30}]
+    incr removed
+  }
+  dict set leaf_late $leaf [list $group $time]
+  if {$group eq "clk_ring"} {
+    set ring_latest [expr {max($ring_latest, $time)}]
+  }
+}
+
+# Early leaves
+# A leaf whose latest register comes more than 0.40 ns before the latest video register, after the removals above,
+# gets one pad where the slowest pad's 0.41 ns still keeps it within that register, so that the stage's skew limit is
+# met with 0.05 ns to spare. On run r42's placement, after the removals, the earliest were clock gate copies of the
+# CRC regions 0.5 ns before the latest register, which the tree stage had left unpadded because of that 0.41 ns on its
+# trial route. Padding every leaf that came 0.41 ns before the latest register as it was before the removals (762
+# leaves on r42's placement) made the route and the trees later, up to 3.41 ns. The forwarded-clock flop's branch
+# stays unpadded, as at the tree stage.
+set forward_flop [sta::sta_to_db_inst [lindex [get_cells u_clocks/forward_clock*] 0]]
+set forward_branch NULL
+foreach iterm [[[$forward_flop findITerm CLK] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set forward_branch [lindex [input_driver [$iterm getInst]] 1]
+  }
+}
+set video_latest 0.0
+dict for {leaf figures} $leaf_late {
+  lassign $figures group time
+  if {$group eq "video"} {
+    set video_latest [expr {max($video_latest, $time)}]
+  }
+}
+set added 0
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+dict for {leaf figures} $leaf_late {
+  lassign $figures group time
+  if {$group ne "video" || $time > $video_latest - 0.40 || $time + 0.41 > $video_latest} continue
+  lassign [input_driver $leaf] input feeder
+  if {$input eq "NULL" || $feeder eq "NULL" || $feeder eq $forward_branch} continue
+  set box [$leaf getBBox]
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1] clock_late_pad_$added]
+  set padded_net [odb::dbNet_create $block clock_late_pad_${added}_out]
+  $pad setLocation [expr {[$box xMin] - round(3.0 * $units)}] [expr {[$box yMin] + round(2.72 * $units)}]
+  $pad setPlacementStatus PLACED
+  set feed [$input getNet]
+  $input disconnect
+  [$pad findITerm A] connect $feed
+  [$pad findITerm X] connect $padded_net
+  $input connect $padded_net
+  incr added
+}
+if {$added > 0} {
+  detailed_placement
+  check_legal
+}
+
+set ring_mux [[ord::get_db_block] findInst u_clocks/u_ring_mux/u_cell]
+set ring_shift [expr {$ring_latest - [clock_arrival [get_pins u_clocks/u_ring_mux/u_cell/A0] slow]
+                      + [clock_arrival [get_pins u_clocks/u_ring_mux/u_cell/A1] slow]}]
+set test_removed 0
+set excess [expr {$ring_shift - [dict get $unpadded_latest video]}]
+unset_dont_touch [get_cells u_clocks/u_ring_mux/u_cell]
+for {set k 0} {$excess > 0.02 && $k < int(ceil(($excess - 0.02) / 0.20))} {incr k} {
+  if {![remove_pad [$ring_mux findITerm A1] test_clock_padding_*]} break
+  incr test_removed
+}
+set_dont_touch [get_cells u_clocks/u_ring_mux/u_cell]
+utl::report [format "latest register without pads %.3f ns (video), %.3f ns (clk_ring): %d leaf pads removed, %d\
+  added to early leaves; clk_ring in shift %.3f ns: %d test input pads removed" [dict get $unpadded_latest video] \
+  [dict get $unpadded_latest clk_ring] $removed $added $ring_shift $test_removed]
+if {$removed + $added + $test_removed > 0} {
+  global_route -congestion_iterations 100 -congestion_report_file $reports/${stage}_congestion.rpt -verbose
+}
+
 check_antennas -report_file $reports/${stage}_antennas.rpt
 
 global_connect

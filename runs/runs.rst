@@ -38,7 +38,8 @@ build at the ECO in a scratch checkout of d7967f3 and stopped there; its figures
 repeated r37's; so are r38c's (the same resumed at 25726d7, stopped by hand in the ECO's second session). r40 is the
 stages after the ECO on trial E2's database in a scratch checkout of 25726d7; its WNS and hold say only that sign-off's
 slack check passed, since its reports were lost with the machine before their figures were copied. r41 is ``make signoff`` of 47bf548
-stopped after its clock tree hold stage, whose database gave the cause of r40's gate-level miss.
+stopped after its clock tree hold stage, whose database gave the cause of r40's gate-level miss. r42 is ``make
+signoff`` of b7ab7ac, stopped by the global route stage check; its hold is the pixel pins' at ff from that check.
 
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 run  stage reached                   commit   WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC       area (um2)       record
@@ -85,6 +86,7 @@ r38  ECO resumed, GRT-0116           d7967f3  +1.116     0         +0.133     0 
 r38  ECO again (r38c), stopped       25726d7  +1.116     0         +0.133     0         not read  not measured     r38_eco_stranded_net_guides.rst
 r40  sign-off FAIL, gatesim phase    25726d7  pass       -         pass       0         0 router  not measured     r40_final_gatesim_phase.rst
 r41  CTS stage, gatesim cause        47bf548  not read   -         not read   not run   not run   not measured     r41_reset_release_delay_cell.rst
+r42  stage check FAIL, pads          b7ab7ac  not read   -         +0.062     0         not run   not measured     r42_grt_check_pads.rst
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dcu.toml --record`` (the ``make signoff`` target); the

@@ -1,0 +1,75 @@
+r42: the four repairs laid out, stopped at the global route stage check, and the pads that made the trees late
+================================================================================================================
+
+Run r42 is ``make signoff`` from a clean checkout of b7ab7ac (the four RTL repairs on release 1.1's flow) with an
+empty build/, at the Makefile's 8 threads, from 03:34 UTC. Synthesis gave 38,252 cells. Placement took 1,018 s, the
+clock tree stage 607 s and its hold sessions 115 s, the global route 345 s and its hold sessions 139 s. At 04:14 UTC
+the global route stage check stopped it (``make`` exit 2): no net lost its wide rule, but the own clock report on
+global-route parasitics missed the stage's limits at ss.
+
+===========================  ===========  ===========  ===========  ===========
+at ss, global route, ns      clk_fetch    clk_pair     clk_quad     clk_ring
+===========================  ===========  ===========  ===========  ===========
+insertion (limit 3.30)       3.476        3.400        3.441        2.880
+skew (limit 0.45)            0.642        0.642        0.635        0.464
+r37, same stage, insertion   3.162        3.217        3.208        2.818
+===========================  ===========  ===========  ===========  ===========
+
+``clk_ring`` in ``shift`` came to 3.397 ns (r37: 3.129 ns), and the arrival difference from ``clk_fetch`` to
+``clk_quad`` to -0.585 ns (limit 0.50). The pixel pins' hold was +0.324 ns at ss and +0.062 ns at ff.
+
+Cause
+-----
+
+A dump of every register's clock arrival at ss on the stage's database, with the cells between it and its root,
+showed that the late registers were the padded ones:
+
+===============================  =========  ===============================================
+video registers, arrival at ss   count      pads on the path
+===============================  =========  ===============================================
+3.2 to 3.3 ns                    69         26 one, 43 two
+over 3.3 ns                      185        every one two (a branch pad and a leaf pad)
+===============================  =========  ===============================================
+
+No video register without a pad came later than 3.196 ns, and none with one pad later than 3.25 ns. The latest,
+``u_axi/walk_rsp_data[25]`` at 3.476 ns, hangs on ``clock_fetch_trunk_3``, a branch pad (0.415 ns), its branch, a
+leaf pad (0.242 ns) and a clock gate copy. On ``clk_ring`` the same held: 2.880 ns behind two pads, 2.736 ns without.
+The tree stage places these pads on trial global routes, in two rounds, and caps each pad count by the latest
+register of the trial route counted at 0.41 ns a pad. Its second round added 43 branch pads and 78 leaf pads, and
+the global route stage's own route then put the doubly padded leaves up to 0.28 ns past the cap. The scan shift
+figure of ``clk_ring`` followed from its two pads ahead of the ring mux's test input, sized at the tree stage on
+placement parasitics.
+
+Trials on r42's clock tree database
+-----------------------------------
+
+Each trial ran ``make grt-check`` in a scratch checkout holding r42's build through the clock tree hold stage, with
+one change to ``flow/global_route.tcl`` (8 threads; the stages up to the tree are r42's byte for byte).
+
+=====  ===========================================================  ==========================  ==============
+trial  change at the global route stage                              insertion at ss, ns         skew at ss, ns
+=====  ===========================================================  ==========================  ==============
+r42    none                                                          3.400 to 3.476              0.635 to 0.642
+T1     leaf pads over the latest unpadded register removed, judged   3.293 to 3.323              0.468 to 0.532
+       on the first route (26 removed; cap 3.325 ns on that route)
+T2     the same judged on the final route (48 removed), and the      3.221 to 3.271              0.385 to 0.472
+       ring mux's test pads (2 removed)
+T3     T2 with ``clk_ring``'s leaves too (50 removed, 1 test pad)     3.232 to 3.276              0.375 to 0.471
+T4     T3 and a pad for every leaf 0.41 ns before the latest          3.337 to 3.412              0.407 to 0.511
+       register as it was before the removals (762 added)
+T6     T3 and a pad for each leaf more than 0.40 ns before the        3.263 to 3.304              0.375 to 0.462
+       latest register after the removals (16 added)
+=====  ===========================================================  ==========================  ==============
+
+The figures are the video clocks'. ``clk_ring`` came to 2.736 ns and 0.334 ns from T3 on, and 3.099 to 3.128 ns in
+``shift``. T5 repeated T4's fault in the count and was stopped. Every trial kept every wide rule and every pair's
+arrival difference within 0.50 ns; the pixel pins' hold stayed +0.28 to +0.33 ns at ss and +0.054 to +0.062 ns at ff.
+
+T6 is the committed setting. It misses the stage's limits on ``clk_quad`` alone, by 4 ps of insertion (3.304 ns) and
+12 ps of skew (0.462 ns). Its latest ``clk_quad`` register, ``u_tlb/u_capture_gate`` at 3.304 ns, has no pad: in T6's
+final route the latest register without pads came 0.11 ns later than in the route on which the pads were judged, so
+what is left is the route's own spread, which no pad can take away. T4 showed that many new pads move the route
+itself.
+
+Not done here: a clean run with T6's setting, and a routed figure for it (a scratch detailed route of T6's database
+was under way when this was written).

@@ -32,9 +32,15 @@ seen at the ports, each with a port test that fails on a copy of the RTL with th
 | After a cut line, late entries were dropped one a `clk_pair` cycle, so the next line's first entries waited about 16 cycles | two a cycle, with a wider credit return (a442a83) | `late_discard` |
 | A ring reset at the edge that samples a COMMIT data word could commit a half-reset set, and a video reset could split a status copy | the ring side takes both resets two `clk_ring` edges late and on an edge, so commits and copies stop before anything feeding them changes (7f46f44) | `commit_reset`, a directed test of the register file |
 
-Release 1.0 (90de27f) has all four faults. The layout of main's RTL is r42, `make signoff` from a clean checkout of
-b7ab7ac, which was under way when this was written. The layout is made by the flow alone: no ECO script or metal patch
-outside it exists, so none is kept for an older commit.
+Release 1.0 (90de27f) has all four faults. Their layout is open. r42 (`make signoff` from a clean checkout of b7ab7ac,
+`runs/r42_grt_check_pads.rst`) stopped at the global route stage check: on the new placement the trees came to 3.40
+to 3.48 ns at ss with skew up to 0.64 ns on global-route parasitics, and every register over 3.3 ns sat behind a
+branch pad and a leaf pad that the tree stage had placed on its trial routes. The global route stage now takes
+such leaf pads away on its final route, pads the leaves left more than 0.40 ns early,
+trims the ring mux's test pads, and routes again. On r42's clock tree database that gave 3.23 to 3.30 ns and skew up
+to 0.46 ns (trial T6), still 4 ps and 12 ps over the stage's limits on `clk_quad`, from the route's own spread. The
+layout is made by the flow alone: no ECO script or metal patch outside it exists, so none is kept for an older
+commit.
 
 **Release 1.1 is in progress on main; release 1.0 (90de27f) is the release.** Release 1.1 changes the clock unit
 alone: three identical clock gates start the video trees in place of release 1.0's divider flops, delay element and
@@ -198,8 +204,9 @@ Open, each in `signoff/pending` with its figure or listed here:
   on the tree below the test muxes; the plan's clock stage budget (Clock trees) gives the limit. It is the only row
   in `signoff/pending`. Release 1.1 (above) takes the 1.9 ns ahead of the trees away and meets the stage limit at the
   tree stage; its routed trees are open.
-- The layout of the four repairs: r42 (`make signoff` from a clean checkout of b7ab7ac) through sign-off in both
-  modes at every corner, then the release run, the hand-off documents (crossing report with its new reset crossings
+- The layout of the four repairs: a global route stage that meets its limits on the new placement (T6 misses them on
+  `clk_quad` by 4 ps of insertion and 12 ps of skew), then `make signoff` from a clean checkout through sign-off in
+  both modes at every corner, the release run, the hand-off documents (crossing report with its new reset crossings
   table, macro power, integration notes) and the README's figures from that run.
 - Release 1.1: r40 (the stages after the ECO on trial E2's database, `runs/r40_final_gatesim_phase.rst`) failed
   sign-off only in one gate-level run of the final netlist (`test=phase`, second random start: the video reset

@@ -73,3 +73,52 @@ itself.
 
 Not done here: a clean run with T6's setting, and a routed figure for it (a scratch detailed route of T6's database
 was under way when this was written).
+
+r42's global route, routed
+--------------------------
+
+r42b is ``make signoff`` continued in r42's checkout, moved to a448d10 (the same flow; only the sign-off
+configuration's simulation models differ), with the stage check's limits raised on the command line
+(``GRT_CLOCK_LIMITS="--insertion-limit 3.60 --skew-limit 0.70 --arrival-limit 0.70"``), so that r42's global route
+went on to the detailed route and the ECO. It is a scratch run, for the routed figures and for a sign-off of this RTL,
+and not a run of a commit as it stands. Its detailed route took 3,210 s and ended with 0 violations.
+
+The own clock report on its routed database before the ECO, with our extraction at ss and ff (``flow/extract.tcl``
+and ``scripts/clock_report.py --spef-dir``), met every target of the requirements, and the routed figures came out
+earlier than the global route's estimate:
+
+==============================  ===========  ===========  ===========  ===========
+at ss, ns                       clk_fetch    clk_pair     clk_quad     clk_ring
+==============================  ===========  ===========  ===========  ===========
+insertion, routed (limit 3.5)   3.449        3.346        3.431        2.882
+skew, routed (limit 0.6)        0.600        0.570        0.567        0.433
+insertion, global route         3.476        3.400        3.441        2.880
+skew, global route              0.642        0.642        0.635        0.464
+==============================  ===========  ===========  ===========  ===========
+
+``clk_ring`` in ``shift``: 3.311 ns routed (3.397 ns at the global route). The arrival difference is at most 0.531 ns
+at ss and 0.212 ns at ff, with every pair's setup and hold slack positive, and the pixel pins' hold is +0.376 ns at ss
+and +0.121 ns at ff. ``clk_fetch``'s skew sits on the limit, so these trees leave no margin for the ECO.
+
+T6's global route, routed
+-------------------------
+
+A scratch detailed route of T6's global route database, by hand as the route stage runs it but at 6 threads (so not
+the layout that 8 threads would give), ended with 0 violations after its antenna rounds (2 nets left over the antenna
+rule, which the ECO takes). The own clock report on it, with our extraction:
+
+==============================  ===========  ===========  ===========  ===========
+at ss, ns                       clk_fetch    clk_pair     clk_quad     clk_ring
+==============================  ===========  ===========  ===========  ===========
+insertion, routed (limit 3.5)   3.249        3.284        3.379        2.760
+skew, routed (limit 0.6)        0.397        0.465        0.518        0.332
+insertion, global route         3.263        3.274        3.304        2.736
+skew, global route              0.375        0.437        0.462        0.334
+==============================  ===========  ===========  ===========  ===========
+
+``clk_ring`` in ``shift``: 3.052 ns. Insertion, skew and the arrival differences (at most 0.495 ns at ss) meet the
+requirements with more room than r42's own route, but the report failed on one hold slack before the ECO:
+``clk_pair`` to ``clk_quad`` at ff, -0.011 ns, which the ECO's fast sessions are there to repair. The pixel pins'
+hold is +0.378 ns at ss and +0.103 ns at ff. Against the global route, the routed figures came out up to 0.075 ns
+later (``clk_quad`` insertion) and 0.056 ns wider (``clk_quad`` skew), where r42's came out earlier: within the stage
+limits' margins either way.

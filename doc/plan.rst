@@ -255,7 +255,8 @@ forwarded-clock flop's branch gets none. The route of the global route stage the
 on run r42's placement every register over 3.25 ns sat behind a branch pad and a leaf pad. So that stage, on its final
 route, takes leaf pads away from each leaf whose registers come later than the latest register without pads of their
 clocks (the video clocks together, ``clk_ring`` alone), and pads of the ring mux's test input while the ring tree in
-shift comes later than that, and routes again. The pin trunks and the nets of the gates, the ring mux and the root and trunk buffers are routed on a wide
+shift comes later than that, pads each video leaf more than 0.40 ns before the latest register where the slowest pad
+still fits, and routes again, in two passes. The pin trunks and the nets of the gates, the ring mux and the root and trunk buffers are routed on a wide
 rule (twice the width on met3 and met4, at the normal spacing; release 1.0 also doubled the spacing, which stalled
 the global route of run r31). The branch nets stay on the normal rule, since with all 283 tree nets on the wide rule
 the global route of run r14 did not converge.

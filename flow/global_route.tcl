@@ -81,8 +81,8 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/${stage
 # 0.52 ns after the functional one, 3.394 ns at this stage.
 # Its arrival in shift is the functional one moved by the difference between the mux's two inputs, and its pads are
 # counted at 0.20 ns each. All of this is judged on the final route, since the first route above, with more of met3
-# kept back, put the latest register without pads 0.13 ns later. The block is then routed once more from scratch.
-estimate_parasitics -global_routing
+# kept back, put the latest register without pads 0.13 ns later. The block is routed once more from scratch after each
+# pass that changed something.
 
 proc input_driver {inst} {
   set input [$inst findITerm [expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}]]
@@ -119,119 +119,125 @@ proc remove_pad {input pattern} {
   return 1
 }
 
-set leaf_late [dict create]
-set unpadded_latest [dict create video 0.0 clk_ring 0.0]
-dict for {clock pins} [clock_sinks] {
-  if {$clock ni {clk_fetch clk_pair clk_quad clk_ring}} continue
-  set group [expr {$clock eq "clk_ring" ? "clk_ring" : "video"}]
-  foreach pin $pins {
-    set time [clock_arrival $pin slow]
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$time eq "" || $net eq "NULL"} continue
-    set leaf NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set leaf [$iterm getInst]
+# Two passes, each judged on the route before it, since every route moves the latest registers a little: in trial T6
+# the latest register without pads came 0.11 ns later after one pass, and a second pass met the stage's limits (T7).
+set late_pads 0
+foreach pass {0 1} {
+  estimate_parasitics -global_routing
+  set leaf_late [dict create]
+  set unpadded_latest [dict create video 0.0 clk_ring 0.0]
+  dict for {clock pins} [clock_sinks] {
+    if {$clock ni {clk_fetch clk_pair clk_quad clk_ring}} continue
+    set group [expr {$clock eq "clk_ring" ? "clk_ring" : "video"}]
+    foreach pin $pins {
+      set time [clock_arrival $pin slow]
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$time eq "" || $net eq "NULL"} continue
+      set leaf NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set leaf [$iterm getInst]
+        }
+      }
+      if {$leaf eq "NULL"} continue
+      set padded 0
+      set node $leaf
+      for {set level 0} {$level < 8 && $node ne "NULL"} {incr level} {
+        set node [lindex [input_driver $node] 1]
+        if {$node ne "NULL" && [string match clock_*_pad_* [$node getName]]} {
+          set padded 1
+        }
+      }
+      if {!$padded && $time > [dict get $unpadded_latest $group]} {
+        dict set unpadded_latest $group $time
+      }
+      if {![dict exists $leaf_late $leaf] || $time > [lindex [dict get $leaf_late $leaf] 1]} {
+        dict set leaf_late $leaf [list $group $time]
       }
     }
-    if {$leaf eq "NULL"} continue
-    set padded 0
-    set node $leaf
-    for {set level 0} {$level < 8 && $node ne "NULL"} {incr level} {
-      set node [lindex [input_driver $node] 1]
-      if {$node ne "NULL" && [string match clock_*_pad_* [$node getName]]} {
-        set padded 1
-      }
-    }
-    if {!$padded && $time > [dict get $unpadded_latest $group]} {
-      dict set unpadded_latest $group $time
-    }
-    if {![dict exists $leaf_late $leaf] || $time > [lindex [dict get $leaf_late $leaf] 1]} {
-      dict set leaf_late $leaf [list $group $time]
-    }
   }
-}
 
-# The ring's latest register once its leaves have given up their pads, for the shift estimate below
-set removed 0
-set ring_latest 0.0
-dict for {leaf figures} $leaf_late {
-  lassign $figures group time
-  set excess [expr {$time - [dict get $unpadded_latest $group]}]
-  set input [lindex [input_driver $leaf] 0]
-  for {set k 0} {$excess > 0.02 && $k < int(ceil(($excess - 0.02) / 0.30))} {incr k} {
-    if {![remove_pad $input clock_leaf_pad_*]} break
-    set time [expr {$time - 0.30}]
-    incr removed
+  # The ring's latest register once its leaves have given up their pads, for the shift estimate below
+  set removed 0
+  set ring_latest 0.0
+  dict for {leaf figures} $leaf_late {
+    lassign $figures group time
+    set excess [expr {$time - [dict get $unpadded_latest $group]}]
+    set input [lindex [input_driver $leaf] 0]
+    for {set k 0} {$excess > 0.02 && $k < int(ceil(($excess - 0.02) / 0.30))} {incr k} {
+      if {![remove_pad $input clock_l*_pad_*]} break
+      set time [expr {$time - 0.30}]
+      incr removed
+    }
+    dict set leaf_late $leaf [list $group $time]
+    if {$group eq "clk_ring"} {
+      set ring_latest [expr {max($ring_latest, $time)}]
+    }
   }
-  dict set leaf_late $leaf [list $group $time]
-  if {$group eq "clk_ring"} {
-    set ring_latest [expr {max($ring_latest, $time)}]
-  }
-}
 
-# Early leaves
-# A leaf whose latest register comes more than 0.40 ns before the latest video register, after the removals above,
-# gets one pad where the slowest pad's 0.41 ns still keeps it within that register, so that the stage's skew limit is
-# met with 0.05 ns to spare. On run r42's placement, after the removals, the earliest were clock gate copies of the
-# CRC regions 0.5 ns before the latest register, which the tree stage had left unpadded because of that 0.41 ns on its
-# trial route. Padding every leaf that came 0.41 ns before the latest register as it was before the removals (762
-# leaves on r42's placement) made the route and the trees later, up to 3.41 ns. The forwarded-clock flop's branch
-# stays unpadded, as at the tree stage.
-set forward_flop [sta::sta_to_db_inst [lindex [get_cells u_clocks/forward_clock*] 0]]
-set forward_branch NULL
-foreach iterm [[[$forward_flop findITerm CLK] getNet] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set forward_branch [lindex [input_driver [$iterm getInst]] 1]
+  # Early leaves
+  # A leaf whose latest register comes more than 0.40 ns before the latest video register, after the removals above,
+  # gets one pad where the slowest pad's 0.41 ns still keeps it within that register, so that the stage's skew limit is
+  # met with 0.05 ns to spare. On run r42's placement, after the removals, the earliest were clock gate copies of the
+  # CRC regions 0.5 ns before the latest register, which the tree stage had left unpadded because of that 0.41 ns on its
+  # trial route. Padding every leaf that came 0.41 ns before the latest register as it was before the removals (762
+  # leaves on r42's placement) made the route and the trees later, up to 3.41 ns. The forwarded-clock flop's branch
+  # stays unpadded, as at the tree stage.
+  set forward_flop [sta::sta_to_db_inst [lindex [get_cells u_clocks/forward_clock*] 0]]
+  set forward_branch NULL
+  foreach iterm [[[$forward_flop findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set forward_branch [lindex [input_driver [$iterm getInst]] 1]
+    }
   }
-}
-set video_latest 0.0
-dict for {leaf figures} $leaf_late {
-  lassign $figures group time
-  if {$group eq "video"} {
-    set video_latest [expr {max($video_latest, $time)}]
+  set video_latest 0.0
+  dict for {leaf figures} $leaf_late {
+    lassign $figures group time
+    if {$group eq "video"} {
+      set video_latest [expr {max($video_latest, $time)}]
+    }
   }
-}
-set added 0
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-dict for {leaf figures} $leaf_late {
-  lassign $figures group time
-  if {$group ne "video" || $time > $video_latest - 0.40 || $time + 0.41 > $video_latest} continue
-  lassign [input_driver $leaf] input feeder
-  if {$input eq "NULL" || $feeder eq "NULL" || $feeder eq $forward_branch} continue
-  set box [$leaf getBBox]
-  set pad [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1] clock_late_pad_$added]
-  set padded_net [odb::dbNet_create $block clock_late_pad_${added}_out]
-  $pad setLocation [expr {[$box xMin] - round(3.0 * $units)}] [expr {[$box yMin] + round(2.72 * $units)}]
-  $pad setPlacementStatus PLACED
-  set feed [$input getNet]
-  $input disconnect
-  [$pad findITerm A] connect $feed
-  [$pad findITerm X] connect $padded_net
-  $input connect $padded_net
-  incr added
-}
-if {$added > 0} {
-  detailed_placement
-  check_legal
-}
+  set added 0
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  dict for {leaf figures} $leaf_late {
+    lassign $figures group time
+    if {$group ne "video" || $time > $video_latest - 0.40 || $time + 0.41 > $video_latest} continue
+    lassign [input_driver $leaf] input feeder
+    if {$input eq "NULL" || $feeder eq "NULL" || $feeder eq $forward_branch} continue
+    set box [$leaf getBBox]
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1] clock_late_pad_$late_pads]
+    set padded_net [odb::dbNet_create $block clock_late_pad_${late_pads}_out]
+    $pad setLocation [expr {[$box xMin] - round(3.0 * $units)}] [expr {[$box yMin] + round(2.72 * $units)}]
+    $pad setPlacementStatus PLACED
+    set feed [$input getNet]
+    $input disconnect
+    [$pad findITerm A] connect $feed
+    [$pad findITerm X] connect $padded_net
+    $input connect $padded_net
+    incr added
+    incr late_pads
+  }
+  if {$added > 0} {
+    detailed_placement
+    check_legal
+  }
 
-set ring_mux [[ord::get_db_block] findInst u_clocks/u_ring_mux/u_cell]
-set ring_shift [expr {$ring_latest - [clock_arrival [get_pins u_clocks/u_ring_mux/u_cell/A0] slow]
-                      + [clock_arrival [get_pins u_clocks/u_ring_mux/u_cell/A1] slow]}]
-set test_removed 0
-set excess [expr {$ring_shift - [dict get $unpadded_latest video]}]
-unset_dont_touch [get_cells u_clocks/u_ring_mux/u_cell]
-for {set k 0} {$excess > 0.02 && $k < int(ceil(($excess - 0.02) / 0.20))} {incr k} {
-  if {![remove_pad [$ring_mux findITerm A1] test_clock_padding_*]} break
-  incr test_removed
-}
-set_dont_touch [get_cells u_clocks/u_ring_mux/u_cell]
-utl::report [format "latest register without pads %.3f ns (video), %.3f ns (clk_ring): %d leaf pads removed, %d\
-  added to early leaves; clk_ring in shift %.3f ns: %d test input pads removed" [dict get $unpadded_latest video] \
-  [dict get $unpadded_latest clk_ring] $removed $added $ring_shift $test_removed]
-if {$removed + $added + $test_removed > 0} {
+  set ring_mux [[ord::get_db_block] findInst u_clocks/u_ring_mux/u_cell]
+  set ring_shift [expr {$ring_latest - [clock_arrival [get_pins u_clocks/u_ring_mux/u_cell/A0] slow]
+                        + [clock_arrival [get_pins u_clocks/u_ring_mux/u_cell/A1] slow]}]
+  set test_removed 0
+  set excess [expr {$ring_shift - [dict get $unpadded_latest video]}]
+  unset_dont_touch [get_cells u_clocks/u_ring_mux/u_cell]
+  for {set k 0} {$excess > 0.02 && $k < int(ceil(($excess - 0.02) / 0.20))} {incr k} {
+    if {![remove_pad [$ring_mux findITerm A1] test_clock_padding_*]} break
+    incr test_removed
+  }
+  set_dont_touch [get_cells u_clocks/u_ring_mux/u_cell]
+  utl::report [format "pass %d: latest register without pads %.3f ns (video), %.3f ns (clk_ring): %d leaf pads\
+    removed, %d added to early leaves; clk_ring in shift %.3f ns: %d test input pads removed" \
+    $pass [dict get $unpadded_latest video] [dict get $unpadded_latest clk_ring] $removed $added $ring_shift $test_removed]
+  if {$removed + $added + $test_removed == 0} break
   global_route -congestion_iterations 100 -congestion_report_file $reports/${stage}_congestion.rpt -verbose
 }
 

@@ -59,20 +59,23 @@ T4     T3 and a pad for every leaf 0.41 ns before the latest          3.337 to 3
        register as it was before the removals (762 added)
 T6     T3 and a pad for each leaf more than 0.40 ns before the        3.263 to 3.304              0.375 to 0.462
        latest register after the removals (16 added)
+T7     T6 in two passes, each on the route before it (pass 1: 2       3.224 to 3.269              0.352 to 0.430
+       pads removed, 40 added), stage check PASS
 =====  ===========================================================  ==========================  ==============
 
-The figures are the video clocks'. ``clk_ring`` came to 2.736 ns and 0.334 ns from T3 on, and 3.099 to 3.128 ns in
-``shift``. T5 repeated T4's fault in the count and was stopped. Every trial kept every wide rule and every pair's
+The figures are the video clocks'. ``clk_ring`` came to 2.736 ns and 0.334 ns in T3 and T6 (2.715 ns and 0.298 ns in
+T7), and 3.054 to 3.128 ns in ``shift``. T5 repeated T4's fault in the count and was stopped. Every trial kept every wide rule and every pair's
 arrival difference within 0.50 ns; the pixel pins' hold stayed +0.28 to +0.33 ns at ss and +0.054 to +0.062 ns at ff.
 
-T6 is the committed setting. It misses the stage's limits on ``clk_quad`` alone, by 4 ps of insertion (3.304 ns) and
-12 ps of skew (0.462 ns). Its latest ``clk_quad`` register, ``u_tlb/u_capture_gate`` at 3.304 ns, has no pad: in T6's
-final route the latest register without pads came 0.11 ns later than in the route on which the pads were judged, so
-what is left is the route's own spread, which no pad can take away. T4 showed that many new pads move the route
-itself.
+T6 missed the stage's limits on ``clk_quad`` alone, by 4 ps of insertion (3.304 ns) and 12 ps of skew (0.462 ns).
+Its latest ``clk_quad`` register, ``u_tlb/u_capture_gate`` at 3.304 ns, has no pad: in T6's final route the latest
+register without pads came 0.11 ns later than in the route on which the pads were judged. T7, the committed setting,
+judges the pads again on that route: the stage check passed, with every arrival difference within 0.30 ns and the
+pixel pins' hold +0.291 ns at ss and +0.054 ns at ff. T4 showed that many new pads move the route itself. The flow up
+to the clock tree hold stage is the same as r42's, so a clean ``make signoff`` of the commit with T7's setting repeats
+r42's stages and T7's global route.
 
-Not done here: a clean run with T6's setting, and a routed figure for it (a scratch detailed route of T6's database
-was under way when this was written).
+Not done here: that clean run, which takes about four hours and could not end within the session.
 
 r42's global route, routed
 --------------------------

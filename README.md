@@ -37,10 +37,12 @@ Release 1.0 (90de27f) has all four faults. Their layout is open. r42 (`make sign
 to 3.48 ns at ss with skew up to 0.64 ns on global-route parasitics, and every register over 3.3 ns sat behind a
 branch pad and a leaf pad that the tree stage had placed on its trial routes. The global route stage now takes
 such leaf pads away on its final route, pads the leaves left more than 0.40 ns early,
-trims the ring mux's test pads, and routes again. On r42's clock tree database that gave 3.23 to 3.30 ns and skew up
-to 0.46 ns (trial T6), still 4 ps and 12 ps over the stage's limits on `clk_quad`, from the route's own spread. The
-layout is made by the flow alone: no ECO script or metal patch outside it exists, so none is kept for an older
-commit.
+trims the ring mux's test pads, and routes again, in two passes. On r42's clock tree database that passes the stage
+check (trial T7): 3.22 to 3.27 ns with skew at most 0.43 ns on the video clocks, `clk_ring` 2.72 ns (3.05 ns in
+`shift`) with 0.30 ns. r42's own global route, routed in a scratch continuation (r42b), already met every clock
+target before the ECO (3.35 to 3.45 ns, skew up to 0.600 ns). A clean `make signoff` with T7's setting, which repeats
+r42's stages and T7's global route, could not end within the session. The layout is made by the flow alone: no ECO
+script or metal patch outside it exists, so none is kept for an older commit.
 
 **Release 1.1 is in progress on main; release 1.0 (90de27f) is the release.** Release 1.1 changes the clock unit
 alone: three identical clock gates start the video trees in place of release 1.0's divider flops, delay element and
@@ -204,10 +206,9 @@ Open, each in `signoff/pending` with its figure or listed here:
   on the tree below the test muxes; the plan's clock stage budget (Clock trees) gives the limit. It is the only row
   in `signoff/pending`. Release 1.1 (above) takes the 1.9 ns ahead of the trees away and meets the stage limit at the
   tree stage; its routed trees are open.
-- The layout of the four repairs: a global route stage that meets its limits on the new placement (T6 misses them on
-  `clk_quad` by 4 ps of insertion and 12 ps of skew), then `make signoff` from a clean checkout through sign-off in
-  both modes at every corner, the release run, the hand-off documents (crossing report with its new reset crossings
-  table, macro power, integration notes) and the README's figures from that run.
+- The layout of the four repairs: `make signoff` from a clean checkout of main (T7's global route stage) through
+  sign-off in both modes at every corner, the release run, the hand-off documents (crossing report with its new reset
+  crossings table, macro power, integration notes) and the README's figures from that run.
 - Release 1.1: r40 (the stages after the ECO on trial E2's database, `runs/r40_final_gatesim_phase.rst`) failed
   sign-off only in one gate-level run of the final netlist (`test=phase`, second random start: the video reset
   released one `clk_fetch` edge late). r41 (`runs/r41_reset_release_delay_cell.rst`) repeated it on its clock

@@ -236,7 +236,8 @@ foreach pass {0 1} {
   set_dont_touch [get_cells u_clocks/u_ring_mux/u_cell]
   utl::report [format "pass %d: latest register without pads %.3f ns (video), %.3f ns (clk_ring): %d leaf pads\
     removed, %d added to early leaves; clk_ring in shift %.3f ns: %d test input pads removed" \
-    $pass [dict get $unpadded_latest video] [dict get $unpadded_latest clk_ring] $removed $added $ring_shift $test_removed]
+    $pass [dict get $unpadded_latest video] [dict get $unpadded_latest clk_ring] $removed $added $ring_shift \
+    $test_removed]
   if {$removed + $added + $test_removed == 0} break
   global_route -congestion_iterations 100 -congestion_report_file $reports/${stage}_congestion.rpt -verbose
 }

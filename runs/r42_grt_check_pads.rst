@@ -75,7 +75,12 @@ pixel pins' hold +0.291 ns at ss and +0.054 ns at ff. T4 showed that many new pa
 to the clock tree hold stage is the same as r42's, so a clean ``make signoff`` of the commit with T7's setting repeats
 r42's stages and T7's global route.
 
-Not done here: that clean run, which takes about four hours and could not end within the session.
+A scratch detailed route of T7's global route database, by hand at 6 threads as for T6, stopped on FLW-0069: the
+first antenna round's repair_antennas stopped in its reroute on GRT-0183 (FLW-0068, the router bug the flow already
+meets there), and 679 nets were left without wires. Whether the flow's route at its own 8 threads meets the same
+stop on T7's database is not known.
+
+Not done here: the clean run of main, which takes about four hours and could not end within the session.
 
 r42's global route, routed
 --------------------------
@@ -102,6 +107,36 @@ skew, global route              0.642        0.642        0.635        0.464
 ``clk_ring`` in ``shift``: 3.311 ns routed (3.397 ns at the global route). The arrival difference is at most 0.531 ns
 at ss and 0.212 ns at ff, with every pair's setup and hold slack positive, and the pixel pins' hold is +0.376 ns at ss
 and +0.121 ns at ff. ``clk_fetch``'s skew sits on the limit, so these trees leave no margin for the ECO.
+
+r42b's ECO took 6,317 s: the ``func`` session at ss (worst setup +1.017 ns before it) added or resized 664 cells, the
+``shift`` session at ss 88, the fast sessions (worst hold +0.056 ns) and the three closing sessions changed nothing.
+Sign-off of the final database (``signoff run signoff/dcu.toml --record``, a448d10's configuration) then gave::
+
+    PASS  crossings    9 of 9 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  lvs          11 of 11 items passed
+    SIGNOFF PASS dcu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +1.042 ns (``func``, ss) and hold +0.056 ns (ff), IR drop 0.22%, 86.8 mW, 38,243 cells after synthesis
+and 51,456 placed. So the four repairs pass sign-off in both modes at every corner on this layout: the reset
+crossing entry with its new reason, the status copy's enable one flop after its synchronizer (qualified), the gate-level
+simulation of the final netlist with the kit's delay cells at no delay, and equivalence with the RTL.
+
+The own checks passed scan shift (6,818 flops, 0 mismatches), the reset check, utilization (45.7%) and the gate
+enables' fanout, and failed the clock report on ``clk_fetch`` alone:
+
+==============================  ===========  ===========  ===========  ===========
+at ss, final, ns                clk_fetch    clk_pair     clk_quad     clk_ring
+==============================  ===========  ===========  ===========  ===========
+insertion (limit 3.5)           **3.543**    3.370        3.450        2.878
+skew (limit 0.6)                **0.671**    0.561        0.572        0.435
+==============================  ===========  ===========  ===========  ===========
+
+``clk_ring`` in ``shift`` 3.325 ns, arrival difference at most 0.579 ns at ss, pixel pins' hold +0.249 ns at ss and
++0.088 ns at ff. The ECO's fresh routes put ``clk_fetch`` 0.094 ns later and 0.071 ns wider than the routed database
+before it, on trees that had missed the global route stage's limits. This layout is therefore not a release: it
+shows that the RTL passes sign-off, and it is the case that the stage check is there to stop.
 
 T6's global route, routed
 -------------------------

@@ -39,9 +39,13 @@ branch pad and a leaf pad that the tree stage had placed on its trial routes. Th
 such leaf pads away on its final route, pads the leaves left more than 0.40 ns early,
 trims the ring mux's test pads, and routes again, in two passes. On r42's clock tree database that passes the stage
 check (trial T7): 3.22 to 3.27 ns with skew at most 0.43 ns on the video clocks, `clk_ring` 2.72 ns (3.05 ns in
-`shift`) with 0.30 ns. r42's own global route, routed in a scratch continuation (r42b), already met every clock
-target before the ECO (3.35 to 3.45 ns, skew up to 0.600 ns). A clean `make signoff` with T7's setting, which repeats
-r42's stages and T7's global route, could not end within the session. The layout is made by the flow alone: no ECO
+`shift`) with 0.30 ns. r42b, a scratch continuation of r42's build with the stage check's limits raised on the
+command line, took r42's own trees through the route, the ECO and sign-off: **SIGNOFF PASS** (29 checks, both modes,
+every corner; crossings, gate-level simulation of the final netlist and equivalence included; setup +1.042 ns, hold
++0.056 ns), and the own checks passed except the clock report on `clk_fetch`, 3.543 ns and skew 0.671 ns at ss after
+the ECO (3.449 ns and 0.600 ns before it). That layout is not a release. A clean `make signoff` with T7's setting,
+which repeats r42's stages and T7's global route, could not end within the session; a scratch detailed route of T7's
+database at 6 threads stopped on GRT-0183 in an antenna round with 679 nets left without wires (r42's record). The layout is made by the flow alone: no ECO
 script or metal patch outside it exists, so none is kept for an older commit.
 
 **Release 1.1 is in progress on main; release 1.0 (90de27f) is the release.** Release 1.1 changes the clock unit

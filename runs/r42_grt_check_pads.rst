@@ -80,7 +80,11 @@ first antenna round's repair_antennas stopped in its reroute on GRT-0183 (FLW-00
 meets there), and 679 nets were left without wires. Whether the flow's route at its own 8 threads meets the same
 stop on T7's database is not known.
 
-Not done here: the clean run of main, which takes about four hours and could not end within the session.
+r43 is ``make signoff`` of d77a0aa (main with T7's setting) in a fresh checkout whose build held r42's stages
+through the clock tree hold stage, which the content stamps kept since their inputs are the same. It reran the global
+route stage (574 s) and its hold sessions (137 s): both passes printed T7's lines, and the stage check passed with
+T7's figures to the picosecond. Its detailed route was under way when this record was written; the rest of the run
+could not end within the session.
 
 r42's global route, routed
 --------------------------

@@ -47,7 +47,8 @@ the ECO (3.449 ns and 0.600 ns before it). That layout is not a release. A clean
 which repeats r42's stages and T7's global route, could not end within the session; a scratch detailed route of T7's
 database at 6 threads stopped on GRT-0183 in an antenna round with 679 nets left without wires (r42's record). r43,
 `make signoff` of d77a0aa in a checkout holding r42's stages through the clock tree hold stage (equal inputs, so the
-content stamps kept them), was started at 07:56 UTC and had not ended when this was written. The layout is made by the flow alone: no ECO
+content stamps kept them), was started at 07:56 UTC: its global route stage check passed at 08:08 with T7's figures
+to the picosecond, and its detailed route was under way when this was written. The layout is made by the flow alone: no ECO
 script or metal patch outside it exists, so none is kept for an older commit.
 
 **Release 1.1 is in progress on main; release 1.0 (90de27f) is the release.** Release 1.1 changes the clock unit

@@ -51,7 +51,20 @@ proc place_diodes {congestion_report {ratio_margin 30}} {
   # global route had given them new guides first (dx2). The route stage then fails on them (FLW-0069).
   # Its output goes to a log of its own beside the congestion report, so that a stop caught here leaves no error line
   # in the session's log, where the stage's recipe looks for one.
+  # The stop comes from the global router's non-default rules: its 3D maze router cannot hold the fractional track
+  # cost of a wide-rule net on some layers (OpenROAD issue "Underflow error after antenna repair", GRT-0183 traced to
+  # the NDR cost of a clock net), and in trial T7's and r43's detailed routes the stop followed the router dropping
+  # the rule from clock_ring_trunk_7_out (GRT-0273). The clock trunks therefore leave their rule while repair_antennas
+  # runs and take it back before the next detailed route, which keeps the rule's width and spacing on them.
   set stopped 0
+  set ndrs {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend ndrs $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
   set log [file rootname $congestion_report]_repair_antennas.log
   if {[catch {tee -quiet -file $log [list repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $ratio_margin]} \
          message]} {
@@ -61,6 +74,10 @@ proc place_diodes {congestion_report {ratio_margin 30}} {
     utl::warn FLW 68 "repair_antennas stopped in its reroute ($message, log $log); its diodes are kept"
     set stopped 1
   }
+  foreach {net rule} $ndrs {
+    $net setNonDefaultRule $rule
+  }
+  utl::report "[expr {[llength $ndrs] / 2}] nets left their non-default rule during repair_antennas and took it back"
   set diodes {}
   set locked {}
   foreach inst [$block getInsts] {

@@ -41,7 +41,9 @@ slack check passed, since its reports were lost with the machine before their fi
 stopped after its clock tree hold stage, whose database gave the cause of r40's gate-level miss. r42 is ``make
 signoff`` of b7ab7ac, stopped by the global route stage check; its hold is the pixel pins' at ff from that check.
 r42b continued r42's build at a448d10 with the stage check's limits raised on the command line (a scratch run); its
-figures are sign-off's, and its own clock report missed on ``clk_fetch`` (3.543 ns, skew 0.671 ns).
+figures are sign-off's, and its own clock report missed on ``clk_fetch`` (3.543 ns, skew 0.671 ns). r43 is ``make
+signoff`` in a checkout holding r42's stages, resumed at 9a89554 and stopped by hand after its route stage's first
+antenna round stopped on GRT-0183; its hold is the pixel pins' at ff from its global route stage check.
 
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 run  stage reached                   commit   WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC       area (um2)       record
@@ -90,6 +92,7 @@ r40  sign-off FAIL, gatesim phase    25726d7  pass       -         pass       0 
 r41  CTS stage, gatesim cause        47bf548  not read   -         not read   not run   not run   not measured     r41_reset_release_delay_cell.rst
 r42  stage check FAIL, pads          b7ab7ac  not read   -         +0.062     0         not run   not measured     r42_grt_check_pads.rst
 r42  r42b, SIGNOFF PASS, clk_fetch   a448d10  +1.042     0         +0.056     0         0 router  not measured     r42_grt_check_pads.rst
+r43  route, GRT-0183, stopped        9a89554  not read   -         +0.054     0         not run   not measured     r43_route_antenna_ndr.rst
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dcu.toml --record`` (the ``make signoff`` target); the

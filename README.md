@@ -45,10 +45,13 @@ every corner; crossings, gate-level simulation of the final netlist and equivale
 +0.056 ns), and the own checks passed except the clock report on `clk_fetch`, 3.543 ns and skew 0.671 ns at ss after
 the ECO (3.449 ns and 0.600 ns before it). That layout is not a release. A clean `make signoff` with T7's setting,
 which repeats r42's stages and T7's global route, could not end within the session; a scratch detailed route of T7's
-database at 6 threads stopped on GRT-0183 in an antenna round with 679 nets left without wires (r42's record). r43,
-`make signoff` of d77a0aa in a checkout holding r42's stages through the clock tree hold stage (equal inputs, so the
-content stamps kept them), was started at 07:56 UTC: its global route stage check passed at 08:08 with T7's figures
-to the picosecond, and its detailed route was under way when this was written. The layout is made by the flow alone: no ECO
+database at 6 threads stopped on GRT-0183 in an antenna round with 679 nets left without wires (r42's record). r43 (`runs/r43_route_antenna_ndr.rst`), `make signoff` in a
+checkout holding r42's stages, resumed at 9a89554, passed the global route stage check with T7's figures to the
+picosecond, and its route stage's first antenna round then stopped on GRT-0183 as T7's had, right after the global
+router dropped a clock trunk's wide rule; it was stopped by hand. Since 131d4dc the clock trunks leave their
+non-default rule while repair_antennas runs and take it back before the next detailed route; on T7's database that
+route (trial N1) placed its three rounds of diodes without a stop and left 0 nets without wires and 0 router
+violations. r44, `make signoff` of 131d4dc in r43's checkout, was under way when this was written. The layout is made by the flow alone: no ECO
 script or metal patch outside it exists, so none is kept for an older commit.
 
 **Release 1.1 is in progress on main; release 1.0 (90de27f) is the release.** Release 1.1 changes the clock unit
@@ -284,7 +287,7 @@ database, and the floorplan and scan check (`scripts/check_floorplan.py`) with i
 CI passed in clean clones of ef05534, 30e8a09, 0b14fd3, 11770f6, 36c868c, c46b86f, 493dd09, ff0dc54, b246108, db2baa7, df2ae92, 21e0648,
 f52ddef, d6cd226, 54b98b4, 90de27f (release 1.0), e87d2db, 0deee59, 8c529f5, 9440083, fcde2fe, 1635aa8, 0e86539,
 ce79633, 1504079, ea89b5a, 0099073, 0b680c9, d494d9a, f8a465f, cf6bddf, d24239f, 91afe62, 7573492, ebf8ea2,
-d7967f3, 4bb257a, bd824e8, a47611a, 47bf548, 10f6f2f, b7ab7ac, a448d10, 1085ef9 and 4bab37f on the build machine, in about 6
+d7967f3, 4bb257a, bd824e8, a47611a, 47bf548, 10f6f2f, b7ab7ac, a448d10, 1085ef9, 4bab37f, 3134ac2, 9a89554 and 131d4dc on the build machine, in about 6
 to 17 minutes; CI also runs `make rule-drops-bad`, the global route stage check's rule count on bad logs.
 
 `make signoff` builds every stage from synthesis to GDS and the hand-off views, runs

@@ -636,7 +636,7 @@ port-tests-bad:
 	if python3 scripts/port_tests.py commit_reset --patch tests/cases/commit_reset_async.patch \
 	  --out build/tests/port_commit_bad > build/tests/port_commit_bad.txt; then \
 	  echo "port tests passed a register file cleared as the ring reset falls"; exit 1; fi
-	grep "toggle 0 to 1, hold reset values" build/tests/port_commit_bad.txt
+	grep -E "toggle (0 to 1|1 to 0), hold reset values" build/tests/port_commit_bad.txt
 	if python3 scripts/port_tests.py queue_stall --patch tests/cases/full_queue_blanks_line.patch \
 	  --out build/tests/port_queue_bad > build/tests/port_queue_bad.txt; then \
 	  echo "port tests passed a full queue that blanks a translated line"; exit 1; fi
@@ -645,3 +645,7 @@ port-tests-bad:
 	  --out build/tests/port_discard_bad > build/tests/port_discard_bad.txt; then \
 	  echo "port tests passed late entries dropped one a cycle"; exit 1; fi
 	grep "late_discard: UNDERRUNS_1 reads 2, expected 1" build/tests/port_discard_bad.txt
+	if python3 scripts/port_tests.py commit_reset --patch tests/cases/auto_commit_reset_0.patch \
+	  --out build/tests/port_auto_commit_bad > build/tests/port_auto_commit_bad.txt; then \
+	  echo "port tests passed a register file without the automatic commit after a video reset"; exit 1; fi
+	grep "no automatic commit after a video reset" build/tests/port_auto_commit_bad.txt

@@ -1060,7 +1060,11 @@ in the cycle after a fresh read has loaded it, so no port shows it; r12's check 
 check on dfad00f stopped undecided at eight frames. Directed tests catch four of the survivors where the bench cannot:
 ``make clock-resets`` (the quad synchronizer's second stage without its reset), ``make sram-ports`` (a FIFO macro's
 write clock inverted, and the translation macro selected in every cycle) and ``make tlb-reset`` (``read_done`` without
-its reset). Each fails on a copy with that fault, and CI runs them. The mutant check does not count them, since it
-judges the top-level bench alone. Layout and sign-off results are kept in the run records and the README. The faults
+its reset). Each fails on a copy with that fault, and CI runs them. Since the ring side takes its resets two
+``clk_ring`` edges late, the control draw has a fourth survivor: the register file's automatic-commit flag set to 0
+instead of 1 by the video reset, which the bench cannot see, since it commits every set that it writes. The directed
+test of the register file (``commit_reset`` among the port tests) checks the automatic commit at power-up and after
+a video reset alone, and fails on a copy with that fault (``make port-tests-bad``). The mutant check does not count
+these tests, since it judges the top-level bench alone. Layout and sign-off results are kept in the run records and the README. The faults
 found in this plan before design work, with the test or run that covers each, are kept in the Tunduru-DCU design
 review.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Port-level tests of the walk at the top of the VA space, back-pressure and the discard after a cut line, run with
-Verilator on tests/port_tb.sv, and the directed test of a ring reset at a commit edge, run with Icarus."""
+Verilator on tests/port_tb.sv, and the directed test of the register file's automatic commit after a video reset and
+of a ring reset at a commit edge, run with Icarus."""
 
 import argparse
 import json

@@ -1,4 +1,5 @@
-// Register file: a ring reset falling just before the edge that takes a COMMIT data word
+// Register file: the automatic commit after a video reset, and a ring reset falling just before the edge that takes a
+// COMMIT data word
 `timescale 1ns/1ps
 module commit_reset_tb;
   import dcu_pkg::*;
@@ -116,6 +117,8 @@ module commit_reset_tb;
     config_t second_cfg;
     region_cfg_t first_region;
     region_cfg_t second_region;
+    config_t third_cfg;
+    region_cfg_t third_region;
     logic toggle_before;
     config_t hold_before;
     region_cfg_t region_before;
@@ -126,7 +129,13 @@ module commit_reset_tb;
     // Video reset ends first, then the ring reset, as at power-up
     #(3.3 * PERIOD);
     video_reset_n = 1'b1;
-    #(2.0 * PERIOD);
+    // The first edge after the video reset commits the staging registers by itself, their reset values while the
+    // ring is still in reset
+    @(posedge clk);
+    #1;
+    if (commit_toggle !== 1'b1) error("no automatic commit after the video reset at power-up");
+    if (hold_cfg !== CONFIG_RESET) error("automatic commit at power-up did not hold the reset values");
+    #(1.0 * PERIOD);
     rst_n = 1'b1;
     repeat (4) @(posedge clk);
     wait_decided();
@@ -139,6 +148,20 @@ module commit_reset_tb;
     if (commit_toggle == toggle_before) error("plain commit did not flip the toggle");
     if (hold_cfg !== first_cfg) error($sformatf("plain commit held %h, staged %h", hold_cfg, first_cfg));
     if (hold_regions[0] !== first_region) error("plain commit did not hold region 0");
+    wait_decided();
+
+    // A video reset alone, with a staged set not committed: the first edge after it commits that set by itself
+    stage(3, third_cfg, third_region);
+    @(negedge clk);
+    video_reset_n = 1'b0;
+    repeat (3) @(negedge clk);
+    video_reset_n = 1'b1;
+    @(posedge clk);
+    #1;
+    if (commit_toggle !== 1'b1) error("no automatic commit after a video reset");
+    if (hold_cfg !== third_cfg) error($sformatf("automatic commit after a video reset held %h, staged %h", hold_cfg,
+                                                third_cfg));
+    if (hold_regions[0] !== third_region) error("automatic commit after a video reset did not hold region 0");
     wait_decided();
 
     // The COMMIT data word is on the strobe while the ring reset falls lead ns before the edge that takes it

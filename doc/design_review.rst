@@ -284,7 +284,8 @@ Bench runs are named after their plusargs. Flow runs are recorded under ``runs/`
        follows the gate within one cycle, and an RTL assertion in the clock unit compares it with ``fetch_phase``.
      - A directed test of the clock unit among the unit tests, which must fail on its bad copy whose forwarded-clock
        flop takes the enable one edge late, and the RTL assertion. Both fail on that bad copy (``make
-       unit-tests-bad``); sign-off of a 1.1 layout is still open
+       unit-tests-bad``). Run r44, release 1.1: SIGNOFF PASS with gate-level simulation of the final netlist (22 of
+       22)
    * - R4-2
      - In release 1.0 ``clk_pair_out`` hung on the pixel registers' own branch (pixel hold +0.118 ns at ff, r29). With
        the clock gates the forwarded-clock flop's clock-to-Q replaces a buffer, the common clock path ends at the pin
@@ -297,7 +298,8 @@ Bench runs are named after their plusargs. Flow runs are recorded under ``runs/`
      - Sign-off's output hold in ``func`` at ff on the release 1.1 layout, and the pixel pins' hold in the own clock
        report: -0.93 ns at ss and -0.37 ns at ff at the tree stage before repair (r30, with no pads on the flop's
        branch), +0.226 and +0.085 ns on r32's routed block after the hold sessions, +0.412 and +0.058 ns on r35's
-       global route after the hold sessions. Sign-off of a 1.1 layout is still open
+       global route after the hold sessions. Run r44, release 1.1: sign-off's slack check passes in ``func`` at ff,
+       and the pixel pins' hold on the final database is +0.279 ns at ss and +0.100 ns at ff
    * - R4-3
      - The first release 1.1 budget gave the tree 1.9 ns, but release 1.0's routed tree takes 2.08 to 2.26 ns from
        root to the latest register (r29) and the clock gate about 0.47 ns, so with the 0.75 ns pin trunk the routed
@@ -312,7 +314,9 @@ Bench runs are named after their plusargs. Flow runs are recorded under ``runs/`
        wide rule, stalled in the global route. At the wide width and normal spacing a scratch route gave 3.24 to
        3.49 ns, with skew up to 0.68 ns (``runs/r32_routed_clock_trunks.rst``). On global-route parasitics run r35
        met the global route stage's limits (3.16 to 3.21 ns, skew at most 0.406 ns at ss); its detailed route left
-       nets unrouted and is open (``runs/r35_antennas_after_route.rst``)
+       nets unrouted (``runs/r35_antennas_after_route.rst``). Run r44, release 1.1, on its final database with
+       sign-off's extraction: 3.22 to 3.29 ns on the video clocks and 2.79 ns on ``clk_ring`` at ss (3.05 ns in
+       ``shift``), skew at most 0.422 ns (``runs/r44_release_1_1.rst``)
    * - R4-4
      - ``clk_pair_out`` must carry the ``clk_fetch`` pin's clock in test mode. A divide-by-2 flop would halve it in
        capture and, stitched like every ``clk_fetch`` flop, carry chain data in shift.
@@ -322,7 +326,8 @@ Bench runs are named after their plusargs. Flow runs are recorded under ``runs/`
      - ``test=test_mode``, the scan shift simulation with ``clk_pair_out`` checked in test mode, and a directed
        test of ``clk_pair_out`` in capture and shift. The directed test and the scan shift simulation (on r30's tree
        stage netlist) pass and fail on their bad copies; the bench passes at RTL and, in sign-off's gate-level
-       simulation, on that netlist. Sign-off of a 1.1 layout is still open
+       simulation, on that netlist. Run r44, release 1.1: the scan shift simulation of the final database passes
+       (6,818 flops, ``clk_pair_out`` checked), and so does sign-off's gate-level ``test=test_mode``
 
 Results
 -------

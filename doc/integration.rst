@@ -8,10 +8,9 @@ the south edge. This note gives the SoC team what it needs to place, time, test 
 at the ports is specified in the Tunduru-DCU interface, and the budgets are derived in the Tunduru-DCU plan.
 
 The notes describe release 1.1, in which the three video clocks start at clock gates (see Clocks). Measured figures
-are still those of run r29 (commit 90de27f, release 1.0), ``make signoff`` from a clean checkout, whose verdict is
-SIGNOFF PASS (the README lists what is open). The first release 1.1 run replaces them, and the clock latencies, the
-port slacks and the chain lengths will change with it. Each figure is written as a substitution, defined once at the
-end of this file, so that a later run's figures replace them in one place.
+are those of run r44 (``make signoff`` of commit 131d4dc, release 1.1), whose verdict is SIGNOFF PASS. Each figure
+is written as a substitution, defined once at the end of this file, so that a later run's figures replace them in
+one place.
 
 
 Ports
@@ -88,17 +87,17 @@ divided clock is timed against that clock, which the SoC sees only as the forwar
      - 
 
 The mean arrival is the block's own insertion delay, |fetch_mean_ss| for ``clk_fetch`` at ss and |fetch_mean_ff|
-at ff in run r29. The 7.4 ns of the AXI port therefore hold for an SoC register that sees the ``clk_fetch`` edge
+at ff in run r44. The 7.4 ns of the AXI port therefore hold for an SoC register that sees the ``clk_fetch`` edge
 when the block's registers do, that long after the edge at the ``clk_fetch`` pin. The Liberty model carries the
 insertion delay in its arcs, so against the model the SoC times every port from the clock pins.
 
 In functional mode ``test_mode``, ``scan_en`` and ``scan_in`` must be held at 0. Inputs are assumed to be driven
 by a ``sky130_fd_sc_hd__buf_2`` and outputs to see 20 fF.
 
-The worst slacks at the ports in run r29, with 5% OCV and the hand-off SPEF (``make handoff-check``), were as
+The worst slacks at the ports in run r44, with 5% OCV and the hand-off SPEF (``make handoff-check``), were as
 follows. Every figure is positive.
 
-.. list-table:: Worst port slack in functional mode, run r29
+.. list-table:: Worst port slack in functional mode, run r44
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -191,7 +190,7 @@ every ``clk_fetch`` edge from the ``clk_pair`` gate's enable, so it rises with `
 edge of ``clk_fetch`` and is high for one ``clk_fetch`` period, a duty cycle of 50%. It is held low while the fetch
 domain is in reset, so it restarts in a fixed phase. Its latency from the ``clk_fetch`` pin to its own pin was
 |pair_out_ss_early| early and |pair_out_ss_late| late at ss, and |pair_out_ff_early| and |pair_out_ff_late| at ff
-(run r29, release 1.0, 5% OCV). This latency is not in the pixel outputs' 10.2 ns, which are timed against the
+(run r44, release 1.1, 5% OCV). This latency is not in the pixel outputs' 10.2 ns, which are timed against the
 forwarded clock at its pin, so it comes out of the transmitter's own budget against ``clk_fetch``.
 
 The pixel output registers are on the ``clk_pair`` tree, so their clock path and that of ``clk_pair_out`` part at the
@@ -249,7 +248,7 @@ balanced against the video trees in shift by clock buffers ahead of the ring mux
 shift enable and the test enable of every clock gate inside the units. Shift runs at 25 MHz (40 ns), and in the shift
 constraints every port has 16 ns (40%) outside, except ``clk_pair_out``, which is a clock there.
 
-.. list-table:: Scan chains, run r29
+.. list-table:: Scan chains, run r44
    :header-rows: 1
    :widths: 20 40 40
 
@@ -282,7 +281,7 @@ the east and west edges, and in the LEF these straps are the ``VDD`` and ``VSS``
 3.2 um wide. The pin shapes end 10.12 um inside the die edge, and the LEF's met5 obstruction covers the whole die, so
 the SoC's met5 must overlap the pin shapes themselves.
 
-Sign-off computes the static drop from these feed points. In run r29 the block's own worst drop was |ir_vdd| on
+Sign-off computes the static drop from these feed points. In run r44 the block's own worst drop was |ir_vdd| on
 ``VDD`` and |ir_vss| on ``VSS`` at |ir_power|, which counts the workload's activity with 5 mW added for each FIFO
 macro and 2 mW for the translation macro. The drops of the two levels add, so the SoC grid's drop up to the feed
 points may take the rest of the 3% (54 mV), at most |ir_share| on either rail at these figures. The Tunduru-DCU macro power gives
@@ -318,7 +317,7 @@ from ``flow/handoff.tcl``, one OpenROAD session for each corner in functional mo
        ``at_mean_arrival`` and name pins inside the block, so they apply to the netlist and not to the model.
 
 ``make handoff-check`` compares the Liberty models with flat timing of the final database on the hand-off SPEF, and
-the LEF's pins with the layout's. In run r29 every setup, hold and clock insertion value of the models agreed with
+the LEF's pins with the layout's. In run r44 every setup, hold and clock insertion value of the models agreed with
 flat timing to within 1 ps at all three corners, and the output delays, read from the model's tables at 20 fF, to
 within |output_difference|. The LEF's 305 pins matched the layout's shape for shape.
 
@@ -346,54 +345,54 @@ and ``clk_ring`` ports and nothing on the divided clocks.
   out. The model carries no power.
 
 
-.. Figures of run r29 (commit 90de27f). Port slack and clk_pair_out latency from make handoff-check, mean clock
+.. Figures of run r44 (commit 131d4dc). Port slack and clk_pair_out latency from make handoff-check, mean clock
    arrivals and IR drop from sign-off's report, chain lengths from scan_chains.tsv.
 
-.. |fetch_mean_ss| replace:: 3.84 ns
-.. |fetch_mean_ff| replace:: 1.40 ns
-.. |pair_out_ss_early| replace:: 4.63 ns
-.. |pair_out_ss_late| replace:: 5.12 ns
-.. |pair_out_ff_early| replace:: 1.64 ns
-.. |pair_out_ff_late| replace:: 1.82 ns
-.. |axi_in_setup_ss| replace:: 0.411 ns
-.. |axi_in_hold_ss| replace:: 0.614 ns
-.. |axi_in_setup_ff| replace:: 2.541 ns
-.. |axi_in_hold_ff| replace:: 0.180 ns
-.. |axi_out_setup_ss| replace:: 1.035 ns
-.. |axi_out_hold_ss| replace:: 1.686 ns
-.. |axi_out_setup_ff| replace:: 2.695 ns
-.. |axi_out_hold_ff| replace:: 0.533 ns
-.. |pix_setup_ss| replace:: 8.893 ns
-.. |pix_hold_ss| replace:: 0.491 ns
-.. |pix_setup_ff| replace:: 10.851 ns
-.. |pix_hold_ff| replace:: 0.118 ns
-.. |fault_setup_ss| replace:: 7.178 ns
-.. |fault_hold_ss| replace:: 1.888 ns
-.. |fault_setup_ff| replace:: 9.428 ns
-.. |fault_hold_ff| replace:: 0.615 ns
-.. |ring_in_setup_ss| replace:: 14.162 ns
-.. |ring_in_hold_ss| replace:: 1.436 ns
-.. |ring_in_setup_ff| replace:: 19.854 ns
-.. |ring_in_hold_ff| replace:: 0.444 ns
-.. |ring_out_setup_ss| replace:: 20.012 ns
-.. |ring_out_hold_ss| replace:: 2.144 ns
-.. |ring_out_setup_ff| replace:: 21.780 ns
-.. |ring_out_hold_ff| replace:: 0.725 ns
-.. |scan_in_setup_ss| replace:: 2.835 ns
-.. |scan_in_hold_ss| replace:: 0.377 ns
-.. |scan_in_setup_ff| replace:: 4.500 ns
-.. |scan_in_hold_ff| replace:: 0.103 ns
-.. |chain_0| replace:: 816
-.. |chain_1| replace:: 666
-.. |chain_2| replace:: 666
-.. |chain_3| replace:: 1,000
-.. |chain_4| replace:: 1,001
-.. |chain_5| replace:: 1,001
-.. |chain_6| replace:: 831
-.. |chain_7| replace:: 831
+.. |fetch_mean_ss| replace:: 2.89 ns
+.. |fetch_mean_ff| replace:: 1.04 ns
+.. |pair_out_ss_early| replace:: 4.85 ns
+.. |pair_out_ss_late| replace:: 5.37 ns
+.. |pair_out_ff_early| replace:: 1.68 ns
+.. |pair_out_ff_late| replace:: 1.86 ns
+.. |axi_in_setup_ss| replace:: 1.186 ns
+.. |axi_in_hold_ss| replace:: 0.522 ns
+.. |axi_in_setup_ff| replace:: 2.840 ns
+.. |axi_in_hold_ff| replace:: 0.144 ns
+.. |axi_out_setup_ss| replace:: 0.948 ns
+.. |axi_out_hold_ss| replace:: 1.865 ns
+.. |axi_out_setup_ff| replace:: 2.688 ns
+.. |axi_out_hold_ff| replace:: 0.591 ns
+.. |pix_setup_ss| replace:: 8.202 ns
+.. |pix_hold_ss| replace:: 0.279 ns
+.. |pix_setup_ff| replace:: 10.602 ns
+.. |pix_hold_ff| replace:: 0.100 ns
+.. |fault_setup_ss| replace:: 7.197 ns
+.. |fault_hold_ss| replace:: 1.917 ns
+.. |fault_setup_ff| replace:: 9.455 ns
+.. |fault_hold_ff| replace:: 0.593 ns
+.. |ring_in_setup_ss| replace:: 13.960 ns
+.. |ring_in_hold_ss| replace:: 1.109 ns
+.. |ring_in_setup_ff| replace:: 19.805 ns
+.. |ring_in_hold_ff| replace:: 0.350 ns
+.. |ring_out_setup_ss| replace:: 19.724 ns
+.. |ring_out_hold_ss| replace:: 2.315 ns
+.. |ring_out_setup_ff| replace:: 21.710 ns
+.. |ring_out_hold_ff| replace:: 0.752 ns
+.. |scan_in_setup_ss| replace:: 3.577 ns
+.. |scan_in_hold_ss| replace:: 0.516 ns
+.. |scan_in_setup_ff| replace:: 4.812 ns
+.. |scan_in_hold_ff| replace:: 0.129 ns
+.. |chain_0| replace:: 818
+.. |chain_1| replace:: 664
+.. |chain_2| replace:: 664
+.. |chain_3| replace:: 1,002
+.. |chain_4| replace:: 1,002
+.. |chain_5| replace:: 1,002
+.. |chain_6| replace:: 833
+.. |chain_7| replace:: 833
 .. |straps| replace:: 64
-.. |ir_vdd| replace:: 3.57 mV (0.199%)
-.. |ir_vss| replace:: 3.92 mV (0.218%)
-.. |ir_power| replace:: 86.88 mW
+.. |ir_vdd| replace:: 3.55 mV (0.197%)
+.. |ir_vss| replace:: 3.90 mV (0.217%)
+.. |ir_power| replace:: 86.79 mW
 .. |ir_share| replace:: 50.1 mV
-.. |output_difference| replace:: 74 ps
+.. |output_difference| replace:: 72 ps

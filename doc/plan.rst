@@ -267,7 +267,8 @@ Insertion budget
 The requirements allow 3.5 ns of insertion from each clock pin at ss. Release 1.0 missed it at 4.07 to 4.27 ns
 (run r29, routed and extracted), in three different attempts on the tree below the muxes, because about 2.0 ns went
 ahead of the tree. The budget for release 1.1 below is written from run r29's routed figures at ss, stage by stage,
-with the wire ahead of each stage. Its figures are plan estimates, since no release 1.1 run exists yet.
+with the wire ahead of each stage. Its figures are plan estimates; run r44's measured totals are given below the
+global route stage limits.
 
 .. list-table:: Clock insertion at ss from the pin, release 1.0 routed (run r29) and release 1.1 budget (estimate)
    :header-rows: 1
@@ -380,7 +381,11 @@ r37 (``make signoff`` from a clean checkout) met this stage's limits with no rul
 trees met the requirements before the ECO: 3.16 to 3.22 ns on the video clocks and 2.90 ns on ``clk_ring`` at ss
 (3.16 ns in ``shift``), skew at most 0.446 ns, arrival difference at most 0.357 ns at ss and 0.146 ns at ff, pixel
 pins' hold +0.40 ns at ss and +0.13 ns at ff. The routed figures there lie within 0.08 ns of the stage's estimate
-(table above). No release 1.1 layout has been signed off yet.
+(table above). Run r44 (``make signoff`` of 131d4dc, release 1.1) passed sign-off: on its final database with
+sign-off's extraction the video clocks come to 3.22 to 3.29 ns at ss and ``clk_ring`` to 2.79 ns (3.05 ns in
+``shift``), skew at most 0.422 ns, arrival difference at most 0.354 ns at ss and 0.128 ns at ff, pixel pins' hold
++0.28 ns at ss and +0.10 ns at ff. Its global route stage estimated 3.22 to 3.27 ns (skew at most 0.430 ns), so
+the final figures lie within 0.02 ns of the estimate.
 
 
 Resets
@@ -1043,7 +1048,8 @@ cache without the retry (``make tlb-retry-bad``).
 differences per clock pair, utilization, the floorplan rules and the scan chains. Measured figures are recorded with
 the run that made them, in the run records under ``runs/`` and in the README's table of targets, and the figures in
 this plan name their runs. The mutant check passes, with 27 of 30 mutants caught in the "all" draw (26 needed) and 17
-of 20 in the control draw (14 needed), in the check run on commit dfad00f. Of the four survivors of the "all" draw on
+of 20 in the control draw (14 needed), in the check run on commit dfad00f, and 26 of 30 and 16 of 20 in run r44's
+sign-off (131d4dc). Of the four survivors of the "all" draw on
 a5f6351, the check now proves that the inverted bit 6 of the completed-page distance changes no output, since only
 bits 8 to 15 decide the compare with 256. The SRAM write clock inverted at one FIFO macro writes the same word to the
 same address half a cycle earlier, and the read side sees an entry only a cycle after the normal write. The

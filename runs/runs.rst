@@ -43,7 +43,9 @@ signoff`` of b7ab7ac, stopped by the global route stage check; its hold is the p
 r42b continued r42's build at a448d10 with the stage check's limits raised on the command line (a scratch run); its
 figures are sign-off's, and its own clock report missed on ``clk_fetch`` (3.543 ns, skew 0.671 ns). r43 is ``make
 signoff`` in a checkout holding r42's stages, resumed at 9a89554 and stopped by hand after its route stage's first
-antenna round stopped on GRT-0183; its hold is the pixel pins' at ff from its global route stage check.
+antenna round stopped on GRT-0183; its hold is the pixel pins' at ff from its global route stage check. r44 is
+``make signoff`` of 131d4dc in the same checkout (r42's synthesis and placement kept by the content stamps, every
+stage from the clock tree on built again), release 1.1; its figures are sign-off's.
 
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 run  stage reached                   commit   WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC       area (um2)       record
@@ -93,7 +95,8 @@ r41  CTS stage, gatesim cause        47bf548  not read   -         not read   no
 r42  stage check FAIL, pads          b7ab7ac  not read   -         +0.062     0         not run   not measured     r42_grt_check_pads.rst
 r42  r42b, SIGNOFF PASS, clk_fetch   a448d10  +1.042     0         +0.056     0         0 router  not measured     r42_grt_check_pads.rst
 r43  route, GRT-0183, stopped        9a89554  not read   -         +0.054     0         not run   not measured     r43_route_antenna_ndr.rst
+r44  SIGNOFF PASS, release 1.1       131d4dc  +0.948     0         +0.013     0         0 router  511,863 (cells)  r44_release_1_1.rst
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dcu.toml --record`` (the ``make signoff`` target); the
-committed copy is run r29's (``make signoff`` from a clean checkout of 90de27f, release 1.0); it equals r27's.
+committed copy is run r44's (``make signoff`` of 131d4dc, release 1.1).

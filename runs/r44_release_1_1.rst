@@ -1,9 +1,9 @@
 Run r44: release 1.1, the four repairs laid out and signed off (commit 131d4dc)
 ==============================================================================
 
-Release 1.1 of ``dcu`` is the commit that carries this record. Its design, constraints and flow are those of
+Release 1.1 of ``dcu`` is commit a3d2ded, which landed this record. Its design, constraints and flow are those of
 131d4dc; the commits after 131d4dc add a directed test of the register file's automatic commit, records and
-documents, and remove the insertion row from ``signoff/pending``.
+documents, and remove the insertion row from ``signoff/pending``. CI passed in a clean clone of a3d2ded.
 
 How the run was made
 --------------------

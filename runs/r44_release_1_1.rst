@@ -17,6 +17,10 @@ How the run was made
   ``flow/diodes.tcl``, which is among their inputs. r44's clock tree and global route stages repeated r43's: the
   global route stage check gave trial T7's figures again (3.224 / 3.229 / 3.269 ns on the video clocks at ss, skew at
   most 0.430 ns).
+- To check the stamps' claim, ``make place`` ran in a clean clone of a3d2ded with an empty build/ (12:33 to 12:51
+  UTC): its floorplan, scan replacement, global placement, scan stitch and detailed placement databases and its
+  scan chain list are byte-equal to those that r44 used, and its synthesized netlist differs only in the source
+  paths written into its attributes.
 - Stage times (``run_times.txt``): clock trees 630 s and their hold sessions 107 s, global route 478 s and its hold
   sessions 156 s, detailed route 3,326 s, ECO 5,328 s, fill 35 s, final 21 s; then the GDS, the hand-off views,
   ``signoff run signoff/dcu.toml --record`` (drc, its longest check, 2,109 s) and ``make own-checks``.

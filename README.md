@@ -30,7 +30,8 @@ checks. Every own check passes, the clock report included: insertion 3.22 to 3.2
 The insertion target, which release 1.0 missed, is met, and `signoff/pending` is gone, since nothing is open. The
 commits after 131d4dc change tests, records and documents only. r44 ran in the checkout of r42 and r43: the content
 stamps kept r42's synthesis and placement (`make signoff` from a clean checkout of b7ab7ac), whose inputs are
-byte-equal at 131d4dc, and r44 built every stage from the clock tree on.
+byte-equal at 131d4dc, and r44 built every stage from the clock tree on. `make place` in a clean clone of a3d2ded
+gave the same placement database, byte for byte.
 
 Release 1.1 is release 1.0's design with two changes. Three identical clock gates start the video trees in place of
 release 1.0's divider flops, delay element and video test muxes, and `clk_pair_out` comes from a flop on the

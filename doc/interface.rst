@@ -419,7 +419,7 @@ neither how long ``m_axi_arready`` may stay low nor the read latency, so this is
 deadlines. A line whose pages are present is dropped when its deadline finds four lines of its plane queued. Dropped
 lines issue no burst and are not queued. Let line q be the fourth queued line before line y of the same plane. Line y
 is queued when burst 29 of line q was accepted before line y's deadline, and dropped when burst 27 of line q is still
-not accepted 64 ``clk_fetch`` cycles after that deadline. Between the two the outcome is free. In normal operation a
+not accepted 2 us after that deadline. Between the two the outcome is free. In normal operation a
 plane has at most one line queued at a deadline, so a line is dropped only after the plane's bursts have fallen about
 three line times behind (for example with ``m_axi_arready`` low for three line times).
 
@@ -814,7 +814,8 @@ Resets
 ------
 
 No port takes a transfer while the logic behind it is in reset. Both resets are asserted asynchronously and
-released through two-flop synchronizers. The first-cycle behaviour below holds when the reset pin rises clear of the
+released through two-flop synchronizers. Each is held low for at least three ``clk_ring`` periods, with ``clk_ring``
+running. The first-cycle behaviour below holds when the reset pin rises clear of the
 clock edge, as the testbench drives it.
 
 .. list-table::

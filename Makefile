@@ -619,9 +619,9 @@ handoff-check-bad: run-name
 
 # Port tests
 # walk_lower is the walk of walk_top one page lower, which must pass with or without the repair. port-tests-bad runs
-# each test on a copy of the RTL with its fault put back, where it must fail with the message grepped. slow_reply has
-# no bad copy of its own: with late entries dropped two a cycle its queue no longer fills even when a full queue
-# blanks the line.
+# each test on a copy of the RTL with its fault put back, where it must fail with the message grepped. slow_reply
+# passes with either back-pressure fault alone (with late entries dropped two a cycle its queue no longer fills), so
+# its copy has both.
 .PHONY: port-tests port-tests-bad
 
 port-tests:
@@ -649,3 +649,7 @@ port-tests-bad:
 	  --out build/tests/port_auto_commit_bad > build/tests/port_auto_commit_bad.txt; then \
 	  echo "port tests passed a register file without the automatic commit after a video reset"; exit 1; fi
 	grep "no automatic commit after a video reset" build/tests/port_auto_commit_bad.txt
+	if python3 scripts/port_tests.py slow_reply --patch tests/cases/queue_and_discard_faults.patch \
+	  --out build/tests/port_slow_bad > build/tests/port_slow_bad.txt; then \
+	  echo "port tests passed a full queue that blanks a line with late entries dropped one a cycle"; exit 1; fi
+	grep "slow_reply: TRANSLATION_FAULTS_[01] reads [1-9][0-9]* with every page valid" build/tests/port_slow_bad.txt

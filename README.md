@@ -182,8 +182,9 @@ Weaknesses known and not removed:
   netlists take the release before the edge; a delay on that input in simulation would not (r41).
 - `late_discard` places line y + 1's first beat 12 `clk_pair` cycles before its read. On the RTL before the repair the
   test passes from 17.5 cycles on, where the fault report gives 16.5, so the test's read reference or its slave may be
-  one cycle off from the report's. The 12-cycle target is clear of both. `slow_reply` has no bad copy of its own, since
-  with the faster discard its queue no longer fills.
+  one cycle off from the report's. The 12-cycle target is clear of both. `slow_reply` passes on a copy with either
+  back-pressure fault alone, since with the faster discard its queue no longer fills; its bad copy has both faults
+  (`tests/cases/queue_and_discard_faults.patch`), where it fails on TRANSLATION_FAULTS.
 - Sign-off's mutant check leaves four survivors in each draw (26 of 30 and 16 of 20 caught in r44). The plan's
   Verification section says why each cannot show at the ports or which directed test catches it.
 - The interface's Line decisions section says a line touches "one to three" pages; a 7,680-byte line always touches

@@ -384,7 +384,7 @@ Line decisions
 
 Every active line y of each enabled plane is decided once, at its deadline. The deadline of line y is counter time
 h = 0 of line (y - 1) mod V_TOTAL, so line 0's deadline falls on line V_TOTAL - 1, inside vertical blank. At the
-deadline the DCU looks up every page that the line touches (one to three) and stores one decision for the line:
+deadline the DCU looks up every page that the line touches (two or three) and stores one decision for the line:
 
 * Fetch, when every page has a valid translation. All 30 bursts of the line are issued, unless the line is dropped
   (see Underrun).

@@ -187,8 +187,6 @@ Weaknesses known and not removed:
   (`tests/cases/queue_and_discard_faults.patch`), where it fails on TRANSLATION_FAULTS.
 - Sign-off's mutant check leaves four survivors in each draw (26 of 30 and 16 of 20 caught in r44). The plan's
   Verification section says why each cannot show at the ports or which directed test catches it.
-- The interface's Line decisions section says a line touches "one to three" pages; a 7,680-byte line always touches
-  two or three.
 
 ## Tools
 

@@ -37,7 +37,10 @@ Route and ECO
 
 The route stage's three antenna rounds placed 1,763, 182 and 29 diodes; repair_antennas ran with the clock trunks'
 rule taken off (74 nets) and stopped in none of them. The stage ended with 0 router violations, 1 antenna violation
-left for the ECO, no net without wires, and 17 standard cell pins without an access point. Before the ECO, the own
+left for the ECO, no net without wires, and 17 standard cell pins without an access point in the router's own
+pin access (``#stdCellPinNoAp``). The probe ``scripts/access_points.tcl`` (one thread, run by hand after the
+release) read the stored databases: every one of the 155,534 signal, clock and reset pins of standard cells in
+``5_3_route.odb``, and of the 155,866 in ``5_4_eco.odb`` and ``6_final.odb``, holds a preferred access point. Before the ECO, the own
 clock report on our extraction of the routed database gave insertion 3.232 / 3.205 / 3.275 / 2.782 ns at ss
 (``clk_fetch``, ``clk_pair``, ``clk_quad``, ``clk_ring``; ``clk_ring`` 3.046 ns in ``shift``) and skew at most
 0.423 ns.

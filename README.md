@@ -154,8 +154,9 @@ Weaknesses known and not removed:
 
 - The router finds no access point on 17 standard cell pins (`#stdCellPinNoAp = 17` in r44's route log), and an
   incremental route of a net on such a `RESET_B` pin stops on DRT-1231 after disturbing the block; so every ECO
-  session that acts routes the block afresh. Every standard cell pin of r27's routed, ECO and final databases held
-  a preferred access point (`scripts/access_points.tcl`, not run on r44); why the router's own pin access in an
+  session that acts routes the block afresh. Every standard cell pin of r27's and r44's routed, ECO and final
+  databases holds a preferred access point (`scripts/access_points.tcl`, run by hand on r44's after release 1.1:
+  0 of 155,534 routed, 0 of 155,866 in the ECO and final databases); why the router's own pin access in an
   incremental session fails on a `RESET_B` pin was not traced.
 - When a closing ECO session acts, its own route is not judged again before sign-off; in r27, r29 and r44 none acted.
 - When repair_antennas stops in its reroute at the global route stage (GRT-0183), the stage keeps its diodes, but the

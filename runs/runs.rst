@@ -96,7 +96,9 @@ r42  stage check FAIL, pads          b7ab7ac  not read   -         +0.062     0 
 r42  r42b, SIGNOFF PASS, clk_fetch   a448d10  +1.042     0         +0.056     0         0 router  not measured     r42_grt_check_pads.rst
 r43  route, GRT-0183, stopped        9a89554  not read   -         +0.054     0         not run   not measured     r43_route_antenna_ndr.rst
 r44  SIGNOFF PASS, release 1.1       131d4dc  +0.948     0         +0.013     0         0 router  511,863 (cells)  r44_release_1_1.rst
+r45  clean make signoff, PASS        3500f4d  +0.948     0         +0.013     0         0 router  511,863 (cells)  r45_clean_rebuild.rst
 ===  ==============================  =======  =========  ========  =========  ========  ========  ===============  ===============================
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/dcu.toml --record`` (the ``make signoff`` target); the
-committed copy is run r44's (``make signoff`` of 131d4dc, release 1.1).
+committed copy is run r44's (``make signoff`` of 131d4dc, release 1.1), which r45 (``make signoff`` from a clean
+checkout of 3500f4d) wrote again byte for byte.

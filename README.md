@@ -28,10 +28,13 @@ netlist and equivalence among them), and `signoff run signoff/dcu.toml --release
 checks. Every own check passes, the clock report included: insertion 3.22 to 3.29 ns on the video clocks at ss
 (limit 3.5), skew at most 0.422 ns, every clock pair's arrival difference at most 0.354 ns at ss and 0.128 ns at ff.
 The insertion target, which release 1.0 missed, is met, and `signoff/pending` is gone, since nothing is open. The
-commits after 131d4dc change tests, records and documents only. r44 ran in the checkout of r42 and r43: the content
+commits after 131d4dc change tests and the Makefile's test targets, records and documents only. r44 ran in the checkout of r42 and r43: the content
 stamps kept r42's synthesis and placement (`make signoff` from a clean checkout of b7ab7ac), whose inputs are
 byte-equal at 131d4dc, and r44 built every stage from the clock tree on. `make place` in a clean clone of a3d2ded
-gave the same placement database, byte for byte.
+gave the same placement database, byte for byte, and run r45 (`runs/r45_clean_rebuild.rst`), `make signoff` from a
+clean checkout of 3500f4d with an empty build/, rebuilt every stage in 3 h 11 min to SIGNOFF PASS with the same
+databases as r44's byte for byte (the synthesized netlist apart from its source paths, the GDS and SPEF files apart from their dates), the same `runs/signoff.csv` and
+the same own-check output.
 
 Release 1.1 is release 1.0's design with two changes. Three identical clock gates start the video trees in place of
 release 1.0's divider flops, delay element and video test muxes, and `clk_pair_out` comes from a flop on the
@@ -209,7 +212,7 @@ database, and the floorplan and scan check (`scripts/check_floorplan.py`) with i
 CI passed in clean clones of ef05534, 30e8a09, 0b14fd3, 11770f6, 36c868c, c46b86f, 493dd09, ff0dc54, b246108, db2baa7, df2ae92, 21e0648,
 f52ddef, d6cd226, 54b98b4, 90de27f (release 1.0), e87d2db, 0deee59, 8c529f5, 9440083, fcde2fe, 1635aa8, 0e86539,
 ce79633, 1504079, ea89b5a, 0099073, 0b680c9, d494d9a, f8a465f, cf6bddf, d24239f, 91afe62, 7573492, ebf8ea2,
-d7967f3, 4bb257a, bd824e8, a47611a, 47bf548, 10f6f2f, b7ab7ac, a448d10, 1085ef9, 4bab37f, 3134ac2, 9a89554, 131d4dc, 0ae3365, 9b68211, a3d2ded (release 1.1), a2e5ac1, 31b44d3 and 57a2599 on the build machine, in about 6
+d7967f3, 4bb257a, bd824e8, a47611a, 47bf548, 10f6f2f, b7ab7ac, a448d10, 1085ef9, 4bab37f, 3134ac2, 9a89554, 131d4dc, 0ae3365, 9b68211, a3d2ded (release 1.1), a2e5ac1, 31b44d3, 57a2599, 3500f4d, 08f61a8, 98e415c and cbdbb78 on the build machine, in about 6
 to 17 minutes; CI also runs `make rule-drops-bad`, the global route stage check's rule count on bad logs.
 
 `make signoff` builds every stage from synthesis to GDS and the hand-off views, runs

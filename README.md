@@ -216,10 +216,11 @@ d7967f3, 4bb257a, bd824e8, a47611a, 47bf548, 10f6f2f, b7ab7ac, a448d10, 1085ef9,
 to 17 minutes; CI also runs `make rule-drops-bad`, the global route stage check's rule count on bad logs.
 
 `make signoff` builds every stage from synthesis to GDS and the hand-off views, runs
-`signoff run signoff/dcu.toml --record` and then `make own-checks`, and fails if either failed. From a clean checkout it takes about
-four hours on 8 threads on this 15-core machine: synthesis and placement about 20 minutes (r42), and in r44 the clock
-trees 12, the global route 11, detailed routing 55, the ECO 89 and the sign-off run 36; `signoff run
-signoff/dcu.toml --release` took 36 minutes beside the sign-off run.
+`signoff run signoff/dcu.toml --record` and then `make own-checks`, and fails if either failed. From a clean checkout it took 3 h 11
+min on 8 threads on this 15-core machine in r45: synthesis and placement about 18 minutes, the clock trees 10, the
+global route 8, detailed routing 39, the ECO 81, and the GDS, hand-off views, sign-off run and own checks about 35 (r44 took 55 minutes for detailed
+routing and 89 for the ECO with the same results, so these times vary between runs); `signoff run signoff/dcu.toml --release` took
+36 minutes beside r44's sign-off run.
 
 Other targets: `make synth`, `make place` (through detailed placement), `make cts`, `make route`, `make eco`,
 `make gds`, `make own-checks` (clock report with the pixel pins' hold, scan shift simulation with `clk_pair_out`

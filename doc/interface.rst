@@ -318,6 +318,7 @@ The physical address of VA is ``{L2[31:12], VA[11:0]}``. A page is invalid when 
 bit 0 clear, or when the walker read that fetched either entry was answered with SLVERR or DECERR.
 
 A frame of plane p occupies every page from ``BASE >> 12`` to ``(BASE + (V_ACTIVE - 1) * STRIDE * 256 + 7679) >> 12``.
+The frame must end at or below VA 0xFFFFFFFF.
 The walker walks these pages in address order, frame after frame, and walks every frame again, so an L2 entry
 changed in memory is used from the next walk of its page. Each frame's lines use the translations of that frame's own
 walk, which can run up to 64 lines ahead, so a changed entry is used from the first frame walked after the change.
@@ -416,12 +417,12 @@ read is late. Between the two the outcome is free.
 
 Each plane queues at most four lines that were decided "fetch" and whose bursts are not all issued. AXI4 bounds
 neither how long ``m_axi_arready`` may stay low nor the read latency, so this is how far a plane's bursts may lag its
-deadlines. A line whose pages are present is dropped when its deadline finds four lines of its plane queued. Dropped
-lines issue no burst and are not queued. Let line q be the fourth queued line before line y of the same plane. Line y
-is queued when burst 29 of line q was accepted before line y's deadline, and dropped when burst 27 of line q is still
-not accepted 2 us after that deadline. Between the two the outcome is free. In normal operation a
-plane has at most one line queued at a deadline, so a line is dropped only after the plane's bursts have fallen about
-three line times behind (for example with ``m_axi_arready`` low for three line times).
+deadlines. A line whose pages are present is dropped when four lines of its plane are still queued, as bounded below.
+Dropped lines issue no burst and are not queued. Let line q be the fourth queued line before line y of the same plane.
+Line y is queued when burst 29 of line q was accepted before line y's deadline, and dropped when burst 27 of line q is
+still not accepted 2 us after that deadline. Between the two the outcome is free. In normal operation a plane has at
+most one line queued at a deadline, so a line is dropped only after the plane's bursts have fallen about three line
+times behind (for example with ``m_axi_arready`` low for three line times).
 
 A dropped line is read like a fetched line whose entries are all late. Its read of entry 0 at h = 0 fails, the plane
 is transparent for the whole line, ``fault_underrun`` is high in the next cycle and UNDERRUNS of the plane counts 1.

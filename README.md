@@ -174,9 +174,6 @@ Weaknesses known and not removed:
   but its guides were found at the normal width.
 - In an ECO session the two repair_antennas rounds write to one log, so the second overwrites the first.
 - Hold at ff in `shift` is +0.013 ns after the ECO (r44), against r29's +0.038 ns: positive, with little room.
-- A frame that runs past 0xFFFFFFFF (for example BASE 0xFFFD4000 with V_ACTIVE 24 and STRIDE 30) has every line
-  blanked as a translation fault, since its last page wraps below its first. The interface neither forbids such a
-  frame nor says what it shows.
 - When `rst_video_n` falls just before a `clk_fetch` rising edge, the clock gates' enables fall inside the latches'
   open phase, so the `clk_pair` and `clk_quad` gates can pass a short edge. No unit was checked for registers outside
   the video reset that such an edge could load, other than the video side's snapshot registers (which load only at a
@@ -212,7 +209,7 @@ database, and the floorplan and scan check (`scripts/check_floorplan.py`) with i
 CI passed in clean clones of ef05534, 30e8a09, 0b14fd3, 11770f6, 36c868c, c46b86f, 493dd09, ff0dc54, b246108, db2baa7, df2ae92, 21e0648,
 f52ddef, d6cd226, 54b98b4, 90de27f (release 1.0), e87d2db, 0deee59, 8c529f5, 9440083, fcde2fe, 1635aa8, 0e86539,
 ce79633, 1504079, ea89b5a, 0099073, 0b680c9, d494d9a, f8a465f, cf6bddf, d24239f, 91afe62, 7573492, ebf8ea2,
-d7967f3, 4bb257a, bd824e8, a47611a, 47bf548, 10f6f2f, b7ab7ac, a448d10, 1085ef9, 4bab37f, 3134ac2, 9a89554, 131d4dc, 0ae3365, 9b68211, a3d2ded (release 1.1), a2e5ac1, 31b44d3, 57a2599, 3500f4d, 08f61a8, 98e415c and cbdbb78 on the build machine, in about 6
+d7967f3, 4bb257a, bd824e8, a47611a, 47bf548, 10f6f2f, b7ab7ac, a448d10, 1085ef9, 4bab37f, 3134ac2, 9a89554, 131d4dc, 0ae3365, 9b68211, a3d2ded (release 1.1), a2e5ac1, 31b44d3, 57a2599, 3500f4d, 08f61a8, 98e415c, cbdbb78, 07f5f3b and 69132ed on the build machine, in about 6
 to 17 minutes; CI also runs `make rule-drops-bad`, the global route stage check's rule count on bad logs.
 
 `make signoff` builds every stage from synthesis to GDS and the hand-off views, runs
